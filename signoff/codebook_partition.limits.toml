@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the partition's estimate of 24,000 cells
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the 3% static drop
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.0
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.909                  # 1.1 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
