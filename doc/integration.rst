@@ -1,0 +1,49 @@
+Integration notes
+=================
+
+The accelerator has eight embedding caches, one beside each HBM channel pair. Each is one
+hardened ``embedding_cache`` of about 435 x 205 um (an estimate from the plan) holding four
+copies of the hardened ``codebook_partition``. Ports, link rules and registers are given in
+"Embedding cache interface", and the design in "Embedding cache specification".
+
+Placement and pins
+------------------
+
+* Lookup and pooled output pins are on the west edge, spread over about 120 um, for the sequencer
+  and the dense tile.
+* Miss and fill pins are on the north edge, for the memory NoC.
+* The register port, scan, clocks and resets are on the south edge.
+* The block routes signals on M1 to M7. M8 and M9 carry its grid, and the supply is taken from the
+  bump array, one bump per rail every 50 um.
+
+Clocks and resets
+-----------------
+
+* ``clk`` and ``cfg_clk`` are asynchronous to each other. In shift mode both are driven at 10 ns
+  with ``scan_en`` at 1.
+* The insertion delay from the ``clk`` pin to every flop and macro is at most 600 ps, and the
+  neighbouring tiles are balanced to that latency.
+* ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time, each for at least its
+  minimum length (specification, section Resets).
+* The memory NoC end of the miss and fill link must be reset with ``rst_n``, and the register
+  requester with ``cfg_rst_n``.
+
+Loading a table
+---------------
+
+A table's codebook is 16 subvectors of 256 centroids, so loading one slot takes 4,096 codebook
+writes on the fill port. To change the table in a slot:
+
+1. Write the slot register with valid 0.
+2. Wait until the last bag that used the slot has left the pooled output.
+3. Send the 4,096 codebook writes for that slot.
+4. Write the slot register with valid 1 and the new table number.
+
+The row cache needs no invalidate for this, because its tags hold the table number.
+Invalidate-all is needed only when rows change in memory.
+
+Hand-off
+--------
+
+Each level is handed off as GDS, LEF, Liberty, netlist, SPEF and SDC, with the partition's
+abstract for the top. None of these has been built yet.
