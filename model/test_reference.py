@@ -1,0 +1,238 @@
+import io
+import random
+
+import numpy
+import pytest
+
+import reference
+from reference import (
+    EmbeddingCacheModel,
+    ModelError,
+    bf16_to_fp32,
+    codebook_write_data,
+    fp32_add,
+    fp32_to_bf16,
+    pool_dimension,
+    round_to_float,
+)
+
+# BF16 CONSTANTS
+ONE = 0x3F80
+MINUS_ONE = 0xBF80
+TWO = 0x4000
+TWO_POW_MINUS_8 = 0x3B80
+THREE_POW_MINUS_8 = 0x3C40  # 3 * 2**-8
+TWO_POW_MINUS_24 = 0x3380
+MIN_NORMAL = 0x0080
+MINUS_ONE_AND_HALF_MIN_NORMAL = 0x80C0
+MAX_FINITE = 0x7F7F
+INFINITY = 0x7F80
+MINUS_INFINITY = 0xFF80
+
+
+# ARITHMETIC
+def test_widening_is_exact():
+    assert bf16_to_fp32(ONE) == 0x3F800000
+    assert bf16_to_fp32(0xC2F7) == 0xC2F70000
+
+
+def test_plain_sums():
+    assert pool_dimension([ONE, ONE]) == TWO
+    assert pool_dimension([ONE, MINUS_ONE]) == 0x0000
+    assert pool_dimension([TWO, MINUS_ONE, MINUS_ONE, ONE]) == ONE
+
+
+def test_output_ties_to_even():
+    # 1 + 2**-8 is 0x3F808000: exactly half way, bit 16 is 0, so it stays
+    assert pool_dimension([ONE, TWO_POW_MINUS_8]) == 0x3F80
+    # 1 + 3 * 2**-8 is 0x3F818000: half way with bit 16 set, so it rounds up
+    assert pool_dimension([ONE, THREE_POW_MINUS_8]) == 0x3F82
+    assert fp32_to_bf16(0x3F808001) == 0x3F81
+    assert fp32_to_bf16(0x3F807FFF) == 0x3F80
+
+
+def test_accumulate_rounds_in_request_order():
+    # 1 + 2**-24 is an FP32 tie that rounds to 1.0, so small terms after 1.0 vanish
+    assert fp32_add(0x3F800000, bf16_to_fp32(TWO_POW_MINUS_24)) == 0x3F800000
+    assert pool_dimension([ONE, TWO_POW_MINUS_24, TWO_POW_MINUS_24, TWO_POW_MINUS_8]) == 0x3F80
+    # the same terms first sum to 2**-23, which survives as FP32 0x3F808001
+    assert pool_dimension([TWO_POW_MINUS_24, TWO_POW_MINUS_24, ONE, TWO_POW_MINUS_8]) == 0x3F81
+
+
+def test_subnormal_input_reads_as_zero():
+    assert pool_dimension([0x0001, ONE]) == ONE
+    assert pool_dimension([0x807F]) == 0x0000
+    assert fp32_add(0x00000001, 0x80000000) == 0x00000000
+    assert fp32_add(0x80000001, 0x80000000) == 0x80000000
+
+
+def test_subnormal_result_flushes_to_signed_zero():
+    # 2**-126 - 1.5 * 2**-126 = -2**-127, subnormal, so -0
+    assert pool_dimension([MIN_NORMAL, MINUS_ONE_AND_HALF_MIN_NORMAL]) == 0x8000
+    assert fp32_add(0x00C00000, 0x80800000) == 0x00000000
+
+
+def test_gradual_underflow_rounding_before_flush():
+    # (2**23 - 0.5) * 2**-149 rounds up to the smallest normal and is kept
+    assert round_to_float(0, (1 << 24) - 1, -150, 23) == 0x00800000
+    # (2**23 - 1.5) * 2**-149 rounds to an even subnormal and is flushed
+    assert round_to_float(1, (1 << 24) - 3, -150, 23) == 0x80000000
+
+
+def test_signed_zeros():
+    assert fp32_add(0x80000000, 0x80000000) == 0x80000000
+    assert fp32_add(0x00000000, 0x80000000) == 0x00000000
+    assert fp32_add(0x3F800000, 0xBF800000) == 0x00000000
+    assert pool_dimension([0x8000]) == 0x0000
+    assert pool_dimension([]) == 0x0000
+
+
+def test_nan_is_canonical():
+    assert pool_dimension([0x7F81, ONE]) == 0x7FC0
+    assert pool_dimension([ONE, 0xFFC1]) == 0x7FC0
+    assert pool_dimension([INFINITY, MINUS_INFINITY]) == 0x7FC0
+    assert pool_dimension([INFINITY, MINUS_INFINITY, INFINITY]) == 0x7FC0
+    assert fp32_add(0x7F800001, 0x3F800000) == 0x7FC00000
+    assert fp32_to_bf16(0xFF800001) == 0x7FC0
+
+
+def test_infinity_and_overflow():
+    assert pool_dimension([INFINITY, ONE]) == INFINITY
+    assert pool_dimension([MINUS_INFINITY, MINUS_INFINITY]) == MINUS_INFINITY
+    assert pool_dimension([MAX_FINITE, MAX_FINITE]) == INFINITY
+    assert pool_dimension([MAX_FINITE | 0x8000, MAX_FINITE | 0x8000]) == MINUS_INFINITY
+    assert fp32_to_bf16(0x7F7FFFFF) == INFINITY
+    assert fp32_to_bf16(0x7F7F7FFF) == 0x7F7F
+
+
+def random_normal_bf16(generator, low_exponent, high_exponent):
+    sign = generator.getrandbits(1)
+    exponent = generator.randint(low_exponent, high_exponent)
+    return (sign << 15) | (exponent << 7) | generator.getrandbits(7)
+
+
+def test_fp32_add_matches_ieee_in_normal_range():
+    generator = random.Random(7)
+    checked = 0
+    for _ in range(20000):
+        a = bf16_to_fp32(random_normal_bf16(generator, 60, 190))
+        b = fp32_add(bf16_to_fp32(random_normal_bf16(generator, 60, 190)),
+                     bf16_to_fp32(random_normal_bf16(generator, 60, 190)))
+        expected = (numpy.array([a], dtype=numpy.uint32).view(numpy.float32)
+                    + numpy.array([b], dtype=numpy.uint32).view(numpy.float32)).view(numpy.uint32)[0]
+        exponent = (int(expected) >> 23) & 0xFF
+        if exponent == 0 and int(expected) & 0x7FFFFF:
+            continue
+        assert fp32_add(a, b) == int(expected)
+        checked += 1
+    assert checked > 19000
+
+
+def test_bf16_rounding_matches_bit_formula():
+    generator = random.Random(11)
+    for _ in range(20000):
+        value = generator.getrandbits(32)
+        if (value >> 23) & 0xFF in (0, 0xFF):
+            continue
+        expected = (value + 0x7FFF + ((value >> 16) & 1)) >> 16
+        assert fp32_to_bf16(value) == expected
+
+
+# TRANSACTIONS
+def centroid(*values):
+    return sum(value << (16 * d) for d, value in enumerate(values))
+
+
+def loaded_model():
+    model = EmbeddingCacheModel()
+    model.write_register(0x0004, (1 << 31) | 3)
+    model.write_register(0x0008, (1 << 31) | 5)
+    for slot in (0, 1):
+        for subvector in range(16):
+            for code in (0, 1, 2):
+                value = ONE if code == 1 else (TWO if code == 2 else 0)
+                model.codebook_write(codebook_write_data(subvector, slot, code, centroid(value, value, value, value)))
+    return model
+
+
+def test_codebook_write_layout():
+    model = EmbeddingCacheModel()
+    model.codebook_write((0x9 << 73) | (1 << 72) | (0xA5 << 64) | 0x1111222233334444)
+    assert model.codebook[(1, 9, 0xA5)] == 0x1111222233334444
+
+
+def test_one_row_bag_beats():
+    model = loaded_model()
+    model.codebook_write(codebook_write_data(5, 0, 7, centroid(0x1234, 0x5678, 0x9ABC, 0x3DEF)))
+    model.load_row(3, 0x0000101, (7 << 40) | 1)
+    beats = model.lookup(3, 0x0000101, 0x1ABC, 1)
+    assert [(bag, beat) for bag, beat, _ in beats] == [(0x1ABC, 0), (0x1ABC, 1), (0x1ABC, 2), (0x1ABC, 3)]
+    # code 0 is 1.0 in dimensions 0..3, code 5 of row is 7, dimensions 20..23
+    assert beats[0][2] == centroid(ONE, ONE, ONE, ONE)
+    assert beats[1][2] == (0x3DEF9ABC56781234 << 64)
+    assert beats[2][2] == 0
+    assert beats[3][2] == 0
+
+
+def test_bag_sums_rows_and_skips_non_resident():
+    model = loaded_model()
+    row_all_twos = int("02" * 16, 16)
+    row_all_ones = int("01" * 16, 16)
+    model.load_row(3, 0x10, row_all_ones)
+    model.load_row(5, 0x20, row_all_twos)
+    model.load_row(9, 0x30, row_all_twos)
+    assert model.lookup(3, 0x10, 4, 0) == []
+    assert model.lookup(9, 0x30, 4, 0) == []
+    beats = model.lookup(5, 0x20, 4, 1)
+    three = 0x4040
+    assert all(data == int(f"{three:04x}" * 16, 16) for _, _, data in beats)
+    assert model.lookup_count == 3
+    assert model.nonresident_count == 1
+
+
+def test_bag_with_every_row_skipped_is_zero():
+    model = loaded_model()
+    model.load_row(9, 0x30, 0)
+    model.lookup(9, 0x30, 2, 0)
+    beats = model.lookup(12, 0x31, 2, 1)
+    assert [data for _, _, data in beats] == [0, 0, 0, 0]
+    assert model.nonresident_count == 2
+
+
+def test_equal_slots_use_slot_zero():
+    model = loaded_model()
+    model.write_register(0x0008, (1 << 31) | 3)
+    model.codebook_write(codebook_write_data(0, 0, 9, centroid(ONE, 0, 0, 0)))
+    model.codebook_write(codebook_write_data(0, 1, 9, centroid(TWO, 0, 0, 0)))
+    model.load_row(3, 0x44, 9)
+    beats = model.lookup(3, 0x44, 1, 1)
+    assert beats[0][2] & 0xFFFF == ONE
+
+
+def test_unloaded_row_is_an_error():
+    model = loaded_model()
+    with pytest.raises(ModelError):
+        model.lookup(3, 0x99, 0, 1)
+
+
+def test_transaction_file():
+    text = "\n".join([
+        "register 4 80000003",
+        "codebook " + f"{codebook_write_data(0, 0, 1, centroid(ONE, TWO, 0, 0)):x}",
+        "codebook " + f"{codebook_write_data(0, 0, 0, 0):x}",
+    ] + [f"codebook {codebook_write_data(s, 0, 0, 0):x}" for s in range(1, 16)] + [
+        "row 3 55 01",
+        "lookup 3 55 7 0",
+        "lookup 3 55 7 1  # second row of bag 7",
+    ])
+    out = io.StringIO()
+    reference.run_transactions(text.splitlines(), out)
+    lines = out.getvalue().splitlines()
+    assert len(lines) == 4
+    assert lines[0] == "pool 0007 0 " + f"{centroid(TWO, 0x4080, 0, 0):064x}"
+    assert lines[1].startswith("pool 0007 1 ")
+
+
+def test_transaction_file_rejects_bad_line():
+    with pytest.raises(ModelError):
+        reference.run_transactions(["lookup 3 55"], io.StringIO())
