@@ -1,0 +1,68 @@
+# LIBRARIES
+set vt_flavours {R L SL}
+set macro_masters {fakeram7_128x64}
+
+# FLOORPLAN
+set target_utilisation 0.52
+set utilisation_tolerance 0.02
+set core_margin 1.08
+set macro_halo 1.0
+set bank_channel 5.0       ;# shared pin channel of a mirrored pair
+set bank_gap 1.0           ;# between the backs of two pairs
+set inner_strip 12.0       ;# macro-free strip along the inner edge for the pins
+set placement_blockages 8  ;# one over each pair's pin channel
+
+# Slot along its row, counted from the outer edge, and orientation of each bank. Read data
+# (the bottom of the pin side) faces the logic band, and the two banks of a pair face each
+# other across their pin channel.
+set macro_plan {
+    u_bank_0  {north 0 MY}
+    u_bank_1  {north 1 R0}
+    u_bank_2  {north 2 MY}
+    u_bank_3  {north 3 R0}
+    u_bank_4  {north 4 MY}
+    u_bank_5  {north 5 R0}
+    u_bank_6  {north 6 MY}
+    u_bank_7  {north 7 R0}
+    u_bank_8  {south 0 R180}
+    u_bank_9  {south 1 MX}
+    u_bank_10 {south 2 R180}
+    u_bank_11 {south 3 MX}
+    u_bank_12 {south 4 R180}
+    u_bank_13 {south 5 MX}
+    u_bank_14 {south 6 R180}
+    u_bank_15 {south 7 MX}
+}
+
+# PINS
+set pin_sides {* east}
+set pin_layers {M4}
+
+# ROUTING
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M6
+set tap_distance 25
+set route_adjustments {M2-M3 0.3 M4-M6 0.2}
+
+# SCAN
+# Chain: clock and the block pin that it continues into (none: the chain ends at scan_out).
+set scan_chains {
+    0 {clk {}}
+    1 {clk {}}
+}
+set sync_instances {}
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 40
+# Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
+set hold_margin 6
+
+# FILL
+# Each Vt flavour needs its own fillers, in every size.
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

@@ -1,0 +1,80 @@
+# LIBRARIES
+set vt_flavours {R L SL}
+set macro_masters {fakeram_256x128}
+
+# FLOORPLAN
+# Utilisation is counted over the column between the partition pairs.
+set target_utilisation 0.54
+set utilisation_tolerance 0.02
+set core_margin 1.08
+set macro_halo 1.0
+set west_strip 8.0         ;# lookup and pooled-output pins, west of the west pair
+set pair_channel 12.0      ;# between the partitions of a pair, at most 12 um
+set column_strip 10.0      ;# macro-free strip along each side of the column
+set ram_channel 5.0        ;# pin channel in front of each row of RAM pins
+set column_band 6.0        ;# south and north edge bands of the column
+set placement_blockages 3  ;# one over each pin channel between column RAMs
+
+# Tier and slot, counted from the west, and orientation of each column RAM. Read data faces the
+# middle band. The two west RAMs of the south tier are a mirrored pair on one pin channel.
+set macro_plan {
+    u_row_ram_0 {south 0 R180}
+    u_row_ram_1 {south 1 MX}
+    u_row_ram_2 {south 2 MX}
+    u_tag_ram   {north 1 R0}
+    u_row_ram_3 {north 2 R0}
+}
+
+# Pair, side and orientation of each partition; every inner edge abuts the column.
+set partition_plan {
+    u_partition_0 {north west R0}
+    u_partition_1 {south west MX}
+    u_partition_2 {north east MY}
+    u_partition_3 {south east R180}
+}
+
+# PINS
+set pin_sides {
+    lookup_* west
+    pool_*   west
+    miss_*   north
+    fill_*   north
+    *        south
+}
+set pin_layers {M4 M5 M6 M7}
+set west_pin_span 120.0
+
+# ROUTING
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+set tap_distance 25
+set route_adjustments {M2-M3 0.3 M4-M7 0.2}
+
+# SCAN
+# Chain: clock and the block pin that it continues into (none: the chain ends at scan_out).
+set scan_chains {
+    0 {clk u_partition_0/scan_in[0]}
+    1 {clk u_partition_0/scan_in[1]}
+    2 {clk u_partition_1/scan_in[0]}
+    3 {clk u_partition_1/scan_in[1]}
+    4 {clk u_partition_2/scan_in[0]}
+    5 {clk u_partition_2/scan_in[1]}
+    6 {clk u_partition_3/scan_in[0]}
+    7 {clk u_partition_3/scan_in[1]}
+    8 {cfg_clk {}}
+}
+set sync_instances {*u_acknowledge_sync *u_request_sync u_core_reset u_port_reset u_port_core_reset}
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 50
+set hold_margin 2
+
+# FILL
+# Each Vt flavour needs its own fillers, in every size.
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

@@ -1,0 +1,260 @@
+set level $::env(FLOW_LEVEL)
+set results $::env(FLOW_RESULTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/$level/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBRARIES AND CONSTRAINTS
+proc read_libraries {{corner SS}} {
+    global platform vt_flavours macro_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavours {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    foreach lef [flow_env_list FLOW_BLOCK_LEF] {
+        read_lef $lef
+    }
+
+    # Slow corner unless asked, every flavour the netlist may hold
+    foreach vt $vt_flavours {
+        foreach group {SIMPLE AO OA INVBUF SEQ} {
+            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $platform/lib/NLDM/$master.lib
+    }
+    foreach lib [flow_env_list FLOW_BLOCK_LIB] {
+        read_liberty [string map [list _SS.lib _$corner.lib] $lib]
+    }
+}
+
+proc flow_env_list {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return {}
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(FLOW_SDC)
+    source $platform/setRC.tcl
+    # The platform leaves M8 and M9 without resistance, which stops the grid's drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+    # Clock wires are estimated on M5, where the tree is routed.
+    set_wire_rc -clock -layer M5
+    # Repairs keep to the cells that synthesis may use. Scan flops come only from the swap and
+    # clock gates only from the RTL.
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+}
+
+proc check_constraints {} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+        error "constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+    }
+}
+
+# STAGES
+# Behind the clock tree the SDC is read with the tree marked built, so that port delays count
+# from the mean clock arrival at the registers.
+proc open_stage {name {corner SS}} {
+    global results
+    read_libraries $corner
+    read_db $results/$name.odb
+    set ::clock_tree_built [expr {[string index $name 0] >= 4}]
+    read_constraints
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    if {$name ne "2_floorplan"} {
+        check_constraints
+    }
+}
+
+# Cells added by a stage join the supply nets, and a supply pin left open stops the flow.
+proc connect_supplies {} {
+    global_connect
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are on no net"
+    }
+}
+
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+    write_def $results/$name.def
+}
+
+# UNITS AND GRIDS
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "site $name not found"
+}
+
+# MACROS
+# Standard-cell area of the netlist, each flop counted as the scan twin that replaces it
+proc netlist_cell_area {} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+            set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc macro_insts {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+# Macros of one master, as a dict from the name of their wrapper instance to the macro
+proc macros_by_wrapper {master_name} {
+    set found {}
+    foreach inst [macro_insts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        if {![regexp {^(.*)[./]u_macro$} [$inst getName] -> wrapper]} {
+            error "macro [$inst getName] is not inside a wrapper"
+        }
+        dict set found $wrapper $inst
+    }
+    return $found
+}
+
+proc place_planned_macro {inst x y orient} {
+    global macro_halo
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set halo [ord::microns_to_dbu $macro_halo]
+    $inst setHalo $halo $halo $halo $halo 0
+}
+
+# Row pieces that lie wholly under a placement blockage would still get end caps and taps there.
+proc drop_rows_under_blockages {} {
+    global macro_halo
+    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] &&
+                [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+                odb::dbRow_destroy $row
+                incr dropped
+                break
+            }
+        }
+    }
+    puts "rows: $dropped pieces under blockages dropped"
+}
+
+# REPORTS
+# Standard cells (taps included) and macros over the core, or over a box of it without some masters
+proc report_utilisation {label {box {}} {leave_out {}}} {
+    set block [ord::get_db_block]
+    if {$box eq ""} {
+        set core [$block getCoreArea]
+        set box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+    }
+    lassign $box x0 y0 x1 y1
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $leave_out} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] ne "CORE_SPACER"} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set share [expr {($cells + $macros) / $box_area}]
+    puts [format "utilisation %s: %.1f%% (cells %.0f um2, macros %.0f um2, over %.2f x %.2f um = %.0f um2)" \
+        $label [expr {100.0 * $share}] $cells $macros [expr {$x1 - $x0}] [expr {$y1 - $y0}] $box_area]
+    return $share
+}
+
+# The core, and at the top the column between the partition pairs without the partitions
+proc report_level_utilisation {} {
+    set share [report_utilisation core]
+    set core [[ord::get_db_block] getCoreArea]
+    set west {}
+    set east {}
+    set blocks {}
+    foreach inst [macro_insts] {
+        set master [$inst getMaster]
+        if {[string match fakeram* [$master getName]]} {
+            continue
+        }
+        lappend blocks [$master getName]
+        set box [$inst getBBox]
+        if {[$box xMin] < ([$core xMin] + [$core xMax]) / 2} {
+            lappend west [$box xMax]
+        } else {
+            lappend east [$box xMin]
+        }
+    }
+    if {[llength $west] && [llength $east]} {
+        set box [list [microns [tcl::mathfunc::max {*}$west]] [microns [$core yMin]] \
+                      [microns [tcl::mathfunc::min {*}$east]] [microns [$core yMax]]]
+        set share [report_utilisation column $box $blocks]
+    }
+    return $share
+}
+
+proc report_timing_summary {file} {
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end > $file
+    report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout capacitance slew} >> $file
+}

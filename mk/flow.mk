@@ -1,0 +1,113 @@
+# PHYSICAL FLOW
+# Each stage reads the database of the one before and saves its own under build/<level>/.
+# A stage is redone when the content of its inputs changes: its stamp holds their sha256.
+FLOW_THREADS ?= 4
+FLOW_PYTHON  ?= python3
+FLOW_STAGES  := floorplan place cts route final
+
+FLOW_NETLIST_codebook_partition ?= $(or $(SYNTH_NETLIST_codebook_partition),$(BUILD)/codebook_partition/synth/codebook_partition.v)
+FLOW_NETLIST_embedding_cache    ?= $(or $(SYNTH_NETLIST_embedding_cache),$(BUILD)/embedding_cache/synth/embedding_cache.v)
+
+FLOW_SDC_codebook_partition ?= constraints/func/codebook_partition.sdc
+FLOW_SDC_embedding_cache    ?= constraints/func/embedding_cache.sdc
+
+FLOW_COMMON := flow/scripts/lib.tcl
+FLOW_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/tap_check.tcl flow/scripts/scan_swap.tcl
+FLOW_INPUTS_place     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
+FLOW_INPUTS_cts       := flow/scripts/cts.tcl
+FLOW_INPUTS_route     := flow/scripts/route.tcl
+FLOW_INPUTS_final     := flow/scripts/final.tcl
+
+FLOW_DB_floorplan := 2_floorplan
+FLOW_DB_place     := 3_place
+FLOW_DB_cts       := 4_cts
+FLOW_DB_route     := 5_route
+FLOW_DB_final     := 6_final
+
+FLOW_PREVIOUS_place := floorplan
+FLOW_PREVIOUS_cts   := place
+FLOW_PREVIOUS_route := cts
+FLOW_PREVIOUS_final := route
+
+# The top places the partition from its abstract and its slow timing view.
+FLOW_BLOCK_LEF_embedding_cache := $(BUILD)/codebook_partition/views/codebook_partition.lef
+FLOW_BLOCK_LIB_embedding_cache := $(BUILD)/codebook_partition/views/codebook_partition_SS.lib
+
+.PHONY: flow-force
+flow-force:
+
+# flow_stage LEVEL STAGE
+define flow_stage
+$(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp: flow-force $(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp)
+	@$(FLOW_PYTHON) flow/stamp.py $$@ $(FLOW_COMMON) $(FLOW_INPUTS_$(2)) $$(wildcard flow/$(1)/*.tcl) \
+	    $(FLOW_SDC_$(1)) constraints/environment.sdc $(FLOW_NETLIST_$(1)) \
+	    $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) \
+	    $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp)
+
+$(BUILD)/$(1)/$(FLOW_DB_$(2)).odb: $(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp | $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).odb)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
+	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(FLOW_THREADS) SDC_SCAN_EN_FREE=1 \
+	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
+	$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
+	status=$$$$?; \
+	echo "stage $(2) of $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/$(2).log; \
+	grep -E '^(level|utilisation|worst slack|tns|taps|rows|scan|stage|Error)' $(BUILD)/$(1)/logs/$(2).log; \
+	test $$$$status -eq 0
+	@$(FLOW_PYTHON) flow/log_check.py $(BUILD)/$(1)/logs/$(2).log
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(FLOW_DB_$(2)).odb
+endef
+
+# The placed, scan-stitched netlist goes to the equivalence check.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/3_place.v: $(BUILD)/$(level)/3_place.odb ;))
+EQUIV_NETLIST_codebook_partition = $(BUILD)/codebook_partition/3_place.v
+EQUIV_NETLIST_embedding_cache = $(BUILD)/embedding_cache/3_place.v
+
+$(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# PARTITION VIEWS
+# Abstract and one timing view a corner, each corner in a session of its own. A trial of the
+# top takes them from the placed partition, the hand-off from the final one.
+FLOW_VIEW_STAGE ?= 3_place
+
+$(BUILD)/codebook_partition/views/codebook_partition.lef $(BUILD)/codebook_partition/views/codebook_partition_SS.lib &: \
+    $(BUILD)/codebook_partition/$(FLOW_VIEW_STAGE).odb flow/scripts/views.tcl
+	@mkdir -p $(BUILD)/codebook_partition/views $(BUILD)/codebook_partition/logs
+	@for corner in SS FF; do \
+	    FLOW_LEVEL=codebook_partition FLOW_RESULTS=$(BUILD)/codebook_partition FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_SDC=$(FLOW_SDC_codebook_partition) SDC_TIMING_VIEW=1 FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) FLOW_CORNER=$$corner \
+	    $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/views.tcl \
+	        > $(BUILD)/codebook_partition/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/codebook_partition/logs/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: views-codebook_partition
+views-codebook_partition: $(BUILD)/codebook_partition/views/codebook_partition.lef
+
+# PICTURES AND FLOORPLAN CHECK
+# Microns a pixel, for pictures about 1,800 pixels wide
+FLOW_RESOLUTION_codebook_partition := 0.1
+FLOW_RESOLUTION_embedding_cache    := 0.25
+
+define flow_level
+.PHONY: picture-$(1) check-floorplan-$(1)
+picture-$(1): $(BUILD)/$(1)/3_place.odb
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$(BUILD)/$(1)/3_place.def \
+	FLOW_IMAGE=$(BUILD)/$(1)/place.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
+	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	@echo "picture: $(BUILD)/$(1)/place.png"
+
+check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb
+	$(FLOW_PYTHON) flow/check_floorplan.py --settings flow/$(1)/settings.tcl --def $(BUILD)/$(1)/3_place.def \
+	    --floorplan-def $(BUILD)/$(1)/2_floorplan.def \
+	    --limits signoff/$(1).toml \
+	    --lef $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $$(wildcard $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $$(wildcard $$(FLOW_HOME)/platforms/asap7/lef/fakeram*_256x128.lef $$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef) \
+	    $(FLOW_BLOCK_LEF_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
