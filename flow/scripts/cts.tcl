@@ -2,10 +2,15 @@ source [file join [file dirname [info script]] lib.tcl]
 open_stage 3_place
 
 # CLOCK TREE
-# The macros' clock pins stay on the clock net, so the tree builder takes them as sinks of the
-# register tree and balances them with the flops that talk to them.
-set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -sink_clustering_enable -max_skew $cts_max_skew -apply_ndr root_only
+# A level with its own tree structure keeps it in flow/LEVEL/clock.tcl. Otherwise the macros'
+# clock pins stay on the clock net, so the tree builder takes them as sinks of the register tree
+# and balances them with the flops that talk to them.
+if {[file exists $flow_dir/$level/clock.tcl]} {
+  source $flow_dir/$level/clock.tcl
+} else {
+  set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
+  clock_tree_synthesis -sink_clustering_enable -max_skew $cts_max_skew -apply_ndr root_only
+}
 
 # TIMING REPAIR
 # The SDC is read again with the tree built, so that port delays follow the mean clock arrival.

@@ -1,0 +1,38 @@
+include = "signoff/codebook_partition.limits.toml"
+design = "designs/codebook_partition.json"
+
+[files]
+synth = "build/codebook_partition/synth/codebook_partition.v"
+def = "build/codebook_partition/6_final.def"
+gds = "build/codebook_partition/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func/codebook_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift/codebook_partition.sdc"]
+
+# PORT BUDGETS
+# Inputs come from top registers 50 to 120 um away and are registered on entry;
+# outputs leave from partition registers for top registers (doc/specification.rst, Partition port budgets).
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
