@@ -22,15 +22,15 @@ module pool_gather (
     output logic [1:0]   pool_beat
 );
 
-  localparam int RESULT_CREDITS = 4;
+  localparam int RESULT_CREDITS = 2;
   localparam int BAGS = 16;
 
   logic [255:0] result_data [4];
   logic [255:0] entry_data [4][RESULT_CREDITS];
   logic [RESULT_CREDITS-1:0] entry_clk [4];
   logic [RESULT_CREDITS-1:0] entry_full [4];
-  logic [1:0]   write_ptr [4];
-  logic [1:0]   read_ptr [4];
+  logic         write_ptr [4];
+  logic         read_ptr [4];
   logic [3:0]   head_valid;
   logic [255:0] head_data [4];
   logic [14:0]  bag_entry [BAGS];
@@ -54,7 +54,7 @@ module pool_gather (
     for (genvar i = 0; i < RESULT_CREDITS; i++) begin : g_entry
       clock_gate u_entry_gate (
           .clk        (clk),
-          .enable     (result_valid[p] & (write_ptr[p] == 2'(i))),
+          .enable     (result_valid[p] & (write_ptr[p] == 1'(i))),
           .test_enable(scan_en),
           .gated_clk  (entry_clk[p][i])
       );
@@ -70,9 +70,9 @@ module pool_gather (
       always_ff @(posedge clk) begin
         if (!rst_n)
           entry_full[p][i] <= 1'b0;
-        else if (result_valid[p] & (write_ptr[p] == 2'(i)))
+        else if (result_valid[p] & (write_ptr[p] == 1'(i)))
           entry_full[p][i] <= 1'b1;
-        else if (release_head[p] & (read_ptr[p] == 2'(i)))
+        else if (release_head[p] & (read_ptr[p] == 1'(i)))
           entry_full[p][i] <= 1'b0;
       end
     end
@@ -82,11 +82,11 @@ module pool_gather (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_ptr[p] <= '0;
-        read_ptr[p] <= '0;
+        write_ptr[p] <= 1'b0;
+        read_ptr[p] <= 1'b0;
       end else begin
-        write_ptr[p] <= write_ptr[p] + 2'(result_valid[p]);
-        read_ptr[p] <= read_ptr[p] + 2'(release_head[p]);
+        write_ptr[p] <= write_ptr[p] ^ result_valid[p];
+        read_ptr[p] <= read_ptr[p] ^ release_head[p];
       end
     end
   end
