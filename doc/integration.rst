@@ -2,8 +2,10 @@ Integration notes
 =================
 
 The accelerator has eight embedding caches, one beside each HBM channel pair. Each is one
-hardened ``embedding_cache`` of about 435 x 205 um (an estimate from the plan) holding four
-copies of the hardened ``codebook_partition``. Ports, link rules and registers are given in
+hardened ``embedding_cache`` holding four copies of the hardened ``codebook_partition``. The plan
+gave a die of about 435 x 205 um, and the first top placement (run ec-01) came out at
+449.44 x 213.57 um. The die is not final until the top has been placed again with the smaller
+receive buffers. Ports, link rules and registers are given in
 "Embedding cache interface", and the design in "Embedding cache specification".
 
 Placement and pins
@@ -27,6 +29,9 @@ Clocks and resets
   minimum length (specification, section Resets).
 * The memory NoC end of the miss and fill link must be reset with ``rst_n``, and the register
   requester with ``cfg_rst_n``.
+* The block's outputs fall a few ``clk`` edges after ``rst_n`` is asserted, because the reset
+  passes a synchronizer first ("Embedding cache interface", section Resets). A transfer at those
+  edges is lost with the reset, so the neighbour must drop it too.
 
 Loading a table
 ---------------
@@ -45,5 +50,5 @@ Invalidate-all is needed only when rows change in memory.
 Hand-off
 --------
 
-Each level is handed off as GDS, LEF, Liberty, netlist, SPEF and SDC, with the partition's
-abstract for the top. None of these has been built yet.
+The hand-off set, how it is built and the state of sign-off are given in "Embedding cache
+hand-off note".

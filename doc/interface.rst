@@ -81,10 +81,17 @@ lookup is used.
 ``lookup_ready`` is low in these cases:
 
 * while ``rst_n`` is asserted and during the 256-cycle tag sweep that follows it
-* during the 256-cycle sweep of an invalidate-all
-* in the cycles the fill writer takes from the tag and row RAMs
-* when the lookup queue or the merge unit could overflow for the lookups in flight
-* when dispatch has no credit left for the rows accepted and not yet dispatched
+* after an invalidate-all is performed at edge I, for every transfer from I+2 until its 256-cycle
+  sweep ends (the sweep may first wait for the fill writer)
+* for the transfers at F+2 and F+3 after every row fill that claims a miss request, where F is
+  the fill's transfer (stale fills included, stray fills excluded)
+* when 16 queue slots, 16 merge entries or 16 open bags would not cover one more lookup beyond
+  those in flight, counted one cycle late
+* when dispatch is short of code credits for the rows accepted and not yet dispatched, unless a
+  miss is waiting in the lookup queue
+
+A lookup in flight needs a free merge entry even when it will hit. The block never stalls a lookup
+it has accepted, and ``lookup_ready`` may be low in a cycle where one more lookup would fit.
 
 Pooled output
 -------------
@@ -104,7 +111,9 @@ Miss and fill link
 ------------------
 
 Each miss that joins no live, non-stale entry sends one miss request (``miss_table``,
-``miss_row``), which is the missing lookup's table and row. Fills carry rows or codebook writes.
+``miss_row``), which is the missing lookup's table and row. ``miss_valid`` is low for at least
+one cycle after each transfer, so at most one request leaves every two cycles. Fills carry rows or
+codebook writes.
 
 ======================= =========================================================================
 ``fill_data`` bits      row fill (``fill_codebook`` = 0)
@@ -130,6 +139,14 @@ The memory side of the link must keep these rules:
   and none may be sent after it.
 * ``miss_ready`` and the fills may be delayed for any time. The block stops accepting lookups
   while its 16 merge entries are in use, and resumes when fills return.
+
+A row fill is matched with the oldest miss request that has been transferred and not yet answered.
+A row fill with no such request is a stray. It is accepted, dropped and sets
+``STATUS.stray_fill``.
+
+``fill_ready`` is low while ``rst_n`` is asserted, during every tag sweep, and for the transfers at
+F+1 to F+4 after a row fill transferred at F that claims a request. After a stray it is low for
+the transfer at F+1 only. Codebook writes leave it high, so they can be taken one a cycle.
 
 Register port
 -------------
@@ -181,7 +198,23 @@ address name               access  reset       fields
 The counters wrap at 2\ :sup:`32`. Every accepted lookup is counted in ``LOOKUP_COUNT`` and in
 exactly one of ``HIT_COUNT``, ``MISS_COUNT``, ``MERGE_COUNT`` and ``NONRESIDENT_COUNT``, so the
 sum of those four equals ``LOOKUP_COUNT`` once traffic has drained. ``REPLAY_COUNT`` counts lanes
-that lost their bank to another lane, and not lanes held off by a codebook write.
+that lost their bank to another lane, and not lanes held off by a codebook write or lanes without
+room in their lane buffer.
+
+Counters step at fixed edges after a lookup's transfer at edge 0.
+
+======================================== ====================================================
+counter                                  increments at
+======================================== ====================================================
+``LOOKUP_COUNT``, ``NONRESIDENT_COUNT``  edge 1
+``HIT_COUNT``                            edge 3
+``MISS_COUNT``, ``MERGE_COUNT``          edge 4
+``REPLAY_COUNT``                         3 edges after the partition registers
+                                         ``status_replays``
+======================================== ====================================================
+
+A write of 1 to ``STATUS[0]`` in the same cycle as a stray
+fill leaves the flag set.
 
 Partition ports
 ---------------
@@ -228,9 +261,12 @@ ready lags.
 * The receiver takes every cycle with valid set and pulses its credit, from a register, once for
   each entry it frees.
 * After reset the top holds 8 code credits for each partition (``code_queue`` has 8 row entries),
-  and each partition holds 4 result credits (``pool_gather`` has 4 result entries a partition).
-* Both ends are reset by ``rst_n``. The top dispatches nothing during the tag sweep that follows,
-  so the partition's one-cycle-later release does no harm.
+  and each partition holds 2 result credits (``pool_gather`` has 2 receive entries a partition).
+* A row entry of ``code_queue`` is freed once all four lanes have taken it, and ``code_credit``
+  pulses at the next edge.
+* Both ends are reset by ``rst_n``. The partition's reset starts and ends two cycles after the
+  top's, and the top dispatches nothing during the tag sweep that follows, so the later release
+  does no harm.
 
 Resets
 ------
@@ -240,10 +276,13 @@ first access after either reset ends must work, at the port behind it.
 
 ``rst_n`` alone in mid-traffic:
 
-* ``lookup_ready``, ``fill_ready``, ``pool_valid`` and ``miss_valid`` fall within 4 ``clk`` cycles
-  of the assertion, without a transfer, and stay 0 until it ends.
+* ``lookup_ready``, ``fill_ready``, ``pool_valid`` and ``miss_valid`` fall at the third rising
+  ``clk`` edge after the assertion, or the fourth when the first synchronizer stage misses it, and
+  stay 0 until the sweep ends (``pool_valid`` and ``miss_valid`` until there is something to
+  send). A transfer at an edge before they fall is lost with the reset.
 * Lookups accepted before it are lost, and no beat of a bag that was open or waiting is sent after
-  it. The first lookup accepted afterwards starts a new bag.
+  it. A bag whose beats were leaving may be cut short. The first lookup accepted afterwards starts
+  a new bag.
 * Miss requests outstanding are forgotten, together with the link (see Miss and fill link).
 * A codebook write accepted before it may or may not be written. Banks and row RAMs keep their
   contents.
@@ -268,10 +307,11 @@ idle                         no effect on the port                 no effect
                              acknowledged. A write performed just  had crossed into ``clk`` may have
                              before the reset is cleared by it     been performed (order free)
                              and is acknowledged once
-``cfg_req`` high, ack high   ``cfg_ack`` stays high until          ``cfg_ack`` falls at once
-                             ``cfg_req`` falls, ``cfg_rdata``
+``cfg_req`` high, ack high   ``cfg_ack`` stays high until          ``cfg_ack`` falls within three
+                             ``cfg_req`` falls, ``cfg_rdata``      ``cfg_clk`` edges
                              holds
-``cfg_req`` low, ack high    ``cfg_ack`` falls as usual            ``cfg_ack`` falls at once
+``cfg_req`` low, ack high    ``cfg_ack`` falls as usual            ``cfg_ack`` falls within three
+                                                                   ``cfg_clk`` edges
 ============================ ===================================== ===================================
 
 A read that meets ``rst_n`` in the second row returns the value from before or after the reset.
@@ -288,19 +328,21 @@ Requests that meet
    * - case
      - outcome
    * - codebook write and a lookup of the same bank and entry
-     - The write is performed at edge F+3, where F is its fill transfer. A lookup accepted at or
-       after edge F-1 reads the new centroid, because its code is granted the bank at F+4 at the
-       earliest. A lookup accepted earlier reads the old or the new centroid (order free). Either
-       way it reads one whole centroid, never a mix.
+     - The write is performed at edge F+3, where F is its fill transfer, and no lane is granted
+       the bank at F+3. A lookup reads the new centroid when its code is granted the bank after
+       F+3 and the old one when it was granted before. A lookup accepted at or after edge F-1 is
+       granted at F+4 at the earliest, so it reads the new centroid. One accepted earlier reads
+       the old or the new centroid (order free). Either way it reads one whole centroid, never a
+       mix.
    * - codebook write and a lookup of the same bank, other entry
      - A lane that wants the bank at edge F+3 is granted it a cycle later and reads its own
        entry. The wait is not counted in ``REPLAY_COUNT``.
    * - fill and lookups of the same set
-     - Every lookup gets the row of its own table and row. A lookup that read the set before the
-       fill's tag write joins the fill's entry, and one that read it after hits. Which of the two
-       happens is free, and so is the split between ``HIT_COUNT`` and ``MERGE_COUNT``. Unless the
-       entry is stale, no second miss request is sent for the row, and the set never holds it
-       twice.
+     - Every lookup gets the row of its own table and row. For a row fill transferred at F, a
+       lookup of the filled row accepted at F+1 or earlier, while the entry is live and not stale,
+       joins the entry (``MERGE_COUNT``), and one accepted at F+4 or later hits (``HIT_COUNT``).
+       No lookup is accepted at F+2 or F+3. Unless the entry is stale, no second miss request is
+       sent for the row, and the set never holds it twice.
    * - merged misses
      - Every lookup merged into an entry receives that entry's one fill, in its own place in
        request order. Only the first sends a miss request.
@@ -308,15 +350,18 @@ Requests that meet
      - The outstanding entries become stale. Their fills serve the lookups already waiting on
        them and are not cached, and no new miss joins them. A lookup accepted after
        ``CONTROL[0]`` reads 0 again never receives a row whose miss request was transferred
-       before ``cfg_req`` rose for the invalidate write. Fills wait while the sweep runs.
+       before ``cfg_req`` rose for the invalidate write. A lookup accepted at the edge after the
+       write is performed may still hit an old row. An entry taken at the edge of the write is
+       stale. Fills wait while the sweep runs.
    * - invalidate-all written during a sweep
      - Live entries are marked stale again, and the running sweep continues to its end.
    * - lookup to a non-resident table
      - Accepted, reads no memory, sends no miss request and adds nothing. It keeps its place in
        request order, closes its bag if it is the last, and is counted in ``NONRESIDENT_COUNT``.
-   * - row fill with no miss outstanding
-     - Accepted and dropped, and ``STATUS.stray_fill`` is set. A fill while misses are outstanding
-       is always taken as the oldest one's, stale or not.
+   * - row fill with no miss request outstanding
+     - Accepted and dropped, and ``STATUS.stray_fill`` is set. A miss request counts as
+       outstanding from its transfer on ``miss_valid`` and ``miss_ready``. A fill while requests
+       are outstanding is always taken as the oldest one's, stale or not.
    * - both slots set to the same table
      - Slot 0 is used and slot 1 is ignored for that table.
    * - slot register changed while lookups are in flight

@@ -63,8 +63,11 @@ The table holds for a hit with no older lookup waiting and no bank conflict. ``l
 then passed through and the row leaves dispatch at edge 2. The codebook read, the bank select and
 the crossbar into the lane register complete in one cycle (edge 4 to 5) and are never pipelined.
 
-To keep accepted rows from queueing inside the block, ``lookup_ready`` is lowered when dispatch
-holds no credit for the rows already accepted. This costs no rate, because the lanes set the rate.
+``lookup_ready`` is lowered when dispatch holds no code credit for the rows already accepted, so
+a row that hits with nothing older waiting never waits at the top. A partition's code queue then
+holds at most its 8 credits' worth of rows. While a miss waits in ``lookup_queue`` the credits do
+not hold lookups back, because every later row waits behind the miss anyway, and holding them
+would limit the misses in flight to 8.
 
 Codebook banking
 ----------------
@@ -86,11 +89,16 @@ Code ``c`` of local subvector ``v`` in slot ``t`` is stored in bank ``c[3:0]`` a
 * Interleaving on the code's low bits, rather than one bank per subvector, spreads both resident
   slots and the codebook writes of one table over every bank.
 
-Each cycle ``bank_arbiter`` takes the head code of every lane that has room in its lane buffer,
-grants one lane per bank with rotating priority and leaves the losers at their heads for the next
-cycle. A codebook write takes its bank ahead of any lane. ``status_replays`` counts the lanes that
-lost their bank to another lane. A lane refused because a codebook write holds the bank is not
-counted.
+Each cycle ``bank_arbiter`` takes the head code of every lane that has room in its lane buffer and
+grants each bank to one lane. Priority rotates. Lane 0 is first after reset, and the first lane
+advances by one every cycle whether or not there was a conflict. The losers stay at their heads
+for the next cycle. A codebook write takes its bank ahead of any lane.
+
+``status_replays`` is registered and counts the lanes that requested a bank in that cycle and lost
+it to another lane, 0 to 3. A lane refused because a codebook write holds the bank is not counted,
+and neither is a lane without room in its lane buffer. A row entry of ``code_queue`` is freed once
+all four lane heads have taken it (skipped rows included), and ``code_credit`` pulses at the next
+edge.
 
 Misses and fills
 ----------------
@@ -104,50 +112,101 @@ bag is summed in request order, and a row evicted after its lookup hit is still 
 
 ``miss_merge`` has 16 entries keyed on the full 32-bit ``{table, row}``. A miss that matches a
 live entry that is not stale joins it. Any other miss takes a free entry and sends a miss request.
+The lookup one stage ahead may take an entry at the same edge as the compare, so the compare-stage
+key is also compared with the enqueue-stage key, and two back-to-back misses on one row share an
+entry. The miss request register reloads only while ``miss_valid`` is low, which keeps
+``miss_ready`` off the key select. ``miss_valid`` is therefore low for at least one cycle after
+each transfer, and at most one request leaves every two cycles, still faster than the fill writer
+takes row fills.
+
 Fills return in the order of the miss requests, exactly one for each. The fill writer puts the
 row into every queue slot waiting on its entry and, unless the entry is stale, into the victim
-way of the set. The victim is the lowest invalid way, or else two bits of a free-running LFSR,
-because a single-port tag RAM cannot take a replacement update on every hit. The macros have no
-write mask, so the tag update is a read-modify-write of the set's word over two tag cycles.
+way of the set. The victim is the lowest invalid way, or else the way given by the two low bits
+of a free-running 16-bit LFSR (x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1,
+reset to 0xACE1). We use an LFSR because a single-port tag RAM cannot take a replacement update
+on every hit. The macros have no write mask, so the tag update is a read-modify-write of the set's
+word.
 
-The fill writer takes its macro cycles as gaps in acceptance (``lookup_ready`` low) and never
-stalls an accepted lookup, so the latency of a hit does not depend on fills.
+Fill writer
+-----------
 
-The main hazard is a lookup that reads a set's tag word just before a fill writes it. It misses
-on the old word after the fill has cached the row. To avoid a second miss request and a second
-copy of the row in the set, the entry stays matchable until no lookup that read the old word can
-still reach its miss decision. Such a lookup joins the entry and takes its row from the fill. The
-cycle-by-cycle pipeline model checks this window.
+The fill writer takes its macro cycles as gaps in acceptance and never stalls an accepted lookup,
+so the latency of a hit does not depend on fills. F is the edge at which a row fill is
+transferred.
 
-``lookup_ready`` falls when the queue or the merge unit could overflow for the lookups in flight.
-Entries and slots are freed by fills, which always return, and by departures, which the
-partitions' credits always allow, so neither can deadlock.
+===== ===========================================================================================
+edge  fill writer
+===== ===========================================================================================
+F     fill port register takes the fill
+F+1   claims the oldest miss request that was transferred and not yet answered, and latches its
+      entry, key and stale bit
+F+2   the slice's set register takes the fill's set
+F+3   tag word read
+F+4   tag word written with the victim way replaced, victim row written (both skipped when stale)
+F+5   row written into every queue slot waiting on the entry, entry released
+===== ===========================================================================================
+
+* ``lookup_ready`` is low for the transfers at F+2 and F+3, for every claimed row fill, stale or
+  not. No lookup therefore reads the macros at F+3 or F+4, and the set register is free for the
+  fill.
+* ``fill_ready`` is low for the transfers at F+1 to F+4, so row fills are taken at most one every
+  five cycles.
+* A row fill with no request to claim is a stray. It is dropped at F+1, sets
+  ``STATUS.stray_fill`` and takes no gap, and the next fill may follow at F+2.
+* Codebook writes take no gap and are taken one a cycle.
+
+The main hazard is a lookup of the filled row that reads the set's tag word just before the fill
+writes it. It misses on the old word after the fill has cached the row, and a second miss request
+would put the row into the set twice. The schedule closes it as follows.
+
+* A lookup that read the tag word at F+2 or earlier finds the entry live in the compare stage, or
+  follows the lookup ahead of it into the entry, and joins it by its enqueue edge, F+4 at the
+  latest. The slot write at F+5 covers it.
+* A lookup that reads at F+5 or later hits the new tag word.
+* The gap leaves the compare and enqueue stages empty when the entry is released at F+5, so no
+  lookup that read the old word is still deciding.
+* The enqueue stage and the fill share one write bus into the queue slots, and the fill has
+  priority. This is safe because the gap also leaves the enqueue stage empty at F+5.
+
+``lookup_ready`` is a register. Besides the fill gaps and the tag sweeps, it falls when 16 queue
+slots, 16 merge entries or 16 open bags would not cover one more lookup beyond those in flight,
+and when dispatch is short of code credits while no miss waits. Every lookup in flight counts
+against the merge entries, even one that will hit, because its tag compare is not known when it
+is accepted. The counters see an acceptance one cycle late, so ``lookup_ready`` is conservative by
+one cycle. Entries and slots are freed by fills, which always return, and by departures, which
+the partitions' credits always allow, so neither can deadlock.
 
 A lookup whose table matches neither valid slot register is accepted and reads no memory. It
 passes through the queue in order with ``skip`` set, adds nothing, closes its bag if it is the
 last row and is counted in ``NONRESIDENT_COUNT``. If both slots hold the same table, slot 0 is
-used. A row fill that arrives with no miss outstanding is accepted, dropped and flagged in
-``STATUS.stray_fill``.
+used.
 
 Invalidate-all
 --------------
 
-Writing 1 to ``CONTROL[0]`` sweeps the tag RAM to invalid in 256 cycles, as after ``rst_n``, with
-``lookup_ready`` and ``fill_ready`` low. It also marks every live merge entry stale. A stale
+Writing 1 to ``CONTROL[0]`` marks every live merge entry stale at the ``clk`` edge at which the
+write is performed, together with an entry taken at that edge. It then sweeps the tag RAM to
+invalid in 256 cycles, as after ``rst_n``, with ``lookup_ready`` and ``fill_ready`` low. A stale
 entry's fill serves the lookups already waiting on it, is not written into the cache, and no new
-miss joins it. A lookup after the sweep therefore never receives a row that was requested before
-the write. A second write of 1 during a sweep marks the live entries stale again and lets the
-sweep run to its end.
+miss joins it.
+
+* The sweep waits until no claimed fill still needs the tag RAM. A fill claimed before the
+  invalidate latched its stale bit at F+1, so it may still write its row at F+4. The sweep's
+  first write comes at F+6 at the earliest and its pass over every set erases that row.
+* A lookup accepted at the edge after the write is performed still reads the tag RAM before the
+  sweep's first write and may hit an old row. The promise at the port therefore holds for lookups
+  accepted after ``CONTROL[0]`` reads 0.
+* A second write of 1 during a sweep marks the live entries stale again and is served by the
+  running sweep.
 
 Codebook writes
 ---------------
 
 Codebook writes arrive on the fill port with ``fill_codebook`` set and go to partition
-``s[3:2]``. The write is registered at the top at edge F+1 (F being its fill transfer), in the
-partition at F+2, and written into its bank at F+3, ahead of any lane. A lookup whose code is
-granted that bank at or after the write's edge reads the new word. Because the write holds the
-bank at F+3, a lane that wants it then is granted at F+4 at the earliest. Any other lookup reads
-the old word. It reads the whole old or the whole new centroid, never a mix.
+``s[3:2]``. A codebook write transferred at edge F is registered at the top at F+1, in the
+partition at F+2, and written into its bank at F+3, ahead of any lane. No lane is granted that
+bank at F+3. A lookup whose code is granted the bank after F+3 reads the new centroid, and one
+granted before F+3 reads the old one. Either way it reads one whole centroid, never a mix.
 
 Codebook writes are meant for loading a slot that no lookup uses. The banks are not cleared by any
 reset, so a code that was never written reads an unknown centroid.
@@ -177,18 +236,22 @@ with ties to even on bit 16 and turns an overflow into infinity of its sign. A r
 be subnormal is flushed to zero of its sign. This cannot happen, because BF16 has the exponent
 range of FP32 and the sums are never subnormal.
 
+
 Pooling adders and shifters
 ---------------------------
 
 Each ``pooling_lane`` has two ``pooling_adder`` instances. Adder A sums dimensions 0 and 2 of the
 lane's centroids and adder B dimensions 1 and 3. A lane therefore takes one centroid every two
 cycles, and each accumulator is written every second cycle, which lets each adder be a two-stage
-pipeline with no forwarding.
+pipeline with no forwarding. The lane buffer ahead of the adders holds two centroids.
 
-* Stage 1 unpacks the BF16 input and the FP32 accumulator, orders them by exponent, aligns the
-  smaller significand and adds.
-* Stage 2 counts leading zeros, normalizes, rounds, applies the flush and NaN rules and writes the
-  accumulator.
+* Stage 1 unpacks the BF16 input and the FP32 accumulator, aligns and adds. Both magnitude orders
+  are aligned and added side by side, and the order picks one sum afterwards. The exponent
+  differences come from registers loaded a cycle ahead together with the operands.
+* Stage 2 normalizes, rounds, applies the flush and NaN rules and writes the accumulator. A carry,
+  a normal sum and a sum one place short are each rounded by their own incrementer, and the top
+  bits of the sum pick one. A cancellation of two or more places is exact and goes through the
+  normalizing shifter without rounding.
 
 Alignment and normalization use logarithmic shifters. Each has five stages, and stage ``k``
 passes its input or shifts it by 2\ :sup:`k` under bit ``k`` of the shift amount, so any shift
@@ -199,9 +262,9 @@ shifter ORs every bit it shifts out into a sticky bit, and an exponent differenc
 saturates, since the whole significand is then in the sticky bit.
 
 "Barrel Shifter Control Mechanisms" (Motorola Technical Developments, vol. 6) sets the direction
-of one shifter by the direction of transfer and its amount from a shift count register. We use two
-fixed-direction shifters instead, a right shifter in stage 1 and a left shifter in stage 2,
-because both work in the same cycle on different dimensions.
+of one shifter by the direction of transfer and its amount from a shift count register. We use
+fixed-direction shifters instead, right shifters for alignment in stage 1 and a left shifter for
+normalization in stage 2, because both work in the same cycle on different dimensions.
 
 Rate and latency
 ----------------
@@ -212,10 +275,16 @@ cycle (``rows_per_kcycle`` of at least 450) with uniformly random codes, all hit
 to 32 rows after a warm-up that brings every row into the cache. A bag of one row is limited by
 its four output beats to 0.25 rows a cycle.
 
+The rate model (``model/rate.py``, five seeds of 100,000 cycles each) gives 0.5000 rows a cycle
+for this design at eight adders, with 0.634 replays a row. The two-entry lane buffer absorbs the
+replays. With a buffer of one entry the model gives 0.4872. The bench's workload run measures 498
+rows per 1,000 cycles.
+
 The latency bound is 9 cycles from the accepted request to the accumulators. We count it to the
 accumulator write of the last dimension, which is edge 8 at eight adders. The testbench derives
 it from one-row bags that hit with no conflict and no older lookup waiting, as the beat-0
-transfer edge less the lookup edge less 4, the depth of the output path (edges 9 to 12).
+transfer edge less the lookup edge less 4, the depth of the output path (edges 9 to 12). The
+workload run measures 8 cycles.
 
 =========== ================= ========================== ===================
 adders      lane takes        last dimension written     rate target
@@ -224,42 +293,64 @@ adders      lane takes        last dimension written     rate target
 4           a centroid per 4  edge 10                    0.22 rows a cycle
 =========== ================= ========================== ===================
 
-At four adders a lane has one adder that takes dimensions 0 to 3 in turn, and the last dimension
-is written at edge 10. That exceeds 9, so the four-adder build misses the latency bound as we count
-it. The sign-off goal of 450 rows per 1,000 cycles is set for eight adders, so a four-adder build
-would not meet it either.
+At four adders a lane has one adder that takes dimensions 0 to 3 in turn. The last dimension is
+written at edge 10 and ``result_valid`` is registered at edge 11. That exceeds 9, so a four-adder
+build misses the latency bound as we count it. The sign-off goal of 450 rows per 1,000 cycles is
+set for eight adders, so a four-adder build would not meet it either.
 
 Sizing parameter
 ----------------
 
-``POOL_ADDERS`` sets the adders per partition, 8 (planned) or 4. The top instantiates the
-partitions without a parameter override, so the default in ``codebook_partition`` decides.
+``POOL_ADDERS`` sets the adders per partition, 8 or 4. The top instantiates the partitions without
+a parameter override, so the default in ``codebook_partition`` decides. We chose 8.
 
-========================== ====================================================
-``POOL_ADDERS``            value
-========================== ====================================================
-planned                    8
-chosen after synthesis     not yet decided (recorded here after the first synthesis)
-========================== ====================================================
+=============================== =================== ===================
+``POOL_ADDERS``                 8 (chosen)          4
+=============================== =================== ===================
+partition cells                 20,588              15,963
+partition registers             2,927               2,575
+last dimension written          edge 8              edge 10
+rate (``model/rate.py``)        0.5000 rows a cycle 0.2500 rows a cycle
+=============================== =================== ===================
+
+The cells and registers are from the first synthesis of the partition at each setting, at the
+slow corner and 909 ps. Eight adders come nearest the planned 24,000 cells a partition. Four would
+save about 4,600 cells a partition, but would write the last dimension at edge 10, beyond the
+9-cycle bound, and would halve the rate to 0.25 rows a cycle, below the goal of 450 rows per 1,000
+cycles. Through the flow's synthesis script, which builds register paths for 5% more delay, the
+eight-adder partition has 21,239 cells. The sizing table below uses that figure.
 
 Floorplan
 ---------
 
-All sizes in this section are estimates from the plan. The first synthesis replaces them.
+The plan sized the floorplan from estimates. The table sets them against the first synthesis
+(slow corner, 909 ps) and the first layouts, run cp-01 for the partition and run ec-01 for the
+top.
 
-======================== ======================= ==================
-quantity                 estimate                measured
-======================== ======================= ==================
-partition cells          24,000 (2,800 um2)      not yet measured
-top cells (own)          16,000 (2,600 um2)      not yet measured
-top flops (own)          4,800                   not yet measured
-all cells                112,000                 not yet measured
-partition                170 x 96 um             not yet measured
-top column               87 x 205 um             not yet measured
-die                      435 x 205 um            not yet measured
-======================== ======================= ==================
+======================== ===================== ============================= ==================
+quantity                 plan estimate         measured                      source
+======================== ===================== ============================= ==================
+partition cells          24,000 (2,800 um2)    21,239 (2,724 um2)            first synthesis
+partition flops                                2,943                         first synthesis
+partition SLVT share     at most 28%           7.7%                          first synthesis
+top cells (own)          16,000 (2,600 um2)    18,104                        first synthesis
+top flops (own)          4,800                 8,586                         first synthesis
+all cells                112,000               103,060                       first synthesis
+partition die            170 x 96 um           170.96 x 99.90 um             cp-01
+partition utilization    52%                   52.2% floorplan, 53.0% final  cp-01
+top column               87 x 205 um           98.39 x 211.41 um             ec-01
+column utilization       54%                   54.7% floorplan, 57.5% placed ec-01
+die                      435 x 205 um          449.44 x 213.57 um            ec-01
+======================== ===================== ============================= ==================
 
-Utilization is standard-cell and macro area over core area.
+The top's 8,586 flops were counted with four receive entries a partition in ``pool_gather``
+(4,096 flops), which the estimate of 4,800 did not foresee. The column therefore came out 11 um
+wider than planned. We then halved the receive buffers to two entries a partition (section
+Partition links), which removes 2,048 flops. The top has not been placed again since, so the
+column and die figures are from before that change.
+
+Utilization is standard-cell and macro area over core area. The plan derived the sizes as
+follows.
 
 * Partition. The sixteen banks (16.72 x 21.6 um, 361 um2) add 5,776 um2 to about 2,800 um2 of
   cells. At 52% that needs 16,490 um2, and 170 x 96 um (16,320 um2) gives 52.5%.
@@ -281,8 +372,8 @@ Across 12 um the horizontal layers give 250 tracks on M4 (48 nm pitch) and 187 o
 pitch), 437 in all, so the buses take 74% of them. The lookup and output pins are spread over
 about 120 um of the west edge in the strip in front of the west partitions.
 
-Each partition has 379 pins, all on its 96 um inner edge. The partition pins face a macro-free
-strip along each side of the column.
+Each partition has 380 pins, ``clk`` included, all on its inner edge. The partition pins face a
+macro-free strip along each side of the column.
 
 Column, from south to north:
 
@@ -312,6 +403,11 @@ the partition pins and 300 ps inside a partition, and balance the top's own sink
 600 ps. Every macro clock pin (25 fF, about fifty flops' load) is a sink of the register tree from
 the start, balanced with the address and lane registers that talk to it. There are 69 of them.
 
+The partition's tree in run cp-01 has 190 to 209 ps of insertion and 18.8 ps of skew, within its
+300 ps share. A first top tree tried in run ec-01 gave 704 to 836 ps of insertion and 132 ps of
+skew, so the top's tree needs a structure of its own. Both sets of figures are estimates, because
+the SRAM Liberty is typical only.
+
 Partitions route signals on M1 to M6 and carry their grid on M1 and M2 rails with M5 and M6
 straps, with supply pins on M6. The top routes signals on M1 to M7, so M7 stays free over the
 partitions, and M8 and M9 carry the top grid down to the partitions' M6 pins and the column's
@@ -320,43 +416,71 @@ points are the sources in the IR analysis.
 
 * The static drop limit of 3% is split into 1% inside a partition and 2% from the bumps to the
   partition pins, because the two drops add.
-* The top's IR run gives each partition abstract its full power, drawn at its M6 supply pins. That
-  power is the partition's own sign-off power, 16 mW of banks plus its cells' workload power.
+* In the top's IR run each copy of the partition draws the power of the partition's own sign-off
+  run at its M6 supply pins, which is how the sign-off command treats a hardened block. That power
+  is 16 mW of banks plus its cells' power in the workload.
 * The macros count 1.0 mW each (128x64) and 2.5 mW each (256x128), which is 16 mW a partition
   and 12.5 mW in the column.
 * SLVT cells are at most 28% of the cells, about 31,000 of the estimated 112,000.
 
-Timing is closed at SS, 0.63 V, 100 C with 5% OCV, 27 ps setup and 8 ps hold uncertainty.
+Timing is checked at SS, 0.63 V, 100 C with 5% OCV, 27 ps setup and 8 ps hold uncertainty. Neither
+level's IR check has been run yet.
+
+Partition links
+---------------
+
+The ``code_`` and ``result_`` links between the top and a partition are credit links. The
+receiver takes every cycle with valid set, and the sender sends only while it holds a credit. A
+registered valid/ready pair on both sides would lose rows when a queue fills, because the
+sender's copy of ready lags.
+
+* Code credits. ``code_queue`` has 8 row entries, and the top holds 8 code credits for each
+  partition after reset.
+* Result credits. ``pool_gather`` has 2 receive entries a partition, and each partition holds 2
+  result credits after reset.
+
+Two receive entries are enough because the pooled output takes at most one bag every four cycles
+(four beats). A result credit returns to partition ``p`` 4 + ``p`` cycles after the send, since
+beat ``p`` releases its entry. Even for partition 3 two entries carry two bags every 7 cycles,
+more than the output takes. The first top synthesis had four entries a partition, and halving
+them saved 2,048 flops.
 
 Partition port timing
 ---------------------
 
 Every partition input is registered inside the partition and driven from a top register, and
 every output leaves a partition register and is registered in the top. Each boundary path is
-therefore one flop-to-flop path split between the levels. The budget of each port counts from the
-mean clock arrival at the registers and is derived from the clock period less the setup
-uncertainty. The top's share holds its register's clock-to-output, its wire from the column to
-the partition pin, and the skew allowed between the top's and the partition's sinks. The
-partition's share is the rest, from the pin to its first flop. The numbers are set in the
-partition's constraints and entered here from them.
+therefore one register-to-register path split between the levels, and each side gets 40% of the
+period, 364 ps. The budgets count from the mean clock arrival at the registers and are set in the
+partition's constraints for every input and output alike.
 
-=================================== ========= =========================
-ports                               direction budget
-=================================== ========= =========================
-``code_*``                          input     not yet set
-``write_*``                         input     not yet set
-``result_credit``                   input     not yet set
-``result_valid``, ``result_data``   output    not yet set
-``code_credit``                     output    not yet set
-``status_replays``                  output    not yet set
-=================================== ========= =========================
+The top's side needs about 315 ps, 35% of the period:
+
+* clock-to-output of a ``DFFHQN`` RVT register at SS, about 95 ps
+* two ``BUFx4`` stages over the 120 um from the column to the farthest partition pin, about 105 ps
+* the 100 ps of skew allowed across the hierarchy
+* 5% derate on the sum
+
+This leaves the top about 50 ps of margin. The partition keeps 909 − 27 − 364 = 518 ps for each
+path from a pin to its first register, and from its last register to a pin.
+
+============================================ ========= =========== ===========
+ports                                        direction ``func``    ``shift``
+============================================ ========= =========== ===========
+``code_*``, ``write_*``, ``result_credit``   input     364 ps      4 ns
+``rst_n``, ``scan_en``, ``scan_in``          input     364 ps      4 ns
+``result_valid``, ``result_data``            output    364 ps      4 ns
+``code_credit``, ``status_replays``          output    364 ps      4 ns
+============================================ ========= =========== ===========
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous inputs. Each is synchronized by two flops into its
 own domain and then applied synchronously, because no ASAP7 scan flop has an asynchronous reset.
-The top passes a registered copy of its synchronized ``rst_n`` to each partition.
+The top registers its synchronized ``rst_n`` once more for the partitions, and each partition
+registers it again at its input, so a partition's reset starts and ends two cycles after the
+top's.
 
 ========== ========================== ===========================================================
 reset      minimum assertion          clears
@@ -367,11 +491,13 @@ cfg_rst_n  4 ``cfg_clk`` cycles       the ``cfg_clk`` flops and the ``clk`` half
            (20 ns, 22 ``clk`` cycles) handshake
 ========== ========================== ===========================================================
 
-The first sampling edge of a synchronizer may miss the assertion, so a 4-cycle assertion leaves at
-least three cycles of synchronous reset in its domain. One such cycle clears every reset flop,
-and the others are margin. The partitions see the same length one register later.
-``cfg_rst_n`` must also clear the ``clk`` half of the handshake, and its 20 ns are 22 ``clk``
-cycles, well above the 4 that ``clk`` needs.
+The synchronizers are two plain flops, and the block's registered outputs take one more edge.
+The outputs therefore go low at the third rising ``clk`` edge after ``rst_n`` is asserted, or at
+the fourth when the first synchronizer stage misses the assertion. A transfer at one of those
+edges is lost with the reset. A 4-cycle assertion leaves at least three cycles of synchronous
+reset in its domain. One such cycle clears every reset flop, and the others are margin. The
+partitions see the same length two registers later. ``cfg_rst_n`` must also clear the ``clk``
+half of the handshake, and its 20 ns are 22 ``clk`` cycles, well above the 4 that ``clk`` needs.
 
 ``rst_n`` alone leaves the register port working, except that a new request waits until the core
 is out of reset. ``cfg_rst_n`` alone leaves lookups, fills and the pooled output running and the
@@ -407,8 +533,85 @@ yet.
 Protocol models
 ---------------
 
-We model-check the miss and fill protocol in Murphi before its RTL is written. A message model
-covers ``miss_merge``, ``lookup_queue`` and the fill link, and a cycle-by-cycle model covers the
-tag pipeline and the fill writer with all their tables. Both run at the smallest size at which
-requests collide (``make model``). Their findings, the choices the models had to make and what
-they leave out are entered here after their first run. No model has been run yet.
+We model-checked the miss and fill protocol in Murphi before its RTL was written. ``make model``
+runs both models outside CI, each with a limit of five minutes. Each model also holds planted
+faults, chosen by its ``VARIANT`` constant, and ``make model`` checks that every planted fault
+fails on its expected property.
+
+===================== ============================================ =========== =======
+model                 size                                         states      time
+===================== ============================================ =========== =======
+message model         two rows of one table in a set of one way,   278,988     7 s
+(``miss_protocol.m``) 2 merge entries, 3 queue slots, 2 row
+                      versions, 5 messages owed by the link
+pipeline model        one set of two ways, three rows of that      87,907      30 s
+(``tag_pipeline.m``)  set, 2 merge entries, 3 queue slots
+===================== ============================================ =========== =======
+
+The message model covers ``miss_merge``, ``lookup_queue``, the cache, the memory side of the link,
+``rst_n`` and invalidate-all. A fill that no state expects is an error. It checks that every live
+entry owes exactly one fill and a free entry none, that no two matchable entries hold one row,
+that every waiting slot waits on a live entry, and that the cache holds no row older than the last
+invalidate-all. Every lookup must be served its own row in request order, no older than memory
+held at its invalidate-all and never a version memory has not held, and every lookup must be
+served in the end.
+
+The pipeline model takes one rule for each ``clk`` edge and follows the schedule of the top RTL
+(sections Misses and fills and Fill writer). It checks that no row is in two ways of the set, that
+the tag RAM is used at most once a cycle, that every waiting slot waits on a live entry and that
+the miss order holds every live entry once. Every lookup must be served its own row, a lookup
+accepted after an invalidate-all never a row read before it, and every fill must be written.
+
+What the models leave out:
+
+* The message model makes tag compare, merge and queue insertion one step, and the tag sweep
+  another. Their cycle-level hazards are in the pipeline model.
+* The pipeline model leaves out the table number, the bag fields, non-resident lookups, codebook
+  writes and resets, which the message model covers where they touch the protocol.
+* The pipeline model has one set, so the set-address multiplexer in front of the macros is not
+  checked.
+* The pipeline model leaves out the ``miss_valid`` register and ``miss_ready`` stalls, the code
+  credits and the bag numbers. Exact occupancy replaces the admission counters, so its
+  ``lookup_ready`` is high in every cycle where the RTL's is.
+* The pipeline model writes at most one invalidate-all a run.
+
+What the models found, and what had to be decided:
+
+* The entry must stay matchable for a lookup that reads the tag word at F+2, and the slot write
+  must come after the tag write at F+4, so the slots are written at F+5.
+* The enqueue stage and the fill share the queue's write bus, and the fill wins. The gap leaves the
+  enqueue stage empty at F+5, so nothing is lost.
+* The stale bit is latched at the claim (F+1). An invalidate-all during the read-modify-write lets
+  the fill write an old row at F+4, which is safe only because the sweep waits for the claim and
+  the tag read and erases the row later.
+* A lookup accepted one edge after the ``CONTROL`` write can still receive an old row, so the
+  promise at the port holds after ``CONTROL[0]`` reads 0.
+* ``lookup_ready`` needs a free merge entry for every lookup in flight, even one that will hit.
+* Without the link reset an owed fill survives ``rst_n``, so the memory side of the link must be
+  reset with ``rst_n``.
+* Codebook writes share the fill port but never take a place in the miss order.
+
+Each planted fault gives a counterexample, and each counterexample became a bench case.
+
+========== ========================================= ============================================
+model      planted fault                             bench case
+========== ========================================= ============================================
+message    link not reset with the core              ``rst_n`` with misses outstanding. An owed
+                                                     fill that arrives after the reset is dropped
+                                                     and flagged.
+message    invalidate-all leaves live entries        Invalidate-all with misses outstanding.
+           matchable                                 After the sweep a lookup of the same row
+                                                     sends a new miss request and gets the new
+                                                     row.
+message    a hit leaves ahead of an older miss       A miss, then hits of the next bag. Lookups
+                                                     leave in request order.
+pipeline   slots written and entry released at F+4   A lookup of the filled row at F+1 gets its
+                                                     row, ``MERGE_COUNT`` rises by 1 and
+                                                     ``MISS_COUNT`` is unchanged.
+pipeline   entry stops matching once claimed         Lookups of the filled row at F and F+1
+                                                     raise ``MISS_COUNT`` once.
+pipeline   ``lookup_ready`` low for one edge only    ``lookup_ready`` is low for the transfers
+                                                     at F+2 and F+3.
+pipeline   sweep does not wait for the fill writer   Invalidate-all written in each cycle from
+                                                     F-2 to F+5.
+========== ========================================= ============================================
