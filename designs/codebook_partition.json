@@ -1,0 +1,79 @@
+{
+  "top": "codebook_partition",
+  "files": [
+    "rtl/common/sram_128x64.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/partition/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "embedding_cache_tb",
+    "instance": "dut.u_partition_0",
+    "files": [
+      "rtl/common/sram_256x128.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/top/*.sv",
+      "rtl/macros/fakeram_256x128.v",
+      "rtl/macros/fakeram7_128x64.v",
+      "tb/pooling_arith_pkg.sv",
+      "tb/embedding_bench_pkg.sv",
+      "tb/embedding_cache_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/fp32_add.hex",
+      "tests/cases/bf16_round.hex",
+      "tests/cases/bag_arithmetic.hex"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=review_cache +seed=1",
+      "+test=review_ports +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": [
+    {
+      "name": "fakeram7_128x64",
+      "model": "rtl/macros/fakeram7_128x64.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func/codebook_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
