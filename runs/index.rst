@@ -1,0 +1,42 @@
+Runs
+====
+
+One row a run of the physical flow. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 27 ps uncertainty; hold is at the fast corner where a row says so. Placement
+rows use ideal clocks. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilisation
+   * - cp-01
+     - partition
+     - detailed route
+     - +30.6 placed, +91.1 extracted
+     - 0
+     - -15.9 (input ports)
+     - 1 gcell edge
+     - 0
+     - not recorded
+     - 53.0%
+   * - ec-01
+     - top
+     - placement (tree tried)
+     - -59.8
+     - -1,473
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 57.5% column
+
+Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
