@@ -69,22 +69,57 @@ EQUIV_NETLIST_embedding_cache = $(BUILD)/embedding_cache/3_place.v
 $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
 # PARTITION VIEWS
-# Abstract and one timing view a corner, each corner in a session of its own. A trial of the
-# top takes them from the placed partition, the hand-off from the final one.
-FLOW_VIEW_STAGE ?= 3_place
+# Abstract and one timing view a corner, each corner in a session of its own. The hand-off takes
+# them from the final database, and an early trial of the top from the placed one
+# (FLOW_VIEW_STAGE=3_place). The SDC leaves scan_en free, so the views carry the scan arcs.
+FLOW_VIEW_STAGE ?= 6_final
+FLOW_VIEW_CORNERS := SS TT FF
+FLOW_VIEWS := $(BUILD)/codebook_partition/views/codebook_partition.lef \
+    $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/codebook_partition/views/codebook_partition_$(corner).lib)
 
-$(BUILD)/codebook_partition/views/codebook_partition.lef $(BUILD)/codebook_partition/views/codebook_partition_SS.lib &: \
-    $(BUILD)/codebook_partition/$(FLOW_VIEW_STAGE).odb flow/scripts/views.tcl
+$(FLOW_VIEWS) &: $(BUILD)/codebook_partition/$(FLOW_VIEW_STAGE).odb flow/scripts/views.tcl flow/scripts/lib.tcl
 	@mkdir -p $(BUILD)/codebook_partition/views $(BUILD)/codebook_partition/logs
-	@for corner in SS FF; do \
+	@for corner in $(FLOW_VIEW_CORNERS); do \
 	    FLOW_LEVEL=codebook_partition FLOW_RESULTS=$(BUILD)/codebook_partition FLOW_THREADS=$(FLOW_THREADS) \
-	    FLOW_SDC=$(FLOW_SDC_codebook_partition) SDC_TIMING_VIEW=1 FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) FLOW_CORNER=$$corner \
+	    FLOW_SDC=$(FLOW_SDC_codebook_partition) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 \
+	    FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) FLOW_CORNER=$$corner \
 	    $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/views.tcl \
 	        > $(BUILD)/codebook_partition/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/codebook_partition/logs/views_$$corner.log; exit 1; }; \
+	    $(FLOW_PYTHON) flow/log_check.py $(BUILD)/codebook_partition/logs/views_$$corner.log || exit 1; \
 	done
+	@echo "views of codebook_partition from $(FLOW_VIEW_STAGE): $(notdir $(FLOW_VIEWS))"
 
-.PHONY: views-codebook_partition
-views-codebook_partition: $(BUILD)/codebook_partition/views/codebook_partition.lef
+.PHONY: views views-codebook_partition
+views views-codebook_partition: $(FLOW_VIEWS) $(BUILD)/codebook_partition/6_final.gds
+
+# GDS
+# The final DEF is streamed with the platform's layer map, and every cell keeps its drawn layout
+# as an instance. The fakeram macros have no layout and stay empty cells, black boxes to the decks.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_VT_TAGS  := R L SL
+FLOW_CELL_LEF := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach vt,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_MACRO_LEF_codebook_partition := $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef
+FLOW_MACRO_LEF_embedding_cache    := $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_BLOCK_GDS_embedding_cache    := $(BUILD)/codebook_partition/6_final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+define flow_gds
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/scripts/stream_gds.py $(FLOW_BLOCK_GDS_$(1))
+	$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(BUILD)/$(1)/6_final.def \
+	    --technology $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(FLOW_CELL_LEF) $(FLOW_MACRO_LEF_$(1)) $(FLOW_BLOCK_LEF_$(1))) \
+	    $(addprefix --gds ,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_$(1))) \
+	    --allow-empty 'fakeram.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/6_final.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flow_gds,$(level))))
 
 # PICTURES AND FLOORPLAN CHECK
 # Microns a pixel, for pictures about 1,800 pixels wide
@@ -92,12 +127,19 @@ FLOW_RESOLUTION_codebook_partition := 0.1
 FLOW_RESOLUTION_embedding_cache    := 0.25
 
 define flow_level
-.PHONY: picture-$(1) check-floorplan-$(1)
-picture-$(1): $(BUILD)/$(1)/3_place.odb
+.PHONY: picture-$(1) picture-place-$(1) check-floorplan-$(1)
+picture-$(1): $(BUILD)/$(1)/6_final.odb
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$(BUILD)/$(1)/6_final.def \
+	FLOW_IMAGE=$(BUILD)/$(1)/final.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
+	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	@echo "picture: $(BUILD)/$(1)/final.png"
+
+picture-place-$(1): $(BUILD)/$(1)/3_place.odb
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$(BUILD)/$(1)/3_place.def \
 	FLOW_IMAGE=$(BUILD)/$(1)/place.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
-	$(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	$(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_place.log 2>&1
 	@echo "picture: $(BUILD)/$(1)/place.png"
 
 check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb

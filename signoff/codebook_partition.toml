@@ -17,7 +17,7 @@ sdc = ["constraints/shift/codebook_partition.sdc"]
 
 # PORT BUDGETS
 # Inputs come from top registers 50 to 120 um away and are registered on entry;
-# outputs leave from partition registers for top registers (doc/specification.rst, Partition port budgets).
+# outputs leave from partition registers for top registers (Embedding cache specification, Partition port timing).
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 40.0]

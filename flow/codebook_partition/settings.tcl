@@ -1,6 +1,8 @@
 # LIBRARIES
 set vt_flavours {R L SL}
 set macro_masters {fakeram7_128x64}
+# Setup is repaired at SS and hold at every corner, so the fast corner is loaded beside it.
+set timing_corners {SS FF}
 
 # FLOORPLAN
 set target_utilisation 0.52
@@ -55,13 +57,19 @@ set sync_instances {}
 
 # PLACEMENT
 set place_density 0.62
+set port_buffers 1
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_max_skew 40
+set cts_max_skew 20
+set cts_max_sink_slew 50    ;# at SS, so that the typical corner stays under 60 ps
 # Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
 set hold_margin 6
+
+# ROUTE
+# Hold is repaired once more on extracted wires, and the new cells are routed as an ECO.
+set routed_repair 1
 
 # FILL
 # Each Vt flavour needs its own fillers, in every size.

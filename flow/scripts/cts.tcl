@@ -29,6 +29,7 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -digits 1
 report_worst_slack -min -digits 1
+report_corners
 report_timing_summary $results/cts_timing.rpt
 report_level_utilisation
 save_stage 4_cts

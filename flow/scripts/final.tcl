@@ -18,6 +18,8 @@ save_stage 6_final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $results/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 report_worst_slack -min -digits 1
+report_corners
 report_timing_summary $results/final_timing.rpt
 report_level_utilisation

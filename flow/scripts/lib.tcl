@@ -6,8 +6,13 @@ source $flow_dir/$level/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES AND CONSTRAINTS
-proc read_libraries {{corner SS}} {
+# A level that lists timing_corners in its settings is timed and repaired at all of them at
+# once. A single corner, as for a timing view, is read without corner names.
+proc read_libraries {{corners {}}} {
     global platform vt_flavours macro_masters
+    if {$corners eq ""} {
+        set corners [expr {[info exists ::timing_corners] ? $::timing_corners : "SS"}]
+    }
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt $vt_flavours {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -19,18 +24,34 @@ proc read_libraries {{corner SS}} {
         read_lef $lef
     }
 
-    # Slow corner unless asked, every flavour the netlist may hold
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach file [corner_libraries $corner] {
+            read_liberty {*}$option $file
+        }
+    }
+}
+
+# Every flavour the netlist may hold. The fakeram views are typical only and serve every corner.
+proc corner_libraries {corner} {
+    global platform vt_flavours macro_masters
+    set files {}
     foreach vt $vt_flavours {
         foreach group {SIMPLE AO OA INVBUF SEQ} {
-            read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]
+            # FF has a second, later SIMPLE release beside the one that sign-off reads
+            lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]] 0]
         }
     }
     foreach master $macro_masters {
-        read_liberty $platform/lib/NLDM/$master.lib
+        lappend files $platform/lib/NLDM/$master.lib
     }
     foreach lib [flow_env_list FLOW_BLOCK_LIB] {
-        read_liberty [string map [list _SS.lib _$corner.lib] $lib]
+        lappend files [string map [list _SS.lib _$corner.lib] $lib]
     }
+    return $files
 }
 
 proc flow_env_list {name} {
@@ -63,9 +84,9 @@ proc check_constraints {} {
 # STAGES
 # Behind the clock tree the SDC is read with the tree marked built, so that port delays count
 # from the mean clock arrival at the registers.
-proc open_stage {name {corner SS}} {
+proc open_stage {name {corners {}}} {
     global results
-    read_libraries $corner
+    read_libraries $corners
     read_db $results/$name.odb
     set ::clock_tree_built [expr {[string index $name 0] >= 4}]
     read_constraints
@@ -250,6 +271,19 @@ proc report_level_utilisation {} {
         set share [report_utilisation column $box $blocks]
     }
     return $share
+}
+
+# Worst setup and hold end and the clock arrivals at each corner of the session
+proc report_corners {} {
+    if {![info exists ::timing_corners] || [llength $::timing_corners] < 2} {
+        return
+    }
+    foreach corner $::timing_corners {
+        puts "corner $corner"
+        report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+        report_clock_latency -scenes $corner -digits 1
+    }
 }
 
 proc report_timing_summary {file} {

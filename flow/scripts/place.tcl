@@ -9,6 +9,12 @@ global_placement -timing_driven -density $place_density -skip_io
 source $flow_dir/scripts/scan_stitch.tcl
 check_constraints
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so that the block's pins see one known cell.
+if {[info exists port_buffers] && $port_buffers} {
+    buffer_ports -inputs -outputs
+}
+
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design

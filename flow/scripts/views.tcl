@@ -6,7 +6,7 @@ set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_VIEW_STAGE)
 open_stage $stage $corner
 if {[string match 6_* $stage]} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_spef $results/$stage.spef
 } else {
     estimate_parasitics -placement
 }
