@@ -21,13 +21,33 @@ rows use ideal clocks. Area is standard-cell area without fill.
    * - cp-01
      - partition
      - detailed route
-     - +30.6 placed, +91.1 extracted
+     - +30.6 placed, +22.0 extracted
      - 0
-     - -15.9 (input ports)
+     - -4.5 at FF (input ports)
      - 1 gcell edge
      - 0
      - not recorded
      - 53.0%
+   * - cp-02
+     - partition
+     - final, GDS, sign-off of layout and timing
+     - +34.1 (sign-off SS)
+     - 0
+     - +9.4 (sign-off FF)
+     - 0
+     - 0
+     - 3,125.5
+     - 53.3%
+   * - cp-03
+     - partition
+     - whole sign-off, OPEN (record)
+     - +24.5 (sign-off SS)
+     - 0
+     - +12.5 (sign-off FF)
+     - 0
+     - 0
+     - 3,164.2
+     - 53.6%
    * - ec-01
      - top
      - placement (tree tried)

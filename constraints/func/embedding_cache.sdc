@@ -7,7 +7,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Functional mode holds scan_en low. The flow reads this file with SDC_SCAN_EN_FREE=1 instead,
 # so that shift paths get hold repair in the same run.
-if {!([info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE))} {
+set scan_en_free [expr {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)}]
+if {!$scan_en_free} {
     # scan_en is 0 in functional mode
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -40,7 +41,19 @@ set_output_delay {*}$core -max 500 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # REGISTER PORT
+# Synthesis keeps only the write data bits that some register uses, and the others drive
+# nothing in the netlist. Behind the tree a delay against a reference pin makes such a port an
+# unconstrained endpoint, so those bits get no delay there.
 set inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set loaded {}
+    foreach port $inputs {
+        if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
+            lappend loaded $port
+        }
+    }
+    set inputs $loaded
+}
 set outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$port_side -max 2500 $inputs
 set_input_delay {*}$port_side -min 0 $inputs
@@ -59,6 +72,20 @@ set_input_delay {*}$port_side -max [expr {0.4 * 5000}] [get_ports {scan_in[8]}]
 set_input_delay {*}$port_side -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$port_side -max [expr {0.4 * 5000}] [get_ports {scan_out[8]}]
 set_output_delay {*}$port_side -min 0 [get_ports {scan_out[8]}]
+
+# A free scan_en also reaches the SE pins of the cfg_clk flops, so the flow times it against
+# cfg_clk as well. It is a static test signal that the tester sets long before the clocks run,
+# so the pairs of one clock's delay and the other clock's flops are no crossing and are cut.
+# Each clock's own delay still bounds every path from scan_en. Sign-off holds scan_en by case
+# analysis in both modes and never reads this part.
+if {$scan_en_free} {
+    set_input_delay {*}$port_side -max [expr {0.4 * 5000}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$port_side -min 0 -add_delay [get_ports scan_en]
+    # scan_en is static: a clk launch into cfg_clk flops is no crossing
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+    # scan_en is static: a cfg_clk launch into clk flops is no crossing
+    set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # ASYNCHRONOUS RESETS
 # An input delay of 0 keeps the synchronizers' first stages from counting as unconstrained

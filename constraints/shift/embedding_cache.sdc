@@ -24,7 +24,18 @@ set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # CFG_CLK PORTS
+# Write data bits that no register uses drive nothing in the netlist, and a delay against a
+# reference pin would make them unconstrained endpoints behind the tree.
 set inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set loaded {}
+    foreach port $inputs {
+        if {[llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]} {
+            lappend loaded $port
+        }
+    }
+    set inputs $loaded
+}
 set outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$port_side -max $budget $inputs
 set_input_delay {*}$port_side -min 0 $inputs

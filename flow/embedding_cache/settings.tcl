@@ -1,6 +1,8 @@
 # LIBRARIES
 set vt_flavours {R L SL}
 set macro_masters {fakeram_256x128}
+# Setup is repaired at SS and hold at every corner, so the fast corner is loaded beside it.
+set timing_corners {SS FF}
 
 # FLOORPLAN
 # Utilisation is counted over the column between the partition pairs.
@@ -68,12 +70,25 @@ set sync_instances {*u_acknowledge_sync *u_request_sync u_core_reset u_port_rese
 
 # PLACEMENT
 set place_density 0.62
+set port_buffers 1
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 50
+set cts_max_sink_slew 50    ;# at SS, so that the typical corner stays under 60 ps
+set partition_h_buffer BUFx12_ASAP7_75t_L
+set ram_clock_buffer BUFx8_ASAP7_75t_L
+set arm_delay_buffer BUFx4_ASAP7_75t_L
+set arm_step 35             ;# delay that one arm buffer adds, ps
+# Insertion of the partition's own tree at SS: max_clock_tree_path of its routed view at the
+# 20 ps edge that an arm buffer gives its pin
+set partition_insertion 187
 set hold_margin 2
+
+# ROUTE
+# Hold is repaired once more on extracted wires, and the new cells are routed as an ECO.
+set routed_repair 1
 
 # FILL
 # Each Vt flavour needs its own fillers, in every size.

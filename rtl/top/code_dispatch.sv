@@ -67,9 +67,11 @@ module code_dispatch (
   end
 
   // The row select does not wait for the tag compare: a missing lookup leaves
-  // way_row at zero and code_valid low.
+  // way_row at zero and code_valid low. It follows queue_idle rather than bypass_open, so the
+  // credit counts stay off the 128-bit select. The two differ only in cycles that leave
+  // code_valid low, whose row the partitions ignore.
   always_ff @(posedge clk) begin
-    if (bypass_open) begin
+    if (queue_idle) begin
       code_index <= way_row;
       code_slot <= compare_table_slot;
       code_last <= compare_last;

@@ -38,7 +38,8 @@ module tag_pipeline (
 
   logic         compare_valid;
   logic         compare_resident;
-  logic [3:0]   way_match;
+  logic [23:0]  way_tag [4][4];      // compare_key[31:8] for each quarter of the row and each way
+  logic [3:0]   way_match [4];
   logic         hit;
   logic [127:0] row_word [4];
 
@@ -62,19 +63,30 @@ module tag_pipeline (
     compare_table_slot <= slice_table_slot;
   end
 
+  // Each quarter of the row select has its own copy of the key and of the tag compare. This
+  // keeps compare_key, which is placed near the merge entries, off the path, and cuts the
+  // fanout of each way match from 256 to 64.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++)
+      for (int w = 0; w < 4; w++)
+        way_tag[q][w] <= slice_key[31:8];
+  end
+
   assign compare_lookup = compare_valid & compare_resident;
   assign compare_skip = ~compare_resident;
 
   // TAG COMPARE AND WAY SELECT
   always_comb begin
     way_row = '0;
-    for (int w = 0; w < 4; w++) begin
-      way_match[w] = compare_lookup & tag_word[32*w+31] & (tag_word[32*w +: 24] == compare_key[31:8]);
-      way_row = way_row | ({128{way_match[w]}} & row_word[w]);
+    for (int q = 0; q < 4; q++) begin
+      for (int w = 0; w < 4; w++) begin
+        way_match[q][w] = compare_lookup & tag_word[32*w+31] & (tag_word[32*w +: 24] == way_tag[q][w]);
+        way_row[32*q +: 32] = way_row[32*q +: 32] | ({32{way_match[q][w]}} & row_word[w][32*q +: 32]);
+      end
     end
   end
 
-  assign hit = |way_match;
+  assign hit = |way_match[0];
   assign bypass_take = compare_valid & bypass_open & (hit | compare_skip);
 
   // ENQUEUE STAGE

@@ -1,0 +1,158 @@
+# MACRO AND PARTITION CLOCK PINS
+# The RAMs and the partitions come off the clock net while the register tree is built, so that
+# the tree builder does not put them on a macro tree of their own.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set ram_clock_pins {}
+set partition_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[string match fakeram* [$master getName]]} {
+        lappend ram_clock_pins $iterm
+    } else {
+        lappend partition_clock_pins $iterm
+    }
+}
+foreach iterm [concat $ram_clock_pins $partition_clock_pins] {
+    $iterm disconnect
+}
+puts "clock: [llength $ram_clock_pins] RAM and [llength $partition_clock_pins] partition clock pins held back"
+
+# REGISTER TREE
+set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
+clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -apply_ndr root_only
+
+# TRUNK
+# A buffered trunk runs from the clk pin at the south edge to the die centre, and the register
+# tree hangs from its end, so that the partitions and the column share it.
+set core [$block getCoreArea]
+set centre_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
+set centre_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+# The tree builder's root buffer moves from the clk pin to the trunk's end.
+set roots [$clock_net getITerms]
+if {[llength $roots] != 1} {
+    error "clk drives [llength $roots] pins after the register tree, not its root buffer alone"
+}
+set register_root [[lindex $roots 0] getInst]
+set trunk_south [insert_buffer -buffer_cell $cts_root_buffer -net [get_nets clk] \
+    -location [list $pin_x [expr {[microns [$core yMin]] + 2.0}]] -buffer_name clk_trunk_south -net_name clk_trunk]
+set trunk_net [[$trunk_south findITerm Y] getNet]
+set trunk_centre [insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$trunk_net getName]] \
+    -location [list $centre_x $centre_y] -buffer_name clk_trunk_centre -net_name clk_centre]
+set centre_net [[$trunk_centre findITerm Y] getNet]
+$register_root setLocation [ord::microns_to_dbu [expr {$centre_x + 3.0}]] [ord::microns_to_dbu $centre_y]
+
+# PARTITION H
+# Each side of the column gets a buffer at the die centre's height and one in front of each
+# partition clock pin, at the middle of the partition's inner edge.
+foreach iterm $partition_clock_pins {
+    $iterm connect $centre_net
+}
+foreach side {west east} {
+    set pins {}
+    set x {}
+    foreach iterm $partition_clock_pins {
+        set box [[$iterm getInst] getBBox]
+        set inner_west [expr {[microns [$box xMin]] > $centre_x}]
+        if {($side eq "west") != $inner_west} {
+            lappend pins $iterm
+            set x [expr {$inner_west ? [microns [$box xMin]] - 3.0 : [microns [$box xMax]] + 3.0}]
+        }
+    }
+    set pin_names [lmap iterm $pins {format "%s/clk" [[$iterm getInst] getName]}]
+    insert_buffer -buffer_cell $partition_h_buffer -load_pins [get_pins $pin_names] \
+        -location [list $x $centre_y] -buffer_name clk_partition_$side -net_name clk_partition_$side
+    foreach iterm $pins {
+        set arm_y [microns [lindex [$iterm getAvgXY] 2]]
+        set name [[$iterm getInst] getName]
+        insert_buffer -buffer_cell $partition_h_buffer -load_pins [get_pins $name/clk] \
+            -location [list $x $arm_y] -buffer_name clk_$name -net_name clk_$name
+    }
+}
+
+# ARM DELAY
+# The partitions' flops are reached at the pin's arrival plus the partition's own tree
+# (partition_insertion). While they would still come more than half a buffer ahead of the column's
+# flops, each arm gets one more buffer in front of its pin.
+proc mean_late_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set flop_clock_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend flop_clock_pins $pin
+    }
+}
+set partition_pins [get_pins [lmap iterm $partition_clock_pins {format "%s/clk" [[$iterm getInst] getName]}]]
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set lag [expr {[mean_late_arrival $flop_clock_pins] - [mean_late_arrival $partition_pins] - $partition_insertion}]
+    puts [format "clock: column flops %.1f ps later than partition flops" $lag]
+    if {$lag < $arm_step / 2} {
+        break
+    }
+    foreach iterm $partition_clock_pins {
+        set name [[$iterm getInst] getName]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell $arm_delay_buffer -load_pins [get_pins $name/clk] \
+            -location [list [microns $x] [microns $y]] -buffer_name clk_${name}_delay -net_name clk_${name}_delay
+    }
+}
+
+# RAM CLOCK PINS
+# A RAM clock pin loads about as much as fifty flops, so each RAM gets a leaf buffer of its own
+# beside the pin. It is fed from the net above the nearest ungated leaf buffer, which puts the
+# RAM at the leaves' level of the register tree.
+set ungated {}
+set pending [list [[$register_root findITerm Y] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend ungated $inst
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+set leaves {}
+foreach inst $ungated {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+foreach iterm $ram_clock_pins {
+    lassign [lrange [$iterm getAvgXY] 1 2] ram_x ram_y
+    set nearest {}
+    set best 1e12
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set parent [[$nearest findITerm A] getNet]
+    $iterm connect $parent
+    set name [[$iterm getInst] getName]
+    set side [expr {[[$iterm getInst] getOrient] in {R180 MY} ? 2.0 : -2.0}]
+    insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins $name/clk] \
+        -location [list [expr {[microns $ram_x] + $side}] [microns $ram_y]] \
+        -buffer_name clk_[string map {. _ / _} $name] -net_name clk_[string map {. _ / _} $name]
+}
