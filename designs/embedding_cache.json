@@ -57,7 +57,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=model_cases +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -258,6 +258,9 @@ module embedding_cache_tb;
 
   // RESET TRACKING
   int  reset_events = 0;
+  int  release_cycle = 0;
+  real last_rise_time = 0.0;
+  int  claimed_fills[$];
   int  core_low_edges = 0;
   int  core_release_edges = 1000000;
   bit  core_reset_acted = 1'b0;
@@ -661,6 +664,7 @@ module embedding_cache_tb;
     bit miss_transfer;
     bit pool_transfer;
     cycle++;
+    last_rise_time = $realtime;
     lookup_history[cycle % 16] = model_lookups;
 
     // RESET TRACKING
@@ -669,6 +673,7 @@ module embedding_cache_tb;
       core_release_edges = 0;
       if (core_low_edges == 1) begin
         reset_events++;
+        claimed_fills.delete();
         model_active = 1'b0;
         restart_model();
         lookup_queue.delete();
@@ -682,6 +687,7 @@ module embedding_cache_tb;
     end else begin
       if (core_low_edges > 0) begin
         core_release_edges = 0;
+        release_cycle = cycle;
         restart_model();
         for (int i = codebook_recent.size() - 1; i >= 0; i--)
           if (int'(codebook_recent[i].sent) >= replay_from)
@@ -701,6 +707,21 @@ module embedding_cache_tb;
     ready_low_judged = (!rst_n && core_low_edges >= 4) || (core_reset_acted && rst_n && core_release_edges <= SWEEP_CYCLES);
     if (core_reset_acted)
       first_reset_done = 1'b1;
+
+    // FILL WRITER GAPS
+    // Every row fill that claims a miss request closes the lookup port for the transfers at F+2
+    // and F+3 and the fill port for those at F+1 to F+4.
+    while (claimed_fills.size() > 0 && cycle > claimed_fills[0] + 4)
+      void'(claimed_fills.pop_front());
+    if (rst_n && core_low_edges == 0)
+      foreach (claimed_fills[i]) begin
+        if ((cycle == claimed_fills[i] + 2 || cycle == claimed_fills[i] + 3) && lookup_ready !== 1'b0)
+          fail($sformatf("lookup_ready %b at edge F+%0d of the row fill claimed at edge %0d", lookup_ready,
+                         cycle - claimed_fills[i], claimed_fills[i]));
+        if (cycle > claimed_fills[i] && fill_ready !== 1'b0)
+          fail($sformatf("fill_ready %b at edge F+%0d of the row fill claimed at edge %0d", fill_ready,
+                         cycle - claimed_fills[i], claimed_fills[i]));
+      end
 
     // OUTPUTS IN AND AFTER RESET
     if (first_reset_done) begin
@@ -750,8 +771,11 @@ module embedding_cache_tb;
     if (fill_transfer) begin
       case (fill_kind_driven)
         FILL_ROW:
-          if (model_active)
+          if (model_active) begin
+            if (rst_n && noc_requests.size() > 0)
+              claimed_fills.push_back(cycle);
             accept_row_fill();
+          end
         FILL_CODEBOOK:
           if (codebook_queue.size() > 0)
             accept_codebook_write(codebook_queue.pop_front());
@@ -1310,6 +1334,7 @@ module embedding_cache_tb;
   endtask
 
   `include "embedding_cache_tests.svh"
+  `include "embedding_cache_model_cases.svh"
 
   // MAIN
   initial begin
@@ -1323,6 +1348,7 @@ module embedding_cache_tb;
       "review_ports": run_review_ports();
       "resets": run_resets();
       "random": run_random();
+      "model_cases": run_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin

@@ -1,0 +1,38 @@
+# OWN CHECKS
+# Structure checks that sign-off does not make. Each fails when it cannot run.
+CHECK_DIR     := $(BUILD)/checks
+CHECK_THREADS ?= 2
+
+.PHONY: checks check-scan check-scan-partition check-scan-top check-control-x
+
+checks: check-scan check-control-x
+
+# SCAN SHIFT
+# Placed netlists with their stitched chains, cells modelled from the kit's Liberty. The top
+# runs with the partition's own netlist in each of its four instances.
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	VERILATE="$(VERILATE)" python3 tests/scripts/scan_shift.py --top codebook_partition \
+	  --netlist $(BUILD)/codebook_partition/3_place.v --chains $(BUILD)/codebook_partition/scan_chains.rpt \
+	  --out $(CHECK_DIR)/scan/codebook_partition
+
+check-scan-top:
+	VERILATE="$(VERILATE)" python3 tests/scripts/scan_shift.py --top embedding_cache \
+	  --netlist $(BUILD)/embedding_cache/3_place.v --chains $(BUILD)/embedding_cache/scan_chains.rpt \
+	  --block codebook_partition --block-netlist $(BUILD)/codebook_partition/3_place.v \
+	  --block-chains $(BUILD)/codebook_partition/scan_chains.rpt --out $(CHECK_DIR)/scan/embedding_cache
+
+# CONTROL OUTPUTS FROM AN ALL-X START
+# Four-state RTL of both levels. CONTROL_X_RTL can name another copy of the sources.
+CONTROL_X_RTL ?= $(BENCH_RTL)
+CONTROL_X_DIR := $(CHECK_DIR)/control_x
+
+check-control-x: $(BENCH_CELLS)
+	mkdir -p $(CONTROL_X_DIR)
+	printf '%s\n' $(CONTROL_X_RTL) $(BENCH_CELLS) rtl/macros/fakeram_256x128.v rtl/macros/fakeram7_128x64.v \
+	  tests/scripts/control_x_check.sv > $(CONTROL_X_DIR)/files.f
+	@timeout 600 $(SIM) -f $(CONTROL_X_DIR)/files.f --top control_x_check --seed 1 --threads $(CHECK_THREADS) \
+	  > $(CONTROL_X_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -v -e '^- ' -e '^$$' $(CONTROL_X_DIR)/sim.log | tail -n 6; \
+	  [ $$status -eq 0 ] && grep -v -e '^- ' -e '^$$' $(CONTROL_X_DIR)/sim.log | tail -n 1 | grep -qx 'XCHECK PASS'
