@@ -58,5 +58,55 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - not run
      - not recorded
      - 57.5% column
+   * - ec-02
+     - top
+     - placement
+     - +0.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,007
+     - 57.4% column
+   * - ec-03
+     - top
+     - placement
+     - -43.9
+     - -43.9
+     - not run
+     - not run
+     - not run
+     - 4,193
+     - 57.4% column
+   * - ec-04
+     - top
+     - final
+     - +40.2 (placed -11.4)
+     - 0
+     - -3.6 (FF)
+     - 0 on real tracks
+     - 0
+     - 4,308
+     - 58.0% column
+   * - ec-05
+     - top
+     - final
+     - +40.2 (placed -11.4)
+     - 0
+     - +6.8 (FF)
+     - 0 on real tracks
+     - 0
+     - 4,393
+     - 58.5% column
+   * - ec-06
+     - top
+     - final
+     - +39.8 (placed -48.0)
+     - 0
+     - +7.8 (FF)
+     - 0 on real tracks
+     - 0
+     - 4,512
+     - 59.1% column
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.

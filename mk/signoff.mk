@@ -1,0 +1,40 @@
+# SIGN-OFF
+# Every level from synthesis to GDS, the sign-off command on each, then the project's own checks.
+# Use make -k signoff to see every failure of one pass.
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_OUT     := $(BUILD)/signoff
+FLAT_MODES      := func shift
+FLAT_CORNERS    := SS FF
+
+.PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks
+
+signoff: signoff-codebook_partition signoff-embedding_cache flat-timing own-checks
+
+signoff-codebook_partition: gds-codebook_partition views-codebook_partition
+	signoff run signoff/codebook_partition.toml -j $(SIGNOFF_JOBS)
+
+signoff-embedding_cache: signoff-codebook_partition gds-embedding_cache
+	signoff run signoff/embedding_cache.toml -j $(SIGNOFF_JOBS)
+
+# FLAT TIMING
+# The top with each partition copy from the partition's own sign-off netlist and parasitics.
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/embedding_cache \
+	  FLAT_PARTITION=$(SIGNOFF_OUT)/codebook_partition FLAT_REPORT=$(BUILD)/flat/$$mode.$$corner \
+	  $(STA) -threads $(FLOW_THREADS) -no_splash -exit signoff/scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -h '^flat \|Error\|error' $(BUILD)/flat/$$mode.$$corner.log | head -3; \
+	done; done; \
+	exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not measure: the SLVT share, flat timing, scan shift and unknown
+# control outputs after reset.
+vt-share:
+	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/codebook_partition/layout/final.v
+	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/embedding_cache/layout/final.v
+
+own-checks: vt-share checks

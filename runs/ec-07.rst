@@ -1,0 +1,27 @@
+ec-07: placement with the pins weighed, stopped at global route
+================================================================
+
+Global placement of the top had run with the pins left out of its first pass. Weighing the nets to
+the fixed pins instead took the placed setup slack from -48.0 ps (ec-06) to -8.0 ps, and the worst
+end became the free ``scan_en`` pin of ``u_partition_2``. Column utilisation was 56.7% after
+placement.
+
+Global routing then failed on the west channel::
+
+   [WARNING GRT-1285] 636 nets must cross the edge of the area from (0.0, 0.0) to (178.4, 217.3) um,
+   but at these settings the router counts 525 tracks across it, so the route can't finish.
+   Macros there: u_partition_0, u_partition_1.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With the pins weighed, the lookup slice and the four copies of the tag key settle at the west edge,
+so their fan-out to the column crosses the channel as well as the 325 port nets. We went back to
+ec-06's placement for this round. Keeping the better placement needs the slice's outputs kept in
+the column or a wider channel, and that is still open.
+
+==================  ==========  ==========
+placement           ec-06       ec-07
+==================  ==========  ==========
+setup WNS (SS)      -48.0 ps    -8.0 ps
+nets across west    routed      636 for 525 tracks
+global route        passed      failed
+==================  ==========  ==========
