@@ -123,7 +123,10 @@ Fills return in the order of the miss requests, exactly one for each. The fill w
 row into every queue slot waiting on its entry and, unless the entry is stale, into the victim
 way of the set. The victim is the lowest invalid way, or else the way given by the two low bits
 of a free-running 16-bit LFSR (x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1,
-reset to 0xACE1). We use an LFSR because a single-port tag RAM cannot take a replacement update
+reset to 0xACE1). The LFSR holds 0xACE1 while the core's synchronized reset is asserted and then
+shifts left on every ``clk`` edge, bit 0 taking the XOR of bits 15, 13, 12 and 10. The victim way
+number is LFSR bits [1:0] as they stand in the cycle that ends with the tag write at edge F+4. We
+use an LFSR because a single-port tag RAM cannot take a replacement update
 on every hit. The macros have no write mask, so the tag update is a read-modify-write of the set's
 word.
 
@@ -527,8 +530,14 @@ of partition ``p`` is connected from ``scan_in[2p+c]`` to ``scan_out[2p+c]``, an
 the top's share of chain ``2p+c`` ahead of it. Shift runs at 100 MHz.
 
 A scan shift simulation through every chain and a short four-state simulation, in which no control
-output is unknown after reset, are the project's own checks of the structure. Neither has been run
-yet.
+output is unknown after reset, are the project's own checks of the structure (``make checks``).
+On the stitched netlists of runs cp-03 and ec-06 the scan check flushed 160 bits through every
+chain, allowing for the inversion at each ``SDFHx*`` stage: the partition's chains have 1,471 and
+1,472 stages, and the top's nine have 2,326 to 2,328 stages each for chains 0 to 7 (partition
+chain included) and 60 for chain 8. The four-state run from an all-X start judged 455 ``clk``
+and 80 ``cfg_clk`` edges after the resets and found no unknown control output. Each check was
+also run on a broken input (a scan input tied low, a chain one flop short, a control register
+without its reset) and failed there.
 
 Protocol models
 ---------------

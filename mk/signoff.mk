@@ -38,3 +38,10 @@ vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/embedding_cache/layout/final.v
 
 own-checks: vt-share checks
+
+# README PICTURE
+# A small picture of the routed top for the README, drawn from the final layout.
+.PHONY: readme-picture
+readme-picture: picture-embedding_cache
+	mkdir -p doc/images
+	cp $(BUILD)/embedding_cache/final.png doc/images/embedding_cache.png

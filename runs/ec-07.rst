@@ -14,9 +14,9 @@ Global routing then failed on the west channel::
    [ERROR GRT-0116] Global routing finished with congestion.
 
 With the pins weighed, the lookup slice and the four copies of the tag key settle at the west edge,
-so their fan-out to the column crosses the channel as well as the 325 port nets. We went back to
-ec-06's placement for this round. Keeping the better placement needs the slice's outputs kept in
-the column or a wider channel, and that is still open.
+so their fan-out to the column crosses the channel as well as the 325 port nets. The next runs keep the
+pins out of the first pass (ec-08). Weighing the pins needs the slice's outputs kept in the column
+or a wider channel, and that is still open.
 
 ==================  ==========  ==========
 placement           ec-06       ec-07

@@ -56,7 +56,17 @@ reason = "held while the acknowledge is high, and captured when the synchronized
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_partition_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the stitching drives each partition's scan inputs from the top's chains, and the partition's own equivalence run shows that it ignores them while scan_en is 0"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]",
+         "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+         "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+         "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "no writable register bit lies in bits 4 to 30 (the register map of the interface specification), so these write data bits are never stored"

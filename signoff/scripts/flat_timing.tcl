@@ -40,8 +40,8 @@ read_sdc constraints/$mode/embedding_cache.sdc
 set_propagated_clock [all_clocks]
 
 # REPORTS
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold.rpt
 report_clock_skew > $report.skew.rpt
