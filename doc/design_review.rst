@@ -8,9 +8,9 @@ fix column says what was built.
 
 The bench runs are named by their ``+test`` argument. Nine exist, and all nine pass:
 ``+test=workload``, ``+test=review_cache``, ``+test=review_ports``, ``+test=resets`` (seeds 1
-and 2) and ``+test=random`` (seeds 1 to 4). The flow runs are cp-01 (partition, to detailed route)
-and ec-01 (top, placement). Their timing figures are estimates, because the SRAM Liberty is
-typical only. Rows R10, R12 and S2 are not yet covered by any run, and R11 and S1 only in part.
+and 2), ``+test=random`` (seeds 1 to 4) and ``+test=model_cases``. The flow runs are cp-01 to cp-03
+(partition) and ec-01 to ec-09 (top). Their timing figures are estimates, because the SRAM Liberty is
+typical only. Row R12 is covered by a run that still misses the skew limit.
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +98,24 @@ typical only. Rows R10, R12 and S2 are not yet covered by any run, and R11 and S
      - high
      - Column sized from the top's flop count. At 8,586 flops it came out 98.39 um wide, on a
        die of 449.44 x 213.57 um. The receive buffers were then halved, removing 2,048 flops.
-     - not yet covered. In ec-01 the column was at 54.7% at floorplan and 57.5% placed, against
-       54%, before the receive buffers were halved.
+     - ec-08: column 90.72 x 215.19 um at 54.7% at floorplan, 58.4% at the end, with the
+       receive buffers halved (6,906 flops). The floorplan check holds the start figure in CI.
    * - R11
      - Macro pins are on the left long side, not a short one, so a 62 um column cannot hold the
        pin channels and the strips for the partition pins.
      - high
      - Macros upright, MX in the south tier and R0 in the north, with a macro-free strip along
        each side of the column. Banks in mirrored pairs sharing pin channels.
-     - cp-01 for the partition (routed with 0 DRC and 1 gcell edge of overflow). Not yet covered
-       for the top, which has not been routed.
+     - cp-03 for the partition and ec-08 for the top: both route with no router violation.
+       ec-07 showed the west channel overflowing when the placer weighs the pins.
    * - R12
      - Macro clock pins joined after the tree is built. 25 fF each slows a balanced leaf by about
        40 ps and nears the slew limit.
      - high
      - Every macro clock pin is a sink of the register tree from the start.
-     - not yet covered. The top's clock-tree runs are still to come. A first top tree tried in
-       ec-01 gave 704 to 836 ps of insertion against 600 ps.
+     - ec-06 and ec-08: the RAM clock pins are hung on the register tree with a leaf buffer
+       each. Flat timing on cp-03 and ec-08 gives 289.5 to 401.4 ps of insertion over every flop
+       and macro pin, but 111.9 ps of skew against 100 ps, which stays open.
    * - R13
      - Latency counted to the first adder stage. Dimensions 2 and 3 are written a cycle later, so
        the one-cycle reserve is not there.
@@ -130,15 +131,16 @@ typical only. Rows R10, R12 and S2 are not yet covered by any run, and R11 and S
      - ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are registered in ``cfg_clk``
        flops at the port, and the crossing starts from them. The address and data paths into
        ``clk`` are bounded to one ``clk`` period.
-     - ``+test=review_ports`` (sixteen accesses with address and data 0.1 to 2.5 ns late). The
-       sign-off crossing check has not been run in a whole sign-off run.
+     - ``+test=review_ports`` (sixteen accesses with address and data 0.1 to 2.5 ns late), and
+       the crossing and constrained checks of the top's whole sign-off run (ec-08), which pass.
    * - S2
      - The top's IR analysis sees no load from the partitions, so the drop in M8, M9 and the vias
        caused by partition current is counted at neither level.
      - medium
      - At the top the sign-off command gives each copy of a hardened partition the power of the
        partition's own sign-off run, drawn at its M6 supply pins. We rely on that default.
-     - not yet covered. The top's IR check has not been run.
+     - ec-08: the top's IR check passes at 1.70% (limit 2%) with each partition counted at the
+       73.1 mW of its own run (cp-03, 0.46% inside), 2.16% in all against 3%.
    * - S3
      - ``code_`` and ``result_`` as valid/ready pairs registered on both sides lose rows when a
        partition's queue fills, because the top's copy of ready lags.

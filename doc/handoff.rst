@@ -60,5 +60,10 @@ figure so far are estimates, because the SRAM Liberty of the kit is typical only
 Sign-off state
 --------------
 
-No whole sign-off run has completed at either level, so the design is not signed off. This section
-is filled in from the first ``make signoff`` run.
+The design is not signed off. The partition's whole run (cp-03) gives SIGNOFF PASS with setup
++24.5 ps at SS, hold +12.5 ps at FF and 0.46% of IR drop. The top's whole run (ec-08) passes 23
+of its 30 checks and fails on setup (-69.7 ps at SS) and slew at five pooled-output registers, on
+two DRC rules of its grid's via stacks, and on its record. Flat timing over both levels gives
+-70.3 ps of setup and 111.9 ps of clock skew. The open items and their causes are in the sign-off
+pending list, and the hand-off views are therefore those of the best routed databases, cp-03 and
+ec-08.

@@ -40,7 +40,7 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 53.3%
    * - cp-03
      - partition
-     - whole sign-off, OPEN (record)
+     - whole sign-off, OPEN (record); PASS after recording
      - +24.5 (sign-off SS)
      - 0
      - +12.5 (sign-off FF)
@@ -108,5 +108,35 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0
      - 4,512
      - 59.1% column
+   * - ec-07
+     - top
+     - global route (failed: west channel)
+     - -8.0 (placed)
+     - not recorded
+     - not run
+     - 636 nets for 525 tracks
+     - not run
+     - not recorded
+     - 56.7% column
+   * - ec-08
+     - top
+     - whole sign-off, FAIL
+     - -69.7 (sign-off SS)
+     - -132.5
+     - +6.2 (sign-off FF)
+     - 0
+     - 0 router, 5,631 deck markers
+     - 4,237.7
+     - 58.4% column
+   * - ec-09
+     - top
+     - detailed route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 43 to 66 router
+     - not recorded
+     - not recorded
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.

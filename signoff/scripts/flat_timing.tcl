@@ -45,6 +45,7 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold.rpt
 report_clock_skew > $report.skew.rpt
+report_clock_latency -include_internal_latency -digits 1 > $report.latency.rpt
 
 set summary [open $report.summary w]
 puts $summary [format "flat %s %s setup_ps %.1f hold_ps %.1f" $mode $corner [expr {$setup * 1.0}] [expr {$hold * 1.0}]]

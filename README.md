@@ -12,17 +12,32 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Top layout](doc/images/embedding_cache.png)
 
-The top after routing (run TOP_RUN, drawn by `make readme-picture`): the west pair of partitions
+The top after routing (run ec-08, drawn by `make readme-picture`): the west pair of partitions
 with the lookup and output buses in the channel between them, the central column of row and tag
 RAMs, and the east pair.
 
 ## Targets and results
 
-**The design is not signed off.** SIGNOFF_STATE
+**The design is not signed off.** The partition gives SIGNOFF PASS (run cp-03). The top's whole
+sign-off run (ec-08) fails on setup (-69.7 ps at SS) and slew at five pooled-output registers whose
+nets come out long across the west channel, on M7 width and V6 spacing markers of the top grid's
+via stacks, and on its record row; 23 of its 30 checks pass. Flat timing over both levels shows the
+same setup miss, and 111.9 ps of clock skew across the hierarchy against 100 ps. RTL freeze is not declared, because the output path's fix may touch the RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-TABLE_ROWS
+| core clock at SS, 0.63 V, 100 C | 0.909 ns, setup slack >= 0 | partition +24.5 ps; top -69.7 ps; flat -70.3 ps | cp-03, ec-08, flat timing |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +12.5 ps; top +6.2 ps; flat +6.2 ps (FF) | cp-03, ec-08, flat timing |
+| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 (498 rows per 1,000 cycles) | bench `+test=workload` |
+| hit latency to the last accumulator write | <= 9 cycles | 8 | bench `+test=workload` |
+| clock insertion, pin to every flop and macro | <= 600 ps | 289.5 to 401.4 ps at SS (latest: a row RAM's clock pin) | flat timing on cp-03 and ec-08 |
+| skew across the hierarchy | <= 100 ps | 111.9 ps at SS, missed by 11.9 ps (partition flops early, row RAM pins late) | flat timing on cp-03 and ec-08 |
+| SLVT share of cells | <= 28% | partition 8.2%, top 9.0% | `make vt-share` on cp-03, ec-08 |
+| static IR drop | 1% partition, 2% top (3% in all) | 0.46%, 1.70% with each partition at 73.1 mW | cp-03, ec-08 |
+| utilisation at the start | 52% partition, 54% top column | 52.2% (cp-01) and 54.7% (ec-08) at floorplan, 53.6% and 58.4% at the end | cp-01, cp-03, ec-08 |
+| channels between partitions | <= 12 um | 12 um | flow settings |
+| cells | about 24,000 a partition, 16,000 top | 21,227 and 15,745 (100,639 in all) | first synthesis, ec-08 |
+| DRC and LVS | no class beyond a stock block's | partition clean; top LVS clean, 2 deck rules open | cp-03, ec-08 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures and causes. The run
 table and the run records are in [runs/](runs/index.rst).
