@@ -6,7 +6,7 @@ budgets. Rows R1 to R13 are the faults found, and S1 to S3 come from a second re
 plan. Every fix is in "Embedding cache specification" and "Embedding cache interface", and the
 fix column says what was built.
 
-The bench runs are named by their ``+test`` argument. Nine exist, and all nine pass:
+The bench runs are named by their ``+test`` argument. Ten exist, and all ten pass:
 ``+test=workload``, ``+test=review_cache``, ``+test=review_ports``, ``+test=resets`` (seeds 1
 and 2), ``+test=random`` (seeds 1 to 4) and ``+test=model_cases``. The flow runs are cp-01 to cp-03
 (partition) and ec-01 to ec-09 (top). Their timing figures are estimates, because the SRAM Liberty is
