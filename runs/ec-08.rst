@@ -27,3 +27,25 @@ final hold WNS      +7.8 ps     +6.7 ps
 column utilisation  59.1%       58.4%
 router violations   0           0
 ==================  ==========  ==========
+
+Whole sign-off run
+------------------
+
+The top's whole sign-off run on this layout passed 23 checks, among them lvs, routing, clocks,
+crossings, power, ir (1.70% with each partition at the 73.1 mW of its own run), bench, gatesim,
+coverage, mutants and levels. Its failures, as the report gives them::
+
+   FAIL  slack        setup/func/SS: -0.069747 ns, u_pool_gather.pool_valid$_DFFE_PP_/QN to
+                      u_pool_gather.pool_data[220]$_DFF_P_/D; 5 of 15008 endpoints miss, by 0.1325 ns in all
+   FAIL  electrical   slew/func/SS: 9 pins over; worst u_pool_gather.pool_data[220]$_DFF_P_/D 0.7219 ns (at most 0.32)
+   FAIL  drc          rule/M7.W.2: 494 of 'Max. horizontal width of M7 : 640nm'
+                      rule/V6.S.1-2-3: 5137 of 'Min. spacing between V6 : 45nm'
+   FAIL  structure    unread_input: 27 unread inputs not listed (cfg_wdata[4] to [30])
+   FAIL  equiv, rtl   macros: 8 of 1167 macro inputs differ: u_partition_*/scan_in[*]
+   ERROR record       runs/signoff.csv has no row for embedding_cache
+
+The unread write-data bits are now listed with their reason, and the partitions' scan inputs are
+held with ``scan_en`` in the equivalence checks; a run of ``equiv`` and ``structure`` alone then
+passed. The setup, slew and DRC items and the record stay open in the pending list. The DRC
+markers sit on the M6 to M9 via stacks of the top grid (for example at 183.08, 110.58 um), where
+the M7 landing of each stack is as wide as the M9 strap.
