@@ -39,6 +39,16 @@ same setup miss, and 111.9 ps of clock skew across the hierarchy against 100 ps.
 | cells | about 24,000 a partition, 16,000 top | 21,227 and 15,745 (100,639 in all) | first synthesis, ec-08 |
 | DRC and LVS | no class beyond a stock block's | partition clean; top LVS clean, 2 deck rules open | cp-03, ec-08 |
 
+Known weaknesses, besides the open items:
+
+- Three mutants survive that no port shows: a lane's first-row flag at 8 adders, an extra bank
+  enable while idle, and a head load into an empty lane head.
+- The bench's check of hits around a fill (R9) is partial, because hits within three cycles of
+  the fill sit behind the miss's output beats.
+- A register request in the two or three edges after `rst_n` falls, before the synchronized
+  reset arrives, can still be performed (stated in the interface).
+- Timing and power through the SRAMs rest on typical-only Liberty and are estimates.
+
 Open items stand in [signoff/pending](signoff/pending) with their figures and causes. The run
 table and the run records are in [runs/](runs/index.rst).
 
