@@ -42,10 +42,11 @@ signoff_step() {
 }
 
 # FUNCTION
+# Benches and their line and branch coverage (90% of each, the sign-off bar), at both levels
 step partition-bench signoff_step partition-bench signoff/codebook_partition.toml -j $THREADS \
-  --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/ci/signoff_partition
+  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_partition
 step top-bench signoff_step top-bench signoff/embedding_cache.toml -j $THREADS \
-  --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/ci/signoff_top
+  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_top
 
 # PARTITION THROUGH PLACEMENT
 step partition-synthesis make synth-codebook_partition

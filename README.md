@@ -62,7 +62,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | bench and mutants of both levels, the partition through placement, equivalence, early sign-off of both levels, floorplan targets, model tests |
+| `make ci` | bench, coverage and mutants of both levels, the partition through placement, equivalence, early sign-off of both levels, floorplan targets, model tests |
 | `make signoff` | every level from synthesis to GDS, the sign-off command on each, then flat timing and the project's own checks (`make -k` shows every failure) |
 | `make synth-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views` | one level's synthesis, layout to the final database, GDS, and the partition's abstract and timing views |
 | `make bench`, `make checks` | the testbench on the RTL; scan shift and unknown-output checks on the netlists |
