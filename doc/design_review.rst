@@ -138,7 +138,7 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
        caused by partition current is counted at neither level.
      - medium
      - At the top the sign-off command gives each copy of a hardened partition the power of the
-       partition's own sign-off run, drawn at its M6 supply pins. We rely on that default.
+       partition's own sign-off run, drawn at its M6 supply pins. The top's IR analysis uses that default.
      - ec-08: the top's IR check passes at 1.70% (limit 2%) with each partition counted at the
        73.1 mW of its own run (cp-03, 0.46% inside), 2.16% in all against 3%.
    * - S3

@@ -33,7 +33,7 @@ as built, sixteen banks on ``c[3:0]``             0.5000            0.634       
 
 The worst hit latency without bank conflict was 8 cycles in the same run, against the bound of 9.
 At four adders the model gives 0.2500 rows a cycle for both designs, and the last dimension would
-be written at edge 10, so we build eight.
+be written at edge 10, so the design is built with eight.
 
 Hand-off set
 ------------

@@ -74,7 +74,7 @@ Codebook banking
 
 A partition holds two table slots of four subvectors of 256 codes, each a 64-bit centroid. That
 is 131,072 bits. The previous plan kept them in eight 256x64 macros interleaved on ``c[2:0]``, and
-the memory release withdraws that macro. We rebank onto sixteen ``fakeram7_128x64`` macros
+the memory release withdraws that macro. They are rebanked onto sixteen ``fakeram7_128x64`` macros
 (``u_bank_0`` to ``u_bank_15``), which hold the same 131,072 bits and keep the one-cycle read, so
 capacity and latency are unchanged.
 
@@ -125,8 +125,8 @@ way of the set. The victim is the lowest invalid way, or else the way given by t
 of a free-running 16-bit LFSR (x\ :sup:`16` + x\ :sup:`14` + x\ :sup:`13` + x\ :sup:`11` + 1,
 reset to 0xACE1). The LFSR holds 0xACE1 while the core's synchronized reset is asserted and then
 shifts left on every ``clk`` edge, bit 0 taking the XOR of bits 15, 13, 12 and 10. The victim way
-number is LFSR bits [1:0] as they stand in the cycle that ends with the tag write at edge F+4. We
-use an LFSR because a single-port tag RAM cannot take a replacement update
+number is LFSR bits [1:0] as they stand in the cycle that ends with the tag write at edge F+4. An
+LFSR is used because a single-port tag RAM cannot take a replacement update
 on every hit. The macros have no write mask, so the tag update is a read-modify-write of the set's
 word.
 
@@ -265,8 +265,8 @@ shifter ORs every bit it shifts out into a sticky bit, and an exponent differenc
 saturates, since the whole significand is then in the sticky bit.
 
 "Barrel Shifter Control Mechanisms" (Motorola Technical Developments, vol. 6) sets the direction
-of one shifter by the direction of transfer and its amount from a shift count register. We use
-fixed-direction shifters instead, right shifters for alignment in stage 1 and a left shifter for
+of one shifter by the direction of transfer and its amount from a shift count register. This design
+uses fixed-direction shifters instead, right shifters for alignment in stage 1 and a left shifter for
 normalization in stage 2, because both work in the same cycle on different dimensions.
 
 Rate and latency
@@ -283,7 +283,7 @@ for this design at eight adders, with 0.634 replays a row. The two-entry lane bu
 replays. With a buffer of one entry the model gives 0.4872. The bench's workload run measures 498
 rows per 1,000 cycles.
 
-The latency bound is 9 cycles from the accepted request to the accumulators. We count it to the
+The latency bound is 9 cycles from the accepted request to the accumulators. It is counted to the
 accumulator write of the last dimension, which is edge 8 at eight adders. The testbench derives
 it from one-row bags that hit with no conflict and no older lookup waiting, as the beat-0
 transfer edge less the lookup edge less 4, the depth of the output path (edges 9 to 12). The
@@ -298,14 +298,14 @@ adders      lane takes        last dimension written     rate target
 
 At four adders a lane has one adder that takes dimensions 0 to 3 in turn. The last dimension is
 written at edge 10 and ``result_valid`` is registered at edge 11. That exceeds 9, so a four-adder
-build misses the latency bound as we count it. The sign-off goal of 450 rows per 1,000 cycles is
+build misses the latency bound as counted here. The sign-off goal of 450 rows per 1,000 cycles is
 set for eight adders, so a four-adder build would not meet it either.
 
 Sizing parameter
 ----------------
 
 ``POOL_ADDERS`` sets the adders per partition, 8 or 4. The top instantiates the partitions without
-a parameter override, so the default in ``codebook_partition`` decides. We chose 8.
+a parameter override, so the default in ``codebook_partition`` decides: 8.
 
 =============================== =================== ===================
 ``POOL_ADDERS``                 8 (chosen)          4
@@ -348,7 +348,7 @@ die                      435 x 205 um          449.44 x 213.57 um            ec-
 
 The top's 8,586 flops were counted with four receive entries a partition in ``pool_gather``
 (4,096 flops), which the estimate of 4,800 did not foresee. The column therefore came out 11 um
-wider than planned. We then halved the receive buffers to two entries a partition (section
+wider than planned. The receive buffers were then halved to two entries a partition (section
 Partition links), which removes 2,048 flops. The top has not been placed again since, so the
 column and die figures are from before that change.
 
@@ -400,8 +400,8 @@ The ``clk`` pin is at the south edge of the column. A buffered trunk runs to the
 splits into an H to the four partition clock pins, at the middle of each inner edge, and to the
 column's macros and flops. ``cfg_clk`` has its own small tree in the south of the column.
 
-The insertion limit is 600 ps from the pin to every flop and macro clock pin. We aim at 200 ps to
-the partition pins and 300 ps inside a partition, and balance the top's own sinks to the same
+The insertion limit is 600 ps from the pin to every flop and macro clock pin. The plan aims at 200 ps to
+the partition pins and 300 ps inside a partition, and balances the top's own sinks to the same
 500 ps. The remaining 100 ps is the skew allowed across both levels, so the latest sink stays at
 600 ps. Every macro clock pin (25 fF, about fifty flops' load) is a sink of the register tree from
 the start, balanced with the address and lane registers that talk to it. There are 69 of them.
@@ -542,7 +542,7 @@ without its reset) and failed there.
 Protocol models
 ---------------
 
-We model-checked the miss and fill protocol in Murphi before its RTL was written. ``make model``
+The miss and fill protocol was model-checked in Murphi before its RTL was written. ``make model``
 runs both models outside CI, each with a limit of five minutes. Each model also holds planted
 faults, chosen by its ``VARIANT`` constant, and ``make model`` checks that every planted fault
 fails on its expected property.

@@ -1,6 +1,6 @@
 # TESTBENCH
 # The runs and the file lists come from the design's JSON, so these targets run exactly what
-# sign-off runs. Our own runs need a model of the kit cells that the RTL instantiates; it is
+# sign-off runs. These runs need a model of the kit cells that the RTL instantiates; it is
 # built from the kit's Liberty into the build folder.
 BENCH_DIR     := $(BUILD)/bench
 BENCH_JSON    := designs/embedding_cache.json

@@ -18,7 +18,7 @@ repair. It found far more than the one long net of the timing report::
    [INFO RSZ-0038] Inserted 1542 buffers in 1400 nets.
 
 With 1,400 nets rewired, the incremental detailed route stalled at 43 violations after eleven
-rounds, and we stopped it. Both attempts add their buffers in the mouth of the west channel,
+rounds, and the run was stopped. Both attempts add their buffers in the mouth of the west channel,
 which is already the most crowded place of the die (ec-07). The slew and setup misses of ec-08
 therefore stay open, and the cure belongs in the floorplan and the RTL: the pooled output
 register and the lookup slice must sit where their fan-out does not cross the channel.
