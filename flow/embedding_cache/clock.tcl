@@ -95,7 +95,8 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
 set partition_pins [get_pins [lmap iterm $partition_clock_pins {format "%s/clk" [[$iterm getInst] getName]}]]
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set lag [expr {[mean_late_arrival $flop_clock_pins] - [mean_late_arrival $partition_pins] - $partition_insertion}]
+    set lag [expr {[mean_late_arrival $flop_clock_pins] - [mean_late_arrival $partition_pins] - $partition_insertion
+                   + $routed_clock_lag}]
     puts [format "clock: column flops %.1f ps later than partition flops" $lag]
     if {$lag < $arm_step / 2} {
         break
@@ -111,8 +112,10 @@ for {set round 0} {$round < 4} {incr round} {
 
 # RAM CLOCK PINS
 # A RAM clock pin loads about as much as fifty flops, so each RAM gets a leaf buffer of its own
-# beside the pin. It is fed from the net above the nearest ungated leaf buffer, which puts the
-# RAM at the leaves' level of the register tree.
+# beside the pin. It is fed from a net that drives ungated leaf buffers, which puts the RAM at
+# the leaves' level of the register tree: the net whose driver is nearest the RAM's pin, so that
+# the wire to the RAM's buffer adds little. Fed from the net above the nearest leaf instead, the
+# row RAMs' pins came 7 to 39 ps after the column's median flop (flat timing of ec-08).
 set ungated {}
 set pending [list [[$register_root findITerm Y] getNet]]
 while {[llength $pending]} {
@@ -141,12 +144,19 @@ foreach iterm $ram_clock_pins {
     set nearest {}
     set best 1e12
     foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
         if {$distance < $best} {
             set best $distance
             set nearest $leaf
         }
+    }
+    if {$nearest eq ""} {
+        error "clock: no driven leaf net for [[$iterm getInst] getName]"
     }
     set parent [[$nearest findITerm A] getNet]
     $iterm connect $parent

@@ -93,3 +93,25 @@ dict for {tier slots} $placed {
     }
 }
 drop_rows_under_blockages
+
+# ROUTING SPACE
+# The channels between the partitions of a pair and the west strip are routing space. Soft
+# blockages keep global placement out of them; legalisation may still put the port and repair
+# buffers there. Left open, global placement drew the pooled-output registers and their beat
+# select toward the west pins into the west channel, where the select's routed nets grew to
+# 55 fF and 0.72 ns of slew (run ec-08). Held in the column, the long wires are the registers'
+# outputs, which repair buffers on the way to the pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set channel_y0 [ord::microns_to_dbu [expr {$south_y + $partition_height}]]
+set channel_y1 [ord::microns_to_dbu $north_y]
+set routing_space [list \
+    west_strip    [$core xMin] [$core yMin] [ord::microns_to_dbu $west_x] [$core yMax] \
+    west_channel  [ord::microns_to_dbu $west_x] $channel_y0 [ord::microns_to_dbu $column_x] $channel_y1 \
+    east_channel  [ord::microns_to_dbu $east_x] $channel_y0 [$core xMax] $channel_y1]
+foreach {name x0 y0 x1 y1} $routing_space {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    puts [format "floorplan: soft blockage over the %s, %.2f x %.2f um" $name \
+        [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+}

@@ -81,9 +81,16 @@ set partition_h_buffer BUFx12_ASAP7_75t_L
 set ram_clock_buffer BUFx8_ASAP7_75t_L
 set arm_delay_buffer BUFx4_ASAP7_75t_L
 set arm_step 35             ;# delay that one arm buffer adds, ps
-# Insertion of the partition's own tree at SS: max_clock_tree_path of its routed view at the
-# 20 ps edge that an arm buffer gives its pin
-set partition_insertion 187
+# Insertion of the partition's own tree at SS, pin to flop, as the mean that the arms balance to:
+# the median late arrival of each partition's flops less its pin's arrival in flat timing of the
+# sign-off runs cp-03 and ec-08 (176.1 to 176.6 ps). The earlier figure, 187 ps (max_clock_tree_path
+# of the partition's view), put the partitions' flops 26 ps ahead of the column's, and flat skew
+# over both levels at 111.9 ps.
+set partition_insertion 176
+# The column's flops come later after routing and extraction, against the partition pins, than
+# the tree's placement estimate gives: 202.5 ps from pin to the column's median flop in flat
+# timing of ec-08, 178 ps in the tree step's estimate of the same tree method. The arms add this.
+set routed_clock_lag 24
 set hold_margin 2
 
 # ROUTE
