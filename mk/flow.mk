@@ -153,3 +153,23 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+# DROP ESTIMATE
+# The top's static drop, fed at the bump points that sign-off takes, for judging a grid before a
+# sign-off run (make ir-estimate FLOW_IR_STAGE=3_place). The OpenROAD build that sign-off uses
+# runs it from the stage's DEF: the place-and-route tool's own solver spread a block's current
+# over its pins and read 0.33% where sign-off read 2.69% on the same layout (run ec-10).
+FLOW_IR_STAGE ?= 6_final
+IR_TOOL       ?= openroad
+.PHONY: ir-estimate
+ir-estimate: $(BUILD)/embedding_cache/$(FLOW_IR_STAGE).odb
+	python3 signoff/scripts/bump_sources.py --def $(BUILD)/embedding_cache/$(FLOW_IR_STAGE).def \
+	    --vsrc $(BUILD)/embedding_cache/bumps
+	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(BUILD)/embedding_cache FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_SDC=$(FLOW_SDC_embedding_cache) FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" \
+	FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_embedding_cache)" FLOW_IR_STAGE=$(FLOW_IR_STAGE) \
+	FLOW_IR_SOURCES=$(BUILD)/embedding_cache/bumps \
+	$(IR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/ir_estimate.tcl \
+	    > $(BUILD)/embedding_cache/logs/ir_estimate.log 2>&1 \
+	    || { tail -5 $(BUILD)/embedding_cache/logs/ir_estimate.log; exit 1; }
+	@grep -E '^(ir estimate|Net|Percentage drop)' $(BUILD)/embedding_cache/logs/ir_estimate.log

@@ -17,6 +17,11 @@ set ram_channel 5.0        ;# pin channel in front of each row of RAM pins
 set column_band 6.0        ;# south and north edge bands of the column
 set placement_blockages 3  ;# one over each pin channel between column RAMs
 
+# GRID
+# Offset of the partitions' M7 straps, as pdngen takes it for the partition's grid, that puts a
+# VDD and a VSS strap either side of the partition's centre line (see the grid script).
+set partition_m7_offset 2.662
+
 # Tier and slot, counted from the west, and orientation of each column RAM. Read data faces the
 # middle band. The two west RAMs of the south tier are a mirrored pair on one pin channel.
 set macro_plan {
@@ -100,3 +105,8 @@ set routed_repair 1
 # FILL
 # Each Vt flavour needs its own fillers, in every size.
 set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# DROP ESTIMATE (flow/scripts/ir_estimate.tcl)
+# Watts of each partition copy, from the partition's own sign-off run (cp-03), and of each
+# column RAM as the top's sign-off run ec-10 gave it.
+set ir_block_power {codebook_partition 0.0731 fakeram_256x128 0.0056}
