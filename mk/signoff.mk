@@ -17,7 +17,8 @@ signoff-embedding_cache: signoff-codebook_partition gds-embedding_cache
 	signoff run signoff/embedding_cache.toml -j $(SIGNOFF_JOBS)
 
 # FLAT TIMING
-# The top with each partition copy from the partition's own sign-off netlist and parasitics.
+# The top with each partition copy from the partition's own sign-off netlist and parasitics: slack,
+# and insertion (600 ps) and skew (100 ps) of clk over every flop and macro clock pin of both levels.
 flat-timing:
 	@mkdir -p $(BUILD)/flat
 	@status=0; \

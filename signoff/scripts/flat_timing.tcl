@@ -47,11 +47,68 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_clock_skew > $report.skew.rpt
 report_clock_latency -include_internal_latency -digits 1 > $report.latency.rpt
 
+# CLOCK INSERTION AND SKEW
+# Over every flop and macro clock pin of clk in both levels (clock gates are not sinks), rise
+# edges. Insertion is the latest late arrival. Skew is the spread of the sinks' late arrivals at
+# the corner: every sink's arrival then carries the same 5% late derate. The window from the
+# earliest early arrival to the latest late one, as report_clock_latency gives it, also counts
+# the derate of the shared trunk both ways without pessimism removal (about 10% of the insertion,
+# 30 to 40 ps at SS); it is reported as a figure, not held to the skew limit. Limits: 600 ps of
+# insertion and 100 ps of skew.
+set insertion_limit [expr {[info exists ::env(FLAT_INSERTION_LIMIT)] ? $::env(FLAT_INSERTION_LIMIT) : 600.0}]
+set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 100.0}]
+set sinks 0
+set earliest_early 1e9
+set earliest_late 1e9
+set latest -1e9
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $ref]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "flat timing: no clock arrival at [get_full_name $pin] ($early, $late)"
+  }
+  incr sinks
+  if {$early < $earliest_early} {
+    set earliest_early $early
+  }
+  if {$late < $earliest_late} {
+    set earliest_late $late
+    set earliest_pin [get_full_name $pin]
+  }
+  if {$late > $latest} {
+    set latest $late
+    set latest_pin [get_full_name $pin]
+  }
+}
+if {$sinks == 0} {
+  error "flat timing: no clk sinks found"
+}
+set skew [expr {$latest - $earliest_late}]
+set window [expr {$latest - $earliest_early}]
+set clock_line [format "flat %s %s clk sinks %d insertion_ps %.1f to %.1f skew_ps %.1f early_late_window_ps %.1f (earliest %s, latest %s)" \
+  $mode $corner $sinks $earliest_late $latest $skew $window $earliest_pin $latest_pin]
+puts $clock_line
+
 set summary [open $report.summary w]
+puts $summary $clock_line
 puts $summary [format "flat %s %s setup_ps %.1f hold_ps %.1f" $mode $corner [expr {$setup * 1.0}] [expr {$hold * 1.0}]]
 close $summary
 puts [format "flat %s %s setup_ps %.1f hold_ps %.1f" $mode $corner [expr {$setup * 1.0}] [expr {$hold * 1.0}]]
 
+set misses {}
 if {$setup < 0 || $hold < 0} {
-  error "flat timing misses in $mode at $corner"
+  lappend misses [format "slack (setup %.1f ps, hold %.1f ps)" [expr {$setup * 1.0}] [expr {$hold * 1.0}]]
+}
+if {$latest > $insertion_limit} {
+  lappend misses [format "insertion up to %.1f ps (limit %.1f)" $latest $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend misses [format "skew %.1f ps (limit %.1f)" $skew $skew_limit]
+}
+if {[llength $misses]} {
+  error "flat timing misses in $mode at $corner: [join $misses {; }]"
 }
