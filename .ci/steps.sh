@@ -50,7 +50,7 @@ step top-bench signoff_step top-bench signoff/embedding_cache.toml -j $THREADS \
 
 # PARTITION THROUGH PLACEMENT
 step partition-synthesis make synth-codebook_partition
-step partition-placement make place-codebook_partition FLOW_THREADS=$THREADS
+step partition-placement make place-codebook_partition
 step partition-equivalence make equiv-codebook_partition
 step partition-floorplan-targets make check-floorplan-codebook_partition
 step partition-early signoff_step partition-early signoff/codebook_partition.toml -j $THREADS \

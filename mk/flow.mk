@@ -1,7 +1,11 @@
 # PHYSICAL FLOW
 # Each stage reads the database of the one before and saves its own under build/<level>/.
 # A stage is redone when the content of its inputs changes: its stamp holds their sha256.
-FLOW_THREADS ?= 4
+# Runs repeat exactly only at a fixed thread count, so each level's layout stages keep the count
+# that its signed-off run used; FLOW_THREADS on the command line overrides it for trials.
+FLOW_THREADS_codebook_partition ?= 4
+FLOW_THREADS_embedding_cache    ?= 8
+flow_threads = $(or $(FLOW_THREADS),$(FLOW_THREADS_$(1)),4)
 FLOW_PYTHON  ?= python3
 FLOW_STAGES  := floorplan place cts route final
 
@@ -48,9 +52,9 @@ $(BUILD)/$(1)/$(FLOW_DB_$(2)).odb: $(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp | $(if $(
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
-	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(FLOW_THREADS) SDC_SCAN_EN_FREE=1 \
+	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(call flow_threads,$(1)) SDC_SCAN_EN_FREE=1 \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
-	$(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
+	$(PNR) -threads $(call flow_threads,$(1)) -no_splash -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
 	status=$$$$?; \
 	echo "stage $(2) of $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/$(2).log; \
 	grep -E '^(level|utilisation|worst slack|tns|taps|rows|scan|stage|Error)' $(BUILD)/$(1)/logs/$(2).log; \
@@ -80,10 +84,10 @@ FLOW_VIEWS := $(BUILD)/codebook_partition/views/codebook_partition.lef \
 $(FLOW_VIEWS) &: $(BUILD)/codebook_partition/$(FLOW_VIEW_STAGE).odb flow/scripts/views.tcl flow/scripts/lib.tcl
 	@mkdir -p $(BUILD)/codebook_partition/views $(BUILD)/codebook_partition/logs
 	@for corner in $(FLOW_VIEW_CORNERS); do \
-	    FLOW_LEVEL=codebook_partition FLOW_RESULTS=$(BUILD)/codebook_partition FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_LEVEL=codebook_partition FLOW_RESULTS=$(BUILD)/codebook_partition FLOW_THREADS=$(or $(FLOW_THREADS),4) \
 	    FLOW_SDC=$(FLOW_SDC_codebook_partition) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 \
 	    FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) FLOW_CORNER=$$corner \
-	    $(PNR) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/views.tcl \
+	    $(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/views.tcl \
 	        > $(BUILD)/codebook_partition/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/codebook_partition/logs/views_$$corner.log; exit 1; }; \
 	    $(FLOW_PYTHON) flow/log_check.py $(BUILD)/codebook_partition/logs/views_$$corner.log || exit 1; \
 	done
@@ -129,17 +133,17 @@ FLOW_RESOLUTION_embedding_cache    := 0.25
 define flow_level
 .PHONY: picture-$(1) picture-place-$(1) check-floorplan-$(1)
 picture-$(1): $(BUILD)/$(1)/6_final.odb
-	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$(BUILD)/$(1)/6_final.def \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) FLOW_DEF=$(BUILD)/$(1)/6_final.def \
 	FLOW_IMAGE=$(BUILD)/$(1)/final.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
-	$(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	$(VIEWER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 	@echo "picture: $(BUILD)/$(1)/final.png"
 
 picture-place-$(1): $(BUILD)/$(1)/3_place.odb
-	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_DEF=$(BUILD)/$(1)/3_place.def \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) FLOW_DEF=$(BUILD)/$(1)/3_place.def \
 	FLOW_IMAGE=$(BUILD)/$(1)/place.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
-	$(VIEWER) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_place.log 2>&1
+	$(VIEWER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_place.log 2>&1
 	@echo "picture: $(BUILD)/$(1)/place.png"
 
 check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb
@@ -165,11 +169,11 @@ IR_TOOL       ?= openroad
 ir-estimate: $(BUILD)/embedding_cache/$(FLOW_IR_STAGE).odb
 	python3 signoff/scripts/bump_sources.py --def $(BUILD)/embedding_cache/$(FLOW_IR_STAGE).def \
 	    --vsrc $(BUILD)/embedding_cache/bumps
-	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(BUILD)/embedding_cache FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(BUILD)/embedding_cache FLOW_THREADS=$(or $(FLOW_THREADS),4) \
 	FLOW_SDC=$(FLOW_SDC_embedding_cache) FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" \
 	FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_embedding_cache)" FLOW_IR_STAGE=$(FLOW_IR_STAGE) \
 	FLOW_IR_SOURCES=$(BUILD)/embedding_cache/bumps \
-	$(IR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/scripts/ir_estimate.tcl \
+	$(IR_TOOL) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/ir_estimate.tcl \
 	    > $(BUILD)/embedding_cache/logs/ir_estimate.log 2>&1 \
 	    || { tail -5 $(BUILD)/embedding_cache/logs/ir_estimate.log; exit 1; }
 	@grep -E '^(ir estimate|Net|Percentage drop)' $(BUILD)/embedding_cache/logs/ir_estimate.log
