@@ -10,9 +10,11 @@ SYNTH_NETLIST_embedding_cache := $(BUILD)/embedding_cache/synth/embedding_cache.
 SYNTH_SDC_codebook_partition ?= constraints/func/codebook_partition.sdc
 SYNTH_SDC_embedding_cache ?= constraints/func/embedding_cache.sdc
 
-# The top is built against the partition's slow-corner timing view once the flow has written one.
-# Without it the partition is a black box.
-SYNTH_VIEW_embedding_cache ?= $(wildcard $(BUILD)/codebook_partition/views/codebook_partition_SS.lib)
+# The top is built against the partition's slow-corner timing view, which make writes first from
+# the partition's layout, so that a clean build gives the netlist that was signed off. (Taken
+# only where it existed, the view left a clean build's top netlist synthesized against a black
+# box, and the next make synthesized it again.)
+SYNTH_VIEW_embedding_cache ?= $(BUILD)/codebook_partition/views/codebook_partition_SS.lib
 
 .PHONY: synth
 synth: $(addprefix synth-,$(LEVELS))
