@@ -72,29 +72,41 @@ EQUIV_NETLIST_embedding_cache = $(BUILD)/embedding_cache/3_place.v
 
 $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
-# PARTITION VIEWS
-# Abstract and one timing view a corner, each corner in a session of its own. The hand-off takes
-# them from the final database, and an early trial of the top from the placed one
-# (FLOW_VIEW_STAGE=3_place). The SDC leaves scan_en free, so the views carry the scan arcs.
+# VIEWS
+# Abstract and one timing view a corner of each level, each corner in a session of its own. The
+# partition's are what the top is built and timed with; the top's are the block's hand-off views.
+# The partition's come from its final database, or from the placed one for an early trial of the
+# top (FLOW_VIEW_STAGE=3_place). The SDC leaves scan_en free, so the views carry the scan arcs.
 FLOW_VIEW_STAGE ?= 6_final
+FLOW_VIEW_STAGE_codebook_partition = $(FLOW_VIEW_STAGE)
+FLOW_VIEW_STAGE_embedding_cache    = 6_final
 FLOW_VIEW_CORNERS := SS TT FF
-FLOW_VIEWS := $(BUILD)/codebook_partition/views/codebook_partition.lef \
-    $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/codebook_partition/views/codebook_partition_$(corner).lib)
+flow_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+FLOW_VIEWS := $(call flow_views,codebook_partition)
+FLOW_VIEW_DEPS_embedding_cache := $(FLOW_VIEWS)
 
-$(FLOW_VIEWS) &: $(BUILD)/codebook_partition/$(FLOW_VIEW_STAGE).odb flow/scripts/views.tcl flow/scripts/lib.tcl
-	@mkdir -p $(BUILD)/codebook_partition/views $(BUILD)/codebook_partition/logs
+define flow_views_level
+$(call flow_views,$(1)) &: $(BUILD)/$(1)/$(FLOW_VIEW_STAGE_$(1)).odb flow/scripts/views.tcl flow/scripts/lib.tcl $(FLOW_VIEW_DEPS_$(1))
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@for corner in $(FLOW_VIEW_CORNERS); do \
-	    FLOW_LEVEL=codebook_partition FLOW_RESULTS=$(BUILD)/codebook_partition FLOW_THREADS=$(or $(FLOW_THREADS),4) \
-	    FLOW_SDC=$(FLOW_SDC_codebook_partition) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 \
-	    FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) FLOW_CORNER=$$corner \
+	    FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 \
+	    FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
+	    FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE_$(1)) FLOW_CORNER=$$$$corner \
 	    $(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/views.tcl \
-	        > $(BUILD)/codebook_partition/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/codebook_partition/logs/views_$$corner.log; exit 1; }; \
-	    $(FLOW_PYTHON) flow/log_check.py $(BUILD)/codebook_partition/logs/views_$$corner.log || exit 1; \
+	        > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
+	    $(FLOW_PYTHON) flow/log_check.py $(BUILD)/$(1)/logs/views_$$$$corner.log || exit 1; \
 	done
-	@echo "views of codebook_partition from $(FLOW_VIEW_STAGE): $(notdir $(FLOW_VIEWS))"
+	@echo "views of $(1) from $(FLOW_VIEW_STAGE_$(1)): $$(notdir $(call flow_views,$(1)))"
 
-.PHONY: views views-codebook_partition
-views views-codebook_partition: $(FLOW_VIEWS) $(BUILD)/codebook_partition/6_final.gds
+.PHONY: views-$(1)
+views-$(1): $(call flow_views,$(1)) $(BUILD)/$(1)/6_final.gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flow_views_level,$(level))))
+
+.PHONY: views
+views: $(foreach level,$(LEVELS),views-$(level))
 
 # GDS
 # The final DEF is streamed with the platform's layer map, and every cell keeps its drawn layout
