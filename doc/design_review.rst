@@ -98,7 +98,7 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
      - high
      - Column sized from the top's flop count. At 8,586 flops it came out 98.39 um wide, on a
        die of 449.44 x 213.57 um. The receive buffers were then halved, removing 2,048 flops.
-     - ec-08: column 90.72 x 215.19 um at 54.7% at floorplan, 58.4% at the end, with the
+     - ec-11: column 90.67 x 215.19 um at 54.7% at floorplan, 57.6% at the end, with the
        receive buffers halved (6,906 flops). The floorplan check holds the start figure in CI.
    * - R11
      - Macro pins are on the left long side, not a short one, so a 62 um column cannot hold the
@@ -106,16 +106,17 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
      - high
      - Macros upright, MX in the south tier and R0 in the north, with a macro-free strip along
        each side of the column. Banks in mirrored pairs sharing pin channels.
-     - cp-03 for the partition and ec-08 for the top: both route with no router violation.
+     - cp-03 for the partition and ec-11 for the top: both route with no router violation.
        ec-07 showed the west channel overflowing when the placer weighs the pins.
    * - R12
      - Macro clock pins joined after the tree is built. 25 fF each slows a balanced leaf by about
        40 ps and nears the slew limit.
      - high
      - Every macro clock pin is a sink of the register tree from the start.
-     - ec-06 and ec-08: the RAM clock pins are hung on the register tree with a leaf buffer
-       each. Flat timing on cp-03 and ec-08 gives 289.5 to 401.4 ps of insertion over every flop
-       and macro pin, but 111.9 ps of skew against 100 ps, which stays open.
+     - ec-06 to ec-11: the RAM clock pins are hung on the register tree with a leaf buffer
+       each. Flat timing on cp-03 and ec-11 gives 339.5 to 403.3 ps of insertion over every flop
+       and macro pin at SS, 63.8 ps of skew (ec-08 had 111.9 ps from the earliest early arrival
+       to the latest late one, before the partitions were rebalanced).
    * - R13
      - Latency counted to the first adder stage. Dimensions 2 and 3 are written a cycle later, so
        the one-cycle reserve is not there.
@@ -132,15 +133,18 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
        flops at the port, and the crossing starts from them. The address and data paths into
        ``clk`` are bounded to one ``clk`` period.
      - ``+test=review_ports`` (sixteen accesses with address and data 0.1 to 2.5 ns late), and
-       the crossing and constrained checks of the top's whole sign-off run (ec-08), which pass.
+       the crossing and constrained checks of the top's whole sign-off runs (ec-08 to ec-11),
+       which pass.
    * - S2
      - The top's IR analysis sees no load from the partitions, so the drop in M8, M9 and the vias
        caused by partition current is counted at neither level.
      - medium
      - At the top the sign-off command gives each copy of a hardened partition the power of the
        partition's own sign-off run, drawn at its M6 supply pins. The top's IR analysis uses that default.
-     - ec-08: the top's IR check passes at 1.70% (limit 2%) with each partition counted at the
-       73.1 mW of its own run (cp-03, 0.46% inside), 2.16% in all against 3%.
+     - ec-11: the top's IR check passes at 1.75% (limit 2%), fed at the bumps, with each
+       partition counted at the 73.1 mW of its own run (cp-03, 0.46% inside), 2.21% in all
+       against 3%. ec-10 showed how that current is drawn: into each M6 pin at the partition's
+       centre line, which the top's M7 straps over the partitions now meet.
    * - S3
      - ``code_`` and ``result_`` as valid/ready pairs registered on both sides lose rows when a
        partition's queue fills, because the top's copy of ready lags.

@@ -49,21 +49,22 @@ GDS                 final stage                final stage
 netlist             final stage                final stage
 SPEF                final stage                final stage
 SDC                 ``func`` and ``shift``     ``func`` and ``shift``
-abstract (LEF)      from the final database    not yet made by ``make``
-Liberty             SS, TT and FF              not yet made by ``make``
+abstract (LEF)      from the final database    from the final database
+Liberty             SS, TT and FF              SS, TT and FF
 =================== ========================== ==========================
 
-The partition has been routed once (run cp-01). The top has only been placed (run ec-01), so its
-GDS, final netlist and SPEF do not exist yet. The partition's Liberty views and every timing
-figure so far are estimates, because the SRAM Liberty of the kit is typical only.
+``make gds-LEVEL`` builds a level's GDS, final netlist (``build/LEVEL/6_final.v``) and SPEF
+(``6_final.spef``); ``make views`` writes each level's abstract and timing views under
+``build/LEVEL/views``, one session a corner, from an SDC without a driving cell. The partition's
+views are what the top is built and timed with; the top's are the block's. Every timing figure
+through the SRAMs is an estimate, because the SRAM Liberty of the kit is typical only.
 
 Sign-off state
 --------------
 
-The design is not signed off. The partition's whole run (cp-03) gives SIGNOFF PASS with setup
-+24.5 ps at SS, hold +12.5 ps at FF and 0.46% of IR drop. The top's whole run (ec-08) passes 23
-of its 30 checks and fails on setup (-69.7 ps at SS) and slew at five pooled-output registers, on
-two DRC rules of its grid's via stacks, and on its record. Flat timing over both levels gives
--70.3 ps of setup and 111.9 ps of clock skew. The open items and their causes are in the sign-off
-pending list, and the hand-off views are therefore those of the best routed databases, cp-03 and
-ec-08.
+Both levels are signed off. The partition's whole run (cp-03) gives SIGNOFF PASS with setup
++24.5 ps at SS, hold +12.5 ps at FF and 0.46% of IR drop. The top's whole run (ec-11) gives
+SIGNOFF PASS with setup +27.1 ps at SS, hold +2.8 ps at FF and 1.75% of IR drop fed at the bumps.
+Flat timing over both levels gives +3.7 ps of setup at SS, +2.8 ps of hold at FF and 63.8 ps of
+clock skew. The hand-off views are those of cp-03 and ec-11, and the RTL is frozen at commit
+01a0016.

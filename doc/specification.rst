@@ -349,8 +349,8 @@ die                      435 x 205 um          449.44 x 213.57 um            ec-
 The top's 8,586 flops were counted with four receive entries a partition in ``pool_gather``
 (4,096 flops), which the estimate of 4,800 did not foresee. The column therefore came out 11 um
 wider than planned. The receive buffers were then halved to two entries a partition (section
-Partition links), which removes 2,048 flops. The top has not been placed again since, so the
-column and die figures are from before that change.
+Partition links), which removes 2,048 flops. The sizes at RTL freeze (section RTL freeze) come
+from the layouts built after that change.
 
 Utilization is standard-cell and macro area over core area. The plan derived the sizes as
 follows.
@@ -393,6 +393,27 @@ channel, with read data toward the middle. The logic band between the rows holds
 and the arbiter near the inner edge, the lane registers at its centre, and the adders and result
 buffers toward the inner edge. The macros block M1 to M4 only, so M5 and M6 cross them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 01a0016. Later RTL changes need a reason from a report, a review or a
+failing test. The sizes at that RTL, from the signed-off layouts:
+
+======================== ===================== ============================= ==================
+quantity                 target                measured                      source
+======================== ===================== ============================= ==================
+partition cells                                21,227 (synthesis)            cp-03
+partition die                                  170.96 x 101.52 um            cp-03
+partition core                                 168.80 x 99.36 um             cp-03
+partition utilization    52%                   52.2% floorplan, 53.6% final  cp-03
+top cells (own)                                15,688 (synthesis)            ec-11
+top die                                        441.72 x 217.35 um            ec-11
+top core                                       439.56 x 215.19 um            ec-11
+top column                                     90.67 x 215.19 um             ec-11
+column utilization       54%                   54.7% floorplan, 57.6% final  ec-11
+all cells                about 112,000         100,582                       ec-11
+======================== ===================== ============================= ==================
+
 Clock and power
 ---------------
 
@@ -408,14 +429,32 @@ the start, balanced with the address and lane registers that talk to it. There a
 
 The partition's tree in run cp-01 has 190 to 209 ps of insertion and 18.8 ps of skew, within its
 300 ps share. A first top tree tried in run ec-01 gave 704 to 836 ps of insertion and 132 ps of
-skew, so the top's tree needs a structure of its own. Both sets of figures are estimates, because
-the SRAM Liberty is typical only.
+skew, so the top's tree has a structure of its own: a buffered trunk from the pin to the die
+centre, an H to the four partition pins with arm buffers that balance the partitions' flops to
+the column's, the register tree below the trunk's end, and a leaf buffer of its own for each
+column RAM. In flat timing of the signed-off layouts (cp-03 and ec-11) every one of the 18,687
+flop and macro clock pins is reached in 339.5 to 403.3 ps at SS, a skew of 63.8 ps. These figures
+are estimates as far as they rest on the typical-only SRAM Liberty.
 
 Partitions route signals on M1 to M6 and carry their grid on M1 and M2 rails with M5 and M6
-straps, with supply pins on M6. The top routes signals on M1 to M7, so M7 stays free over the
-partitions, and M8 and M9 carry the top grid down to the partitions' M6 pins and the column's
-straps. Supply enters through the bump array, taken as one bump per rail every 50 um, and these
+straps, with supply pins on M6. The top routes signals on M1 to M7. Its grid has M8 and M9
+straps 1.6 um wide at a 5.2 um pitch, and M7 straps (0.544 um, the widest M7) that carry the
+mesh down to the column's M6 straps every 10 um and to the partitions' M6 pins every 2.5 um.
+Supply enters through the bump array, taken as one bump per rail every 50 um (VDD at 25 + 50i,
+VSS at 50 + 50i um in both directions from the die's south-west corner, 16 um pads), and these
 points are the sources in the IR analysis.
+
+The plan kept M7 free over the partitions. Two findings changed that:
+
+* A via stack from M9 straight down to M6 leaves an M7 landing as wide as the M9 strap, over the
+  640 nm maximum width of M7, and its V6 cuts closer than the rule deck's 45 nm (run ec-08:
+  494 and 5,137 markers). The stacks now land on M7 straps, with V6 cuts at a 78 nm pitch.
+* Sign-off draws a hardened block's current into each of its supply pins at the block's centre
+  line. With M7 straps every 10 um, up to 7 um of a partition's M6 pin lay between that line and
+  the nearest M7 strap of the net, and the top's drop read 2.69% (run ec-10). Over the partitions
+  a pair of M7 straps now stands every 2.5 um, one pair on the centre line. The top's signals do
+  not need M7 there: the partitions' pins face the column, and the buses to the west edge run in
+  the channel.
 
 * The static drop limit of 3% is split into 1% inside a partition and 2% from the bumps to the
   partition pins, because the two drops add.
@@ -426,8 +465,9 @@ points are the sources in the IR analysis.
   and 12.5 mW in the column.
 * SLVT cells are at most 28% of the cells, about 31,000 of the estimated 112,000.
 
-Timing is checked at SS, 0.63 V, 100 C with 5% OCV, 27 ps setup and 8 ps hold uncertainty. Neither
-level's IR check has been run yet.
+Timing is checked at SS, 0.63 V, 100 C with 5% OCV, 27 ps setup and 8 ps hold uncertainty. The
+static drop is 0.46% inside a partition (cp-03) and 1.75% from the bumps to the top's cells and
+partition pins (ec-11), 2.21% together against 3%.
 
 Partition links
 ---------------

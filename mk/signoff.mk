@@ -40,9 +40,10 @@ vt-share:
 
 own-checks: vt-share checks
 
-# README PICTURE
-# A small picture of the routed top for the README, drawn from the final layout.
+# README PICTURES
+# A picture of each routed level for the README and the documents, drawn from the final layouts.
 .PHONY: readme-picture
-readme-picture: picture-embedding_cache
+readme-picture: picture-embedding_cache picture-codebook_partition
 	mkdir -p doc/images
 	cp $(BUILD)/embedding_cache/final.png doc/images/embedding_cache.png
+	cp $(BUILD)/codebook_partition/final.png doc/images/codebook_partition.png

@@ -138,5 +138,25 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 43 to 66 router
      - not recorded
      - not recorded
+   * - ec-10
+     - top
+     - whole sign-off, FAIL
+     - +32.2 (sign-off SS)
+     - 0
+     - +2.8 (sign-off FF)
+     - 0
+     - 0 router; M7.W.2 and V6.S met
+     - 4,238.9
+     - 58.5% column
+   * - ec-11
+     - top
+     - whole sign-off, PASS
+     - +27.1 (sign-off SS)
+     - 0
+     - +2.8 (sign-off FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 4,063.2
+     - 57.6% column
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.

@@ -12,34 +12,48 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Top layout](doc/images/embedding_cache.png)
 
-The top after routing (run ec-08, drawn by `make readme-picture`): the west pair of partitions
+The top after routing (run ec-11, drawn by `make readme-picture`): the west pair of partitions
 with the lookup and output buses in the channel between them, the central column of row and tag
-RAMs, and the east pair.
+RAMs, and the east pair. The grey bands are the channels and the pin strip, kept free of cells
+in global placement. The partition after routing (run cp-03), with its sixteen banks along the
+north and south edges and its pins on the east edge, is in
+[doc/images/codebook_partition.png](doc/images/codebook_partition.png).
 
 ## Targets and results
 
-**The design is not signed off.** The partition gives SIGNOFF PASS (run cp-03). The top's whole
-sign-off run (ec-08) fails on setup (-69.7 ps at SS) and slew at five pooled-output registers whose
-nets come out long across the west channel, on M7 width and V6 spacing markers of the top grid's
-via stacks, and on its record row; 23 of its 30 checks pass. Flat timing over both levels shows the
-same setup miss, and 111.9 ps of clock skew across the hierarchy against 100 ps. RTL freeze is not declared, because the output path's fix may touch the RTL.
+**Both levels give SIGNOFF PASS**: the partition in run cp-03 and the top in run ec-11, whole
+sign-off runs in both modes at the slow, typical and fast corners with extracted parasitics
+(figures from commit 0c426d6's layout; recorded in [runs/signoff.csv](runs/signoff.csv)). Flat
+timing over both levels meets setup and hold, and the clock's insertion and skew limits. The one
+row left in [signoff/pending](signoff/pending) is a locked goal that misstates the requirements
+(below), which no check fails.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.909 ns, setup slack >= 0 | partition +24.5 ps; top -69.7 ps; flat -70.3 ps | cp-03, ec-08, flat timing |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +12.5 ps; top +6.2 ps; flat +6.2 ps (FF) | cp-03, ec-08, flat timing |
+| core clock at SS, 0.63 V, 100 C | 0.909 ns, setup slack >= 0 | partition +24.5 ps; top +27.1 ps; flat +3.7 ps | cp-03, ec-11, flat timing |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +12.5 ps; top +2.8 ps; flat +2.8 ps (FF) | cp-03, ec-11, flat timing |
 | sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 (498 rows per 1,000 cycles) | bench `+test=workload` |
 | hit latency to the last accumulator write | <= 9 cycles | 8 | bench `+test=workload` |
-| clock insertion, pin to every flop and macro | <= 600 ps | 289.5 to 401.4 ps at SS (latest: a row RAM's clock pin) | flat timing on cp-03 and ec-08 |
-| skew across the hierarchy | <= 100 ps | 111.9 ps at SS, missed by 11.9 ps (partition flops early, row RAM pins late) | flat timing on cp-03 and ec-08 |
-| SLVT share of cells | <= 28% | partition 8.2%, top 9.0% | `make vt-share` on cp-03, ec-08 |
-| static IR drop | 1% partition, 2% top (3% in all) | 0.46%, 1.70% with each partition at 73.1 mW | cp-03, ec-08 |
-| utilisation at the start | 52% partition, 54% top column | 52.2% (cp-01) and 54.7% (ec-08) at floorplan, 53.6% and 58.4% at the end | cp-01, cp-03, ec-08 |
+| clock insertion, pin to every flop and macro | <= 600 ps | 339.5 to 403.3 ps at SS (late arrivals) | flat timing on cp-03 and ec-11 |
+| skew across the hierarchy | <= 100 ps | 63.8 ps at SS, 44.4 ps at FF (spread of late arrivals) | flat timing on cp-03 and ec-11 |
+| SLVT share of cells | <= 28% | partition 8.2%, top 9.1% | `make vt-share` on cp-03, ec-11 |
+| static IR drop | 1% partition, 2% top (3% in all) | 0.46%; 1.75% fed at the bumps, 2.21% together | cp-03, ec-11 |
+| utilisation | 52% partition, 54% top column | 52.2% and 54.7% at the floorplan, 53.6% and 57.6% at the end | cp-03, ec-11 |
 | channels between partitions | <= 12 um | 12 um | flow settings |
-| cells | about 24,000 a partition, 16,000 top | 21,227 and 15,745 (100,639 in all) | first synthesis, ec-08 |
-| DRC and LVS | no class beyond a stock block's | partition clean; top LVS clean, 2 deck rules open | cp-03, ec-08 |
+| cells | about 24,000 a partition, 16,000 top | 21,227 and 15,688 (100,582 in all) | synthesis, ec-11 |
+| DRC and LVS | no class beyond a stock block's | both levels clean | cp-03, ec-11 |
+| power | | 328.8 mW at TT in the workload, partitions at 73.1 mW each | ec-11 |
 
-Known weaknesses, besides the open items:
+## RTL freeze
+
+The RTL is frozen at commit 01a0016 (rtl/ unchanged since). At that RTL the partition's die is
+170.96 x 101.52 um with a core of 168.80 x 99.36 um, filled to 52.2% at the floorplan against the
+52% target (53.6% after routing, cp-03). The top's die is 441.72 x 217.35 um with a core of
+439.56 x 215.19 um; its column is 90.67 x 215.19 um, filled to 54.7% at the floorplan against the
+54% target (57.6% after routing, ec-11). Later RTL changes need a reason from a report, a review
+or a failing test.
+
+Known weaknesses:
 
 - Three mutants survive that no port shows: a lane's first-row flag at 8 adders, an extra bank
   enable while idle, and a head load into an empty lane head.
@@ -48,6 +62,18 @@ Known weaknesses, besides the open items:
 - A register request in the two or three edges after `rst_n` falls, before the synchronized
   reset arrives, can still be performed (stated in the interface).
 - Timing and power through the SRAMs rest on typical-only Liberty and are estimates.
+- Margins are thin across the hierarchy: flat setup +3.7 ps at SS and hold +2.8 ps at FF.
+- The clock window from the earliest early-derated arrival to the latest late-derated one is
+  110.3 ps at SS. The skew figure above is the spread of late arrivals at one corner; the window
+  also counts the 5% derates of the shared trunk both ways, which the timing checks remove as
+  common-path pessimism.
+- The rule deck ran on a sample of the top's die (198 of 990 windows in ec-11, 2 seeds drawn; see
+  runs/ec-11.rst).
+- The top's IR figure depends on the bump array's position, which the plan gives only as one
+  bump a rail every 50 um; its phase here is the die's south-west corner.
+- The locked rate goal (450 rows per 1,000 cycles) has no case for a four-adder build, for which
+  the requirements lower the rate to 0.22 rows a cycle. The design uses 8 adders, so nothing
+  depends on it; it stays in the pending list.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures and causes. The run
 table and the run records are in [runs/](runs/index.rst).
@@ -64,7 +90,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | bench, coverage and mutants of both levels, the partition through placement, equivalence, early sign-off of both levels, floorplan targets, model tests |
 | `make signoff` | every level from synthesis to GDS, the sign-off command on each, then flat timing and the project's own checks (`make -k` shows every failure) |
-| `make synth-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views` | one level's synthesis, layout to the final database, GDS, and the partition's abstract and timing views |
+| `make synth-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views` | one level's synthesis, layout to the final database, GDS, and both levels' abstract and timing views |
+| `make ir-estimate`, `make flat-timing` | the top's drop fed at the bumps, from a stage's DEF, before a sign-off run; timing, clock insertion and skew over both levels flat, on the sign-off outputs |
 | `make bench`, `make checks` | the testbench on the RTL; scan shift and unknown-output checks on the netlists |
 | `make model`, `make model-test`, `make model-rate` | the protocol models (outside CI), the reference model's tests, the rate table |
 
