@@ -3,9 +3,8 @@ Integration notes
 
 The accelerator has eight embedding caches, one beside each HBM channel pair. Each is one
 hardened ``embedding_cache`` holding four copies of the hardened ``codebook_partition``. The plan
-gave a die of about 435 x 205 um, and the first top placement (run ec-01) came out at
-449.44 x 213.57 um. The die is not final until the top has been placed again with the smaller
-receive buffers. Ports, link rules and registers are given in
+gave a die of about 435 x 205 um; the signed-off block (run ec-11, RTL frozen at commit 01a0016)
+is 441.72 x 217.35 um. Ports, link rules and registers are given in
 "Embedding cache interface", and the design in "Embedding cache specification".
 
 Placement and pins
@@ -15,8 +14,14 @@ Placement and pins
   and the dense tile.
 * Miss and fill pins are on the north edge, for the memory NoC.
 * The register port, scan, clocks and resets are on the south edge.
-* The block routes signals on M1 to M7. M8 and M9 carry its grid, and the supply is taken from the
-  bump array, one bump per rail every 50 um.
+* The block routes signals on M1 to M7 and leaves M8 and M9 to its grid: straps 1.6 um wide at a
+  5.2 um pitch, VDD and VSS, across the whole die, which are its supply pins. Its drop (1.75%)
+  was signed off with the supply taken from the bump array, one bump per rail every 50 um, VDD at
+  (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's south-west corner,
+  16 um pads. A chip whose bumps fall elsewhere over the block should run the block's IR check
+  again with its own bump points (signoff/scripts/bump_sources.py writes them).
+* Clock insertion from the ``clk`` pin is 339.5 to 403.3 ps at SS over every flop and macro
+  clock pin of both levels (flat timing of cp-03 and ec-11).
 
 Clocks and resets
 -----------------
