@@ -23,7 +23,8 @@ north and south edges and its pins on the east edge, is in
 
 **Both levels give SIGNOFF PASS**: the partition in run cp-03 and the top in run ec-11, whole
 sign-off runs in both modes at the slow, typical and fast corners with extracted parasitics
-(figures from commit 0c426d6's layout; recorded in [runs/signoff.csv](runs/signoff.csv)). Flat
+(the top's figures from the layout of commit 0c426d6, the partition's from cp-03, whose layout
+a clean build reproduces line for line; recorded in [runs/signoff.csv](runs/signoff.csv)). Flat
 timing over both levels meets setup and hold, and the clock's insertion and skew limits. The one
 row left in [signoff/pending](signoff/pending) is a locked goal that misstates the requirements
 (below), which no check fails.
@@ -88,7 +89,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | bench, coverage and mutants of both levels, the partition through placement, equivalence, early sign-off of both levels, floorplan targets, model tests |
+| `make ci` | bench, coverage and mutants of both levels, the partition through placement and equivalence, its layout and views for the top's synthesis, early sign-off of both levels, floorplan targets, model tests |
 | `make signoff` | every level from synthesis to GDS, the sign-off command on each, then flat timing and the project's own checks (`make -k` shows every failure) |
 | `make synth-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views` | one level's synthesis, layout to the final database, GDS, and both levels' abstract and timing views |
 | `make ir-estimate`, `make flat-timing` | the top's drop fed at the bumps, from a stage's DEF, before a sign-off run; timing, clock insertion and skew over both levels flat, on the sign-off outputs |
