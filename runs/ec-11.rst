@@ -49,10 +49,16 @@ Flat timing
    flat shift SS setup_ps 5514.0 hold_ps 18.4
    flat shift FF setup_ps 5710.9 hold_ps 2.8
 
-Setup across the hierarchy is met by 3.7 ps at SS and hold by 2.8 ps at FF, both thinner than
-the top alone. Skew (spread of late arrivals over all 18,687 flop and macro clock pins) is
-63.8 ps; the window from the earliest early arrival to the latest late one is 110.3 ps, of which
-about 34 ps is the 5% early and late derate of the shared trunk counted both ways.
+Setup across the hierarchy is met by 3.7 ps at SS and hold by 2.8 ps at FF. The worst setup
+path is the ``miss_ready`` input into ``u_miss_merge.requests_out[4]``: its 500 ps input budget
+counts from the clock's mean arrival, and over both levels that mean falls on a partition flop
+(375.6 ps) instead of a column flop, since the partitions now sit later than the column. The
+worst hold path is the ``cfg_addr[0]`` input at FF, as in the top alone.
+
+Skew (spread of late arrivals over all 18,687 flop and macro clock pins) is 63.8 ps. The window
+from the earliest early arrival to the latest late one is 110.3 ps; most of the 46.5 ps between
+the two is the 5% early and 5% late derate on the earliest sinks' whole insertion (about 34 ps
+on 340 ps), which the timing checks remove on the shared part of the tree.
 
 The flat script was seen to fail on ec-08's layout (setup -70.3 ps) and on ec-11's with
 ``FLAT_SKEW_LIMIT=50 FLAT_INSERTION_LIMIT=400``::
