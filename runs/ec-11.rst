@@ -37,6 +37,9 @@ Whole sign-off run (ec-11)
             wire_length_um=4.6538e+05 synth_cells=15688
    SIGNOFF PASS embedding_cache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The rule deck runs on a sample of the die. ``signoff run ... --only drc --seed 2`` drew another
+198 of the 990 windows on the same layout and passed (3 of 3 items).
+
 Flat timing
 -----------
 

@@ -68,8 +68,8 @@ Known weaknesses:
   110.3 ps at SS. The skew figure above is the spread of late arrivals at one corner; the window
   also counts the 5% derates of the shared trunk both ways, which the timing checks remove as
   common-path pessimism.
-- The rule deck ran on a sample of the top's die (198 of 990 windows in ec-11, 2 seeds drawn; see
-  runs/ec-11.rst).
+- The rule deck runs on a sample of the top's die: 198 of its 990 windows in ec-11, and another
+  198 drawn with a second seed, both clean (runs/ec-11.rst). The other windows were not checked.
 - The top's IR figure depends on the bump array's position, which the plan gives only as one
   bump a rail every 50 um; its phase here is the die's south-west corner.
 - The locked rate goal (450 rows per 1,000 cycles) has no case for a four-adder build, for which
