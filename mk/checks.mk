@@ -28,7 +28,9 @@ check-scan-top:
 CONTROL_X_RTL ?= $(BENCH_RTL)
 CONTROL_X_DIR := $(CHECK_DIR)/control_x
 
-check-control-x: $(BENCH_CELLS)
+# The kit cells are built by the bench rules (mk/sim.mk), which make reads after this file, so
+# the prerequisite names their path.
+check-control-x: $(BUILD)/bench/kit_cells.v
 	mkdir -p $(CONTROL_X_DIR)
 	printf '%s\n' $(CONTROL_X_RTL) $(BENCH_CELLS) rtl/macros/fakeram_256x128.v rtl/macros/fakeram7_128x64.v \
 	  tests/scripts/control_x_check.sv > $(CONTROL_X_DIR)/files.f
