@@ -12,12 +12,12 @@ checks: check-scan check-control-x
 # runs with the partition's own netlist in each of its four instances.
 check-scan: check-scan-partition check-scan-top
 
-check-scan-partition:
+check-scan-partition: $(BUILD)/codebook_partition/3_place.v
 	VERILATE="$(VERILATE)" python3 tests/scripts/scan_shift.py --top codebook_partition \
 	  --netlist $(BUILD)/codebook_partition/3_place.v --chains $(BUILD)/codebook_partition/scan_chains.rpt \
 	  --out $(CHECK_DIR)/scan/codebook_partition
 
-check-scan-top:
+check-scan-top: $(BUILD)/embedding_cache/3_place.v $(BUILD)/codebook_partition/3_place.v
 	VERILATE="$(VERILATE)" python3 tests/scripts/scan_shift.py --top embedding_cache \
 	  --netlist $(BUILD)/embedding_cache/3_place.v --chains $(BUILD)/embedding_cache/scan_chains.rpt \
 	  --block codebook_partition --block-netlist $(BUILD)/codebook_partition/3_place.v \
