@@ -76,3 +76,11 @@ A fresh clone at commit 81ec79b, with no other folder beside it and an empty bui
 layout and views, the top's layout and GDS). Its synthesis netlists, the DEF of every stage of
 both levels and both final netlists were the same, line for line without the tool's header lines,
 as those of cp-03 and ec-11.
+
+In the same clone, brought to commit 5f29bf7, ``make signoff SIGNOFF_JOBS=10`` rebuilt nothing
+and gave ``SIGNOFF PASS codebook_partition: 27 passed`` and ``SIGNOFF PASS embedding_cache: 29
+passed`` (the record check now comparing with runs/signoff.csv), and flat timing passed in both
+modes at both corners with the figures above. It then stopped in the project's own checks: the
+unknown-output check's prerequisite was empty on a clean checkout (mk/checks.mk read before
+mk/sim.mk). With that mended, ``make own-checks`` in the clone passed: SLVT 8.2% and 9.1%, scan
+shift through every chain of both levels, and no unknown control output after reset.
