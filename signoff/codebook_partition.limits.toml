@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 170.96 x 101.52 um at RTL freeze (52% utilization), plus 0.5% for row and track snapping
+max = 17440

@@ -80,3 +80,8 @@ min = 450
 [[goal]]
 figure = "bench_max_hit_latency_cycles"   # FIGURE hit_latency_cycles, worst run
 max = 9
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 441.72 x 217.35 um at RTL freeze (54% column utilization), plus 0.5% for row and track snapping
+max = 96490
