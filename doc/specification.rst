@@ -299,7 +299,8 @@ adders      lane takes        last dimension written     rate target
 At four adders a lane has one adder that takes dimensions 0 to 3 in turn. The last dimension is
 written at edge 10 and ``result_valid`` is registered at edge 11. That exceeds 9, so a four-adder
 build misses the latency bound as counted here. The sign-off goal of 450 rows per 1,000 cycles is
-set for eight adders, so a four-adder build would not meet it either.
+the requirement for the design as built, with eight adders. The 0.22 rows a cycle of a four-adder
+build would belong to that build's own limits.
 
 Sizing parameter
 ----------------

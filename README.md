@@ -72,9 +72,6 @@ Known weaknesses:
   198 drawn with a second seed, both clean (runs/ec-11.rst). The other windows were not checked.
 - The top's IR figure depends on the bump array's position, which the plan gives only as one
   bump a rail every 50 um; its phase here is the die's south-west corner.
-- The locked rate goal (450 rows per 1,000 cycles) has no case for a four-adder build, for which
-  the requirements lower the rate to 0.22 rows a cycle. The design uses 8 adders, so nothing
-  depends on it; it stays in the pending list.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures and causes. The run
 table and the run records are in [runs/](runs/index.rst).
