@@ -7,7 +7,7 @@ FLOW_THREADS_codebook_partition ?= 4
 FLOW_THREADS_embedding_cache    ?= 8
 flow_threads = $(or $(FLOW_THREADS),$(FLOW_THREADS_$(1)),4)
 FLOW_PYTHON  ?= python3
-FLOW_STAGES  := floorplan place cts route final
+FLOW_STAGES  := floorplan place cts route eco final
 
 FLOW_NETLIST_codebook_partition ?= $(or $(SYNTH_NETLIST_codebook_partition),$(BUILD)/codebook_partition/synth/codebook_partition.v)
 FLOW_NETLIST_embedding_cache    ?= $(or $(SYNTH_NETLIST_embedding_cache),$(BUILD)/embedding_cache/synth/embedding_cache.v)
@@ -20,18 +20,21 @@ FLOW_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/tap_check.tcl f
 FLOW_INPUTS_place     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
 FLOW_INPUTS_cts       := flow/scripts/cts.tcl
 FLOW_INPUTS_route     := flow/scripts/route.tcl
+FLOW_INPUTS_eco       := flow/scripts/eco.tcl
 FLOW_INPUTS_final     := flow/scripts/final.tcl
 
 FLOW_DB_floorplan := 2_floorplan
 FLOW_DB_place     := 3_place
 FLOW_DB_cts       := 4_cts
 FLOW_DB_route     := 5_route
+FLOW_DB_eco       := 5_eco
 FLOW_DB_final     := 6_final
 
 FLOW_PREVIOUS_place := floorplan
 FLOW_PREVIOUS_cts   := place
 FLOW_PREVIOUS_route := cts
-FLOW_PREVIOUS_final := route
+FLOW_PREVIOUS_eco   := route
+FLOW_PREVIOUS_final := eco
 
 # The top places the partition from its abstract and its slow timing view.
 FLOW_BLOCK_LEF_embedding_cache := $(BUILD)/codebook_partition/views/codebook_partition.lef
@@ -57,7 +60,7 @@ $(BUILD)/$(1)/$(FLOW_DB_$(2)).odb: $(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp | $(if $(
 	$(PNR) -threads $(call flow_threads,$(1)) -no_splash -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
 	status=$$$$?; \
 	echo "stage $(2) of $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/$(2).log; \
-	grep -E '^(level|utilisation|worst slack|tns|taps|rows|scan|stage|Error)' $(BUILD)/$(1)/logs/$(2).log; \
+	grep -E '^(level|utilisation|worst slack|tns|taps|rows|scan|stage|eco|Error)' $(BUILD)/$(1)/logs/$(2).log; \
 	test $$$$status -eq 0
 	@$(FLOW_PYTHON) flow/log_check.py $(BUILD)/$(1)/logs/$(2).log
 

@@ -67,9 +67,12 @@ set cts_max_sink_slew 50    ;# at SS, so that the typical corner stays under 60 
 # Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
 set hold_margin 6
 
-# ROUTE
-# Hold is repaired once more on extracted wires, and the new cells are routed as an ECO.
-set routed_repair 1
+# ECO
+# Setup at SS and hold at FF are repaired on the extracted routed wires, and the changed cells
+# are routed incrementally.
+set eco_setup_margin 0
+# Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
+set eco_hold_margin 6
 
 # FILL
 # Each Vt flavour needs its own fillers, in every size.

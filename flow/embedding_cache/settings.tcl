@@ -98,9 +98,12 @@ set partition_insertion 176
 set routed_clock_lag 24
 set hold_margin 2
 
-# ROUTE
-# Hold is repaired once more on extracted wires, and the new cells are routed as an ECO.
-set routed_repair 1
+# ECO
+# Setup at SS and hold at FF are repaired on the extracted routed wires, and the changed cells
+# are routed incrementally.
+set eco_setup_margin 0
+set eco_hold_margin 5
+set register_port_delay_cell BUFx2_ASAP7_75t_R   ;# see flow/embedding_cache/eco.tcl
 
 # FILL
 # Each Vt flavour needs its own fillers, in every size.

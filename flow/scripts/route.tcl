@@ -20,34 +20,17 @@ connect_supplies
 # DETAILED ROUTE
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64
 
-# HOLD ON EXTRACTED WIRES
-# Hold repaired on global routes can still miss at the fast corner once the wires are extracted.
-# The new hold cells are legalised and routed as an ECO on the routed design.
-if {[info exists routed_repair] && $routed_repair} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/5_route.spef
-    read_spef $results/5_route.spef
-    report_worst_slack -min -digits 1
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-    connect_supplies
-    detailed_route -output_drc $results/route_drc.rpt -droute_end_iter 64
-    check_placement -verbose
-}
 check_antennas -report_file $results/antennas.rpt
 
 # The database is saved ahead of extraction, which drops the router's patches.
 save_stage 5_route
 
 # REPORTS
-if {[info exists routed_repair] && $routed_repair} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/5_route.spef
-    read_spef $results/5_route.spef
-} else {
-    estimate_parasitics -global_routing
+# The extracted wires go on to the ECO stage.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $results/5_route.spef
 }
 report_worst_slack -min -digits 1
 report_corners

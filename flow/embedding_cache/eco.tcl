@@ -1,0 +1,25 @@
+# REGISTER PORT INPUTS
+# Each register-port input reaches its cfg_clk port flop through the input buffer alone, and its
+# hold budget is 0 against the flop's clock, so the flow's margin was all its hold slack at the
+# fast corner (+2.8 ps on cfg_addr[0] in ec-11). One more buffer at each flop's D pin adds about
+# 10 ps there. Setup on these inputs has 2.5 ns of the 5 ns cfg_clk period to spare.
+set register_port_delays 0
+foreach port [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}] {
+    foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
+        set buffer_out [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+        foreach flop_pin [get_pins -quiet -of_objects $buffer_out -filter "direction == input"] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $flop_pin]]]
+            lassign [$inst getLocation] x y
+            set name [regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+            insert_buffer -buffer_cell $register_port_delay_cell -load_pins $flop_pin \
+                -location [list [microns $x] [microns $y]] \
+                -buffer_name ${name}_hold_delay -net_name ${name}_hold_delay
+            incr register_port_delays
+        }
+    }
+}
+puts "eco: $register_port_delays register-port inputs given a hold delay buffer"
+if {$register_port_delays == 0} {
+    error "no register-port input found a port flop"
+}
+set eco_changed 1
