@@ -79,6 +79,10 @@ set_output_delay {*}$port_side -min 0 [get_ports {scan_out[8]}]
 # Each clock's own delay still bounds every path from scan_en. Sign-off holds scan_en by case
 # analysis in both modes and never reads this part.
 if {$scan_en_free} {
+    # scan_en changes only between shift and capture, so the flow gives it the whole clk cycle.
+    # Against 40% of the functional cycle its tree missed the partitions' scan_en pins by 43 ps
+    # once their clock came earlier, on paths that both sign-off modes hold constant.
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
     set_input_delay {*}$port_side -max [expr {0.4 * 5000}] -add_delay [get_ports scan_en]
     set_input_delay {*}$port_side -min 0 -add_delay [get_ports scan_en]
     # scan_en is static: a clk launch into cfg_clk flops is no crossing

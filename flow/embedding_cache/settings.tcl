@@ -92,10 +92,12 @@ set arm_step 35             ;# delay that one arm buffer adds, ps
 # of the partition's view), put the partitions' flops 26 ps ahead of the column's, and flat skew
 # over both levels at 111.9 ps.
 set partition_insertion 176
-# The column's flops come later after routing and extraction, against the partition pins, than
-# the tree's placement estimate gives: 202.5 ps from pin to the column's median flop in flat
-# timing of ec-08, 178 ps in the tree step's estimate of the same tree method. The arms add this.
-set routed_clock_lag 24
+# Lag of the column's flops behind the partitions' after routing, beyond the tree step's estimate.
+# ec-08 measured 24 ps. With ec-11's grid, flat timing at SS put the column's median flop at
+# 350.9 ps and the partitions' at 383.8 ps, behind one arm buffer of 35.8 ps that the 24 ps had
+# called for. Without that buffer the column would sit 2.9 ps later, where the tree step
+# estimated 2.0 ps, so the routed lag is now taken as none.
+set routed_clock_lag 0
 set hold_margin 2
 
 # ECO
