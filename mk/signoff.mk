@@ -6,7 +6,8 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 FLAT_MODES      := func shift
 FLAT_CORNERS    := SS FF
 
-.PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks
+.PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks \
+    release release-codebook_partition release-embedding_cache drc-sample
 
 signoff: signoff-codebook_partition signoff-embedding_cache flat-timing own-checks
 
@@ -15,6 +16,29 @@ signoff-codebook_partition: gds-codebook_partition views-codebook_partition
 
 signoff-embedding_cache: signoff-codebook_partition gds-embedding_cache
 	signoff run signoff/embedding_cache.toml -j $(SIGNOFF_JOBS)
+
+# RELEASE
+# The release bars on the same layouts, each level in a folder of its own beside the sign-off
+# runs: mutants count by the design's own bench alone, and nothing may stand open.
+RELEASE_OUT := $(BUILD)/release
+
+release: release-codebook_partition release-embedding_cache
+
+release-codebook_partition: gds-codebook_partition views-codebook_partition
+	signoff run signoff/codebook_partition.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition
+
+release-embedding_cache: release-codebook_partition gds-embedding_cache
+	signoff run signoff/embedding_cache.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache
+
+# RULE-DECK SAMPLES
+# Sign-off runs the rule deck on a sample of windows. Another seed draws others:
+# make drc-sample DRC_LEVEL=embedding_cache DRC_SEED=3
+DRC_LEVEL ?= embedding_cache
+DRC_SEED  ?= 2
+
+drc-sample: gds-$(DRC_LEVEL)
+	signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $(DRC_SEED) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/drc/$(DRC_LEVEL).seed$(DRC_SEED)
 
 # FLAT TIMING
 # The top with each partition copy from the partition's own sign-off netlist and parasitics: slack,
