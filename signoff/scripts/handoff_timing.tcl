@@ -1,0 +1,56 @@
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set handoff $::env(HANDOFF_DIR)
+set report $::env(HANDOFF_REPORT)
+set blocks [expr {[info exists ::env(HANDOFF_BLOCKS)] ? $::env(HANDOFF_BLOCKS) : {}}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+set netlist $handoff/$level/$level.v
+set spef $handoff/$level/$level.spef
+set sdc $handoff/$level/${level}_${mode}_$corner.sdc
+foreach path [list $netlist $spef $sdc] {
+    if {![file exists $path]} {
+        error "hand-off timing cannot run: $path is missing"
+    }
+}
+
+# LIBRARIES
+# FF has a second, later SIMPLE release; the first is the one the layout was signed off with.
+foreach vt {R L SL} {
+    foreach group {SIMPLE AO OA INVBUF SEQ} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach block $blocks {
+    read_liberty $handoff/$block/${block}_$corner.lib
+}
+
+# DESIGN AND CONSTRAINTS
+read_verilog $netlist
+link_design $level
+read_sdc $sdc
+read_spef $spef
+
+# Sign-off also times recovery, removal and clock gating, which no SDC command turns on.
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# An endpoint that a lost port delay leaves unconstrained would not show in the worst slacks.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+    error "the hand-off constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+}
+
+# FIGURES
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report.setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report.hold.rpt
+
+set line [format "handoff %s %s %s setup_ps %.3f hold_ps %.3f" $level $mode $corner $setup $hold]
+set writer [open $report w]
+puts $writer $line
+close $writer
+puts $line
