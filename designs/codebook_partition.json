@@ -51,7 +51,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
-      "+test=model_cases +seed=1"
+      "+test=model_cases +seed=1",
+      "+test=fill_window +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -284,6 +284,42 @@ module embedding_cache_tb;
   int probe_latency_max = -1;
   int probe_count = 0;
 
+  // FILL WINDOW STATE
+  typedef struct packed {
+    logic [31:0]   serial;
+    logic [31:0]   key;
+    logic [14:0]   bag;
+    logic [31:0]   offered;
+    logic [31:0]   accepted;
+    logic          slot;
+    logic [127:0]  codes;
+    logic [1023:0] centroids;
+    logic          exact;      // no codebook write changed its words while in flight
+    logic          placed;
+    logic [31:0]   fill_edge;
+    logic [1:0]    kind;
+    logic [2:0]    beats;
+  } rmw_lookup_t;
+
+  typedef struct packed {
+    logic [31:0] claimed;
+    logic [31:0] key;
+  } rmw_fill_t;
+
+  localparam int RMW_FIRST = -1;
+  localparam int RMW_LAST = 4;
+  localparam int RMW_SAME_SET = 0;
+  localparam int RMW_FILLED_ROW = 1;
+  localparam int RMW_OTHER_SET = 2;
+
+  rmw_lookup_t rmw_lookups[$];
+  rmw_fill_t   rmw_fills[$];
+  bit          rmw_returned [int];
+  int          rmw_cover [0:2][0:RMW_LAST-RMW_FIRST];
+  int          rmw_unchecked = 0;
+  int          rmw_open_rows = 0;
+  int          offered_edge = -1;
+
   // SAMPLED OUTPUTS OF THE LAST EDGE
   logic         held_pool_valid = 1'b0;
   logic         held_pool_ready = 1'b0;
@@ -312,6 +348,9 @@ module embedding_cache_tb;
     slot_valid[1] = 1'b0;
     slot_table[0] = 4'd0;
     slot_table[1] = 4'd0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= RMW_LAST - RMW_FIRST; offset++)
+        rmw_cover[kind][offset] = 0;
   end
 
   // MODEL: LOOKUPS
@@ -362,6 +401,7 @@ module embedding_cache_tb;
     stray_flag_expected = 1'b0;
     for (int i = 0; i < 16; i++)
       lookup_history[i] = 0;
+    rmw_clear();
   endfunction
 
   function automatic void accept_lookup(input lookup_item_t item);
@@ -538,6 +578,7 @@ module embedding_cache_tb;
         end
       end
     end
+    rmw_codebook_write(write);
     codebook[write.slot][s][write.code] = write.data;
     codebook_known[write.slot][s][write.code] = 1'b1;
   endfunction
@@ -653,6 +694,176 @@ module embedding_cache_tb;
       current_bag.delete();
     end
     beat_expected = (beat_expected + 1) % 4;
+  endfunction
+
+  // FILL WINDOW ASSERTION
+  // A claimed row fill transferred at edge F reads its set's tag word at F+3, writes it at F+4 and
+  // releases its entry at F+5, and lookup transfers at F+2 and F+3 are refused. A lookup
+  // transferred at edge E reads the tag word at E+1, so lookups first offered from F-1 to F+4
+  // reach the tag RAM from F to F+5, around the fill's read and write. Each such lookup that is a
+  // bag of one resident row must return exactly one bag of four beats with its own row's
+  // centroids, and no second bag of its number.
+  function automatic string rmw_offset_text(input int offset);
+    return offset < 0 ? $sformatf("F-%0d", -offset) : $sformatf("F+%0d", offset);
+  endfunction
+
+  function automatic logic [255:0] rmw_expected_beat(input rmw_lookup_t lookup, input int beat);
+    logic [255:0] value;
+    int s;
+    for (int v = 0; v < 4; v++) begin
+      s = 4 * beat + v;
+      for (int d = 0; d < 4; d++)
+        value[64*v + 16*d +: 16] = fp32_to_bf16(fp32_add(32'd0, widen_bf16(lookup.centroids[64*s + 16*d +: 16])));
+    end
+    return value;
+  endfunction
+
+  function automatic void rmw_clear();
+    rmw_lookups.delete();
+    rmw_fills.delete();
+    rmw_open_rows = 0;
+    offered_edge = -1;
+  endfunction
+
+  function automatic void rmw_place(inout rmw_lookup_t lookup, input rmw_fill_t fill);
+    lookup.placed = 1'b1;
+    lookup.fill_edge = fill.claimed;
+    if (fill.key == lookup.key)
+      lookup.kind = 2'(RMW_FILLED_ROW);
+    else if (fill.key[7:0] == lookup.key[7:0])
+      lookup.kind = 2'(RMW_SAME_SET);
+    else
+      lookup.kind = 2'(RMW_OTHER_SET);
+  endfunction
+
+  function automatic void rmw_fill_claimed(input logic [31:0] key);
+    rmw_fill_t fill;
+    fill.claimed = 32'(cycle);
+    fill.key = key;
+    rmw_fills.push_back(fill);
+    while (rmw_fills.size() > 0 && int'(rmw_fills[0].claimed) < cycle - 16)
+      void'(rmw_fills.pop_front());
+    foreach (rmw_lookups[i])
+      if (!rmw_lookups[i].placed && int'(rmw_lookups[i].offered) == cycle + RMW_FIRST)
+        rmw_place(rmw_lookups[i], fill);
+  endfunction
+
+  // Called after the model has taken the lookup. A lookup that no fill has placed is kept only
+  // while a fill at the next edge could still place it.
+  function automatic void rmw_lookup_accepted(input lookup_item_t item, input int offered);
+    rmw_lookup_t lookup;
+    rmw_lookup_t kept[$];
+    record_t record;
+    bit one_row;
+    int offset;
+    one_row = rmw_open_rows == 0 && item.last;
+    rmw_open_rows = item.last ? 0 : rmw_open_rows + 1;
+    foreach (rmw_lookups[i])
+      if (rmw_lookups[i].placed || int'(rmw_lookups[i].offered) >= cycle + RMW_FIRST)
+        kept.push_back(rmw_lookups[i]);
+    rmw_lookups = kept;
+    if (!one_row || offered < 0 || inflight.size() == 0)
+      return;
+    record = inflight[$];
+    if (!record.resident)
+      return;
+    lookup = '0;
+    lookup.serial = record.serial;
+    lookup.key = record.key;
+    lookup.bag = item.bag;
+    lookup.offered = 32'(offered);
+    lookup.accepted = 32'(cycle);
+    lookup.slot = record.slot;
+    lookup.codes = record.codes;
+    lookup.centroids = record.centroids;
+    lookup.exact = 1'b1;
+    foreach (rmw_fills[i]) begin
+      offset = offered - int'(rmw_fills[i].claimed);
+      if (!lookup.placed && offset >= RMW_FIRST && offset <= RMW_LAST)
+        rmw_place(lookup, rmw_fills[i]);
+    end
+    if (lookup.placed || offered >= cycle + RMW_FIRST + 1)
+      rmw_lookups.push_back(lookup);
+  endfunction
+
+  function automatic void rmw_codebook_write(input write_t write);
+    int s;
+    s = int'(write.subvector);
+    foreach (rmw_lookups[i])
+      if (rmw_lookups[i].slot == write.slot && code_of(rmw_lookups[i].codes, s) == write.code) begin
+        if (int'(rmw_lookups[i].accepted) >= cycle - 1)
+          rmw_lookups[i].centroids[64*s +: 64] = write.data;
+        else if (rmw_lookups[i].centroids[64*s +: 64] != write.data)
+          rmw_lookups[i].exact = 1'b0;
+      end
+  endfunction
+
+  function automatic void rmw_beat_seen(input logic [255:0] data, input logic [14:0] bag, input logic [1:0] beat);
+    rmw_lookup_t lookup;
+    logic [255:0] expected;
+    int found;
+    int offset;
+    found = -1;
+    foreach (rmw_lookups[i])
+      if (found < 0 && rmw_lookups[i].placed && rmw_lookups[i].bag == bag)
+        found = i;
+    if (found < 0) begin
+      if (beat == 2'd0 && rmw_returned.exists(int'(bag)))
+        fail($sformatf("R9 assertion: bag %0d of a lookup in a fill window returned a second time", bag));
+      return;
+    end
+    lookup = rmw_lookups[found];
+    offset = int'(lookup.offered) - int'(lookup.fill_edge);
+    if (int'(beat) != int'(lookup.beats))
+      fail($sformatf("R9 assertion: bag %0d of %s offered at %s returned beat %0d where beat %0d was due", bag,
+                     key_text(lookup.key), rmw_offset_text(offset), beat, lookup.beats));
+    expected = rmw_expected_beat(lookup, int'(beat));
+    if (lookup.exact && data !== expected)
+      fail($sformatf("R9 assertion: lookup %0d of %s offered at %s of the fill at edge %0d, beat %0d: expected %064h, seen %064h",
+                     lookup.serial, key_text(lookup.key), rmw_offset_text(offset), lookup.fill_edge, beat, expected, data));
+    lookup.beats++;
+    if (lookup.beats == 3'd4) begin
+      rmw_returned[int'(bag)] = 1'b1;
+      if (lookup.exact)
+        rmw_cover[lookup.kind][offset - RMW_FIRST]++;
+      else
+        rmw_unchecked++;
+      rmw_lookups.delete(found);
+    end else begin
+      rmw_lookups[found] = lookup;
+    end
+  endfunction
+
+  function automatic int rmw_pending();
+    int count;
+    count = 0;
+    foreach (rmw_lookups[i])
+      if (rmw_lookups[i].placed)
+        count++;
+    return count;
+  endfunction
+
+  // Prints the cover of the window. With required set, every edge of the window must have seen
+  // a hit of another row of the fill's set checked.
+  function automatic void rmw_report(input bit required);
+    string names [0:2];
+    string line;
+    names[RMW_SAME_SET] = "same-set hits ";
+    names[RMW_FILLED_ROW] = "filled row    ";
+    names[RMW_OTHER_SET] = "other-set hits";
+    $display("R9 cover: one-row lookups returned once and checked, by the edge first offered (F-1 F+0 F+1 F+2 F+3 F+4)");
+    for (int kind = 0; kind < 3; kind++) begin
+      line = {"R9 cover: ", names[kind]};
+      for (int offset = 0; offset <= RMW_LAST - RMW_FIRST; offset++)
+        line = {line, $sformatf(" %3d", rmw_cover[kind][offset])};
+      $display("%s", line);
+    end
+    $display("R9 cover: %0d returned but left unchecked behind a codebook write", rmw_unchecked);
+    if (required)
+      for (int offset = 0; offset <= RMW_LAST - RMW_FIRST; offset++)
+        if (rmw_cover[RMW_SAME_SET][offset] == 0)
+          fail($sformatf("R9 cover: no hit of another row of the fill's set offered at %s was checked",
+                         rmw_offset_text(offset + RMW_FIRST)));
   endfunction
 
   // CLOCK DOMAIN: CHECKS, MODEL AND DRIVERS
@@ -772,8 +983,10 @@ module embedding_cache_tb;
       case (fill_kind_driven)
         FILL_ROW:
           if (model_active) begin
-            if (rst_n && noc_requests.size() > 0)
+            if (rst_n && noc_requests.size() > 0) begin
               claimed_fills.push_back(cycle);
+              rmw_fill_claimed(noc_requests[0].key);
+            end
             accept_row_fill();
           end
         FILL_CODEBOOK:
@@ -788,16 +1001,24 @@ module embedding_cache_tb;
           fail("bench: fill transferred with nothing presented");
       endcase
     end
+    if (lookup_valid === 1'b1 && offered_edge < 0)
+      offered_edge = cycle;
     if (lookup_transfer && lookup_queue.size() > 0) begin
       lookup_item_t item;
       item = lookup_queue.pop_front();
-      if (model_active)
+      if (model_active) begin
         accept_lookup(item);
+        rmw_lookup_accepted(item, offered_edge);
+      end
     end
+    if (lookup_transfer)
+      offered_edge = -1;
     if (miss_transfer && model_active)
       accept_miss({miss_table, miss_row});
-    if (pool_transfer && model_active)
+    if (pool_transfer && model_active) begin
+      rmw_beat_seen(pool_data, pool_bag, pool_beat);
       check_beat(pool_data, pool_bag, pool_beat);
+    end
     if (window_first_sequence >= 0 && lookup_transfer && serial - 1 == window_first_sequence)
       window_start_edge = cycle;
 
@@ -1349,8 +1570,10 @@ module embedding_cache_tb;
       "resets": run_resets();
       "random": run_random();
       "model_cases": run_model_cases();
+      "fill_window": run_fill_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    rmw_report(test_name == "fill_window");
     if (errors == 0) begin
       $display("bench: %0d cycles, %0d bags and %0d rows pooled", cycle, bags_pooled, rows_pooled);
       $display("BENCH PASS");

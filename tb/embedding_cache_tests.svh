@@ -372,6 +372,93 @@
     $display("bag arithmetic done");
   endtask
 
+  // R9 FILL WINDOW
+  // Each trial holds the fill of one miss and offers a burst of one-row lookups whose first starts
+  // at edge F-1 to F+4 of that fill, in turn a cached row of the fill's set, the filled row and a
+  // cached row of another set. The set keeps a free way, so the fill evicts nothing.
+  task automatic run_fill_window();
+    logic [31:0] same_set;
+    logic [31:0] other_set;
+    logic [31:0] filled;
+    logic [31:0] burst[$];
+    logic [31:0] one[$];
+    int set;
+    int start;
+    int release_edge;
+    bring_up(8'h3F);
+    configure_slot(0, 1'b1, 4'd5);
+    load_codebook(0, 1, 0);
+    for (int trial = 0; trial < 18; trial++) begin
+      set = 40 + 9 * trial;
+      same_set = row_key(4'd5, plain_row(set, 16'h0A00 + trial));
+      other_set = row_key(4'd5, plain_row(set ^ 8'h80, 16'h0B00 + trial));
+      filled = row_key(4'd5, plain_row(set, 16'h0C00 + trial));
+      burst.delete();
+      burst.push_back(same_set);
+      burst.push_back(other_set);
+      push_bags_of(burst, 1);
+      drain();
+
+      // HELD FILL
+      start = trial % 6 + RMW_FIRST;
+      burst.delete();
+      case (trial / 6)
+        0: burst = '{same_set, filled, other_set, same_set};
+        1: burst = '{filled, same_set, other_set, filled};
+        default: burst = '{other_set, same_set, filled, other_set};
+      endcase
+      wait_idle_pipeline();
+      fill_latency_min = 0;
+      fill_latency_max = 0;
+      fill_hold = 1'b1;
+      one.delete();
+      one.push_back(filled);
+      void'(push_bag(one));
+      wait_requests(model_requests + 1, 500);
+      wait_cycles(6);
+
+      // BURST
+      // The fill is driven after edge release_edge and transferred at the next edge, F. A lookup
+      // queued with not_before N is first offered at edge N+1, so the burst starts at F+start.
+      release_edge = cycle + 4;
+      fill_not_before = release_edge;
+      fill_hold = 1'b0;
+      foreach (burst[k])
+        push_lookup(burst[k][31:28], burst[k][27:0], new_bag(), 1'b1, 1'b0, release_edge + start);
+      rmw_wait(400);
+      drain();
+      if (last_row_fill_edge != release_edge + 1)
+        fail($sformatf("bench: the fill of trial %0d was transferred at edge %0d, not %0d", trial, last_row_fill_edge,
+                       release_edge + 1));
+    end
+    fill_latency_min = 8;
+    fill_latency_max = 24;
+    check_counters("fill_window");
+  endtask
+
+  // Every lookup placed in a fill window must have returned within the limit.
+  task automatic rmw_wait(input int limit);
+    int waited;
+    int offset;
+    waited = 0;
+    while (lookup_queue.size() > 0 || rmw_pending() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        foreach (rmw_lookups[i])
+          if (rmw_lookups[i].placed) begin
+            offset = int'(rmw_lookups[i].offered) - int'(rmw_lookups[i].fill_edge);
+            fail($sformatf("R9 assertion: lookup %0d of %s offered at %s of the fill at edge %0d returned %0d of 4 beats in %0d cycles",
+                           rmw_lookups[i].serial, key_text(rmw_lookups[i].key), rmw_offset_text(offset),
+                           rmw_lookups[i].fill_edge, rmw_lookups[i].beats, limit));
+          end
+        if (lookup_queue.size() > 0)
+          fail($sformatf("bench: %0d lookups still queued after %0d cycles", lookup_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
   // REVIEW CASES ON THE PORTS
   task automatic run_review_ports();
     bring_up(8'h3F);
