@@ -113,10 +113,10 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
        40 ps and nears the slew limit.
      - high
      - Every macro clock pin is a sink of the register tree from the start.
-     - ec-06 to ec-11: the RAM clock pins are hung on the register tree with a leaf buffer
-       each. Flat timing on cp-03 and ec-11 gives 339.5 to 403.3 ps of insertion over every flop
-       and macro pin at SS, 63.8 ps of skew (ec-08 had 111.9 ps from the earliest early arrival
-       to the latest late one, before the partitions were rebalanced).
+     - ec-06 to ec-12: the RAM clock pins are hung on the register tree with a leaf buffer
+       each. Flat timing on cp-04 and ec-12 gives 326.5 to 369.5 ps of insertion over every flop
+       and macro pin at SS and 43.0 ps of skew, and 89.7 ps from the earliest early-derated
+       arrival to the latest late-derated one (ec-08 had 111.9 ps there, ec-11 110.3 ps).
    * - R13
      - Latency counted to the first adder stage. Dimensions 2 and 3 are written a cycle later, so
        the one-cycle reserve is not there.
@@ -133,7 +133,7 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
        flops at the port, and the crossing starts from them. The address and data paths into
        ``clk`` are bounded to one ``clk`` period.
      - ``+test=review_ports`` (sixteen accesses with address and data 0.1 to 2.5 ns late), and
-       the crossing and constrained checks of the top's whole sign-off runs (ec-08 to ec-11),
+       the crossing and constrained checks of the top's whole sign-off runs (ec-08 to ec-12),
        which pass.
    * - S2
      - The top's IR analysis sees no load from the partitions, so the drop in M8, M9 and the vias
@@ -141,9 +141,9 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
      - medium
      - At the top the sign-off command gives each copy of a hardened partition the power of the
        partition's own sign-off run, drawn at its M6 supply pins. The top's IR analysis uses that default.
-     - ec-11: the top's IR check passes at 1.75% (limit 2%), fed at the bumps, with each
-       partition counted at the 73.1 mW of its own run (cp-03, 0.46% inside), 2.21% in all
-       against 3%. ec-10 showed how that current is drawn: into each M6 pin at the partition's
+     - ec-11 and ec-12: the top's IR check passes at 1.75% (limit 2%), fed at the bumps, with
+       each partition counted at the 73.1 mW of its own run (cp-03 and cp-04, 0.46% inside),
+       2.21% in all against 3%. ec-10 showed how that current is drawn: into each M6 pin at the partition's
        centre line, which the top's M7 straps over the partitions now meet.
    * - S3
      - ``code_`` and ``result_`` as valid/ready pairs registered on both sides lose rows when a

@@ -403,17 +403,25 @@ failing test. The sizes at that RTL, from the signed-off layouts:
 ======================== ===================== ============================= ==================
 quantity                 target                measured                      source
 ======================== ===================== ============================= ==================
-partition cells                                21,227 (synthesis)            cp-03
-partition die                                  170.96 x 101.52 um            cp-03
-partition core                                 168.80 x 99.36 um             cp-03
-partition utilization    52%                   52.2% floorplan, 53.6% final  cp-03
-top cells (own)                                15,688 (synthesis)            ec-11
-top die                                        441.72 x 217.35 um            ec-11
-top core                                       439.56 x 215.19 um            ec-11
-top column                                     90.67 x 215.19 um             ec-11
-column utilization       54%                   54.7% floorplan, 57.6% final  ec-11
-all cells                about 112,000         100,582                       ec-11
+partition cells                                21,227 (synthesis)            cp-04
+partition die                                  170.96 x 101.52 um            cp-04
+partition core                                 168.80 x 99.36 um             cp-04
+partition utilization    52%                   52.2% floorplan, 53.5% final  cp-04
+top cells (own)                                15,705 (synthesis)            ec-12
+top die                                        441.72 x 217.35 um            ec-12
+top core                                       439.56 x 215.19 um            ec-12
+top column                                     90.67 x 215.19 um             ec-12
+column utilization       54%                   54.8% floorplan, 59.2% final  ec-12
+all cells, synthesis     about 112,000         100,613 (4 x 21,227 + 15,705) cp-04, ec-12
+all cells, placed                              115,384 and 69 SRAMs          cp-04, ec-12
 ======================== ===================== ============================= ==================
+
+The placed count is taken after the ECO stage, without fill and tap cells: 23,094 cells and 16
+SRAMs a partition, 23,008 cells and 5 SRAMs at the top. Repair, hold and clock buffers make up
+the difference from synthesis. With the 1,342 taps of each partition and the top's 5,069, and
+the four partition instances, it is 125,894 instances, and with fill 324,324. At ec-11 the synthesis sum was 100,596
+(4 x 21,227 + 15,688). The top's synthesis changed by 17 cells in ec-12, because the flow's
+``scan_en`` delay changed in the SDC that synthesis reads.
 
 Clock and power
 ---------------
@@ -431,11 +439,15 @@ the start, balanced with the address and lane registers that talk to it. There a
 The partition's tree in run cp-01 has 190 to 209 ps of insertion and 18.8 ps of skew, within its
 300 ps share. A first top tree tried in run ec-01 gave 704 to 836 ps of insertion and 132 ps of
 skew, so the top's tree has a structure of its own: a buffered trunk from the pin to the die
-centre, an H to the four partition pins with arm buffers that balance the partitions' flops to
-the column's, the register tree below the trunk's end, and a leaf buffer of its own for each
-column RAM. In flat timing of the signed-off layouts (cp-03 and ec-11) every one of the 18,687
-flop and macro clock pins is reached in 339.5 to 403.3 ps at SS, a skew of 63.8 ps. These figures
-are estimates as far as they rest on the typical-only SRAM Liberty.
+centre, an H to the four partition pins, the register tree below the trunk's end, and a leaf
+buffer of its own for each column RAM. The tree step adds a delay buffer to the arms only while the
+column's flops would come more than half a buffer after the partitions'. In ec-11 one such buffer
+put the partitions' median flop 32.9 ps after the column's, and the mean arrival over both levels,
+from which the port budgets count in flat timing, 30 ps after the column's port registers. In
+ec-12 the arms have none. In flat timing of the signed-off layouts (cp-04 and ec-12) every one of
+the 18,687 flop and macro clock pins is reached in 326.5 to 369.5 ps at SS, a skew of 43.0 ps,
+and the partitions' median flop sits 8.2 ps after the column's. These figures are estimates as
+far as they rest on the typical-only SRAM Liberty.
 
 Partitions route signals on M1 to M6 and carry their grid on M1 and M2 rails with M5 and M6
 straps, with supply pins on M6. The top routes signals on M1 to M7. Its grid has M8 and M9
@@ -469,6 +481,22 @@ The plan kept M7 free over the partitions. Two findings changed that:
 Timing is checked at SS, 0.63 V, 100 C with 5% OCV, 27 ps setup and 8 ps hold uncertainty. The
 static drop is 0.46% inside a partition (cp-03) and 1.75% from the bumps to the top's cells and
 partition pins (ec-11), 2.21% together against 3%.
+
+Timing closure
+--------------
+
+Each level is closed in its own layout flow, with SS and FF loaded together from placement on.
+Setup and hold are repaired on the placement, behind the clock tree and on the global routes. An
+ECO stage then repairs both on the extracted routed wires, legalises only the cells it added or
+resized, and routes them incrementally. Its hold margin is 6 ps in the partition, because flat
+timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and 5 ps at the top.
+The router's hold repair also pads endpoints that meet hold by only a few picoseconds. At the top
+that added 1,137 buffers in the ECO stage of ec-12 and no setup loss.
+
+The register port's inputs reach their ``cfg_clk`` flops through the input buffer alone, and their
+hold budget is 0 from the flop's clock. The top's ECO stage puts one more buffer in front of each
+of the 23 port flops, which takes their hold at FF from +2.8 ps (ec-11) to at least +13.4 ps
+(ec-12). Their setup has 2.5 ns of the 5 ns cycle to spare.
 
 Partition links
 ---------------
