@@ -48,6 +48,16 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0
      - 3,164.2
      - 53.6%
+   * - cp-04
+     - partition
+     - ECO stage (nothing to repair), release run PASS
+     - +24.5 (sign-off SS)
+     - 0
+     - +11.5 (sign-off FF)
+     - 0
+     - 0
+     - 3,156.3
+     - 53.5%
    * - ec-01
      - top
      - placement (tree tried)
@@ -158,5 +168,15 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,063.2
      - 57.6% column
+   * - ec-12
+     - top
+     - ECO stage, release run (record to renew; all else PASS)
+     - +63.3 (sign-off SS)
+     - 0
+     - +10.3 (sign-off FF)
+     - 76 gcell edges over adjusted capacity, 0 on real tracks
+     - 0 router, 0 judged deck markers
+     - 4,373.9
+     - 59.2% column
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
