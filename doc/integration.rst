@@ -2,41 +2,232 @@ Integration notes
 =================
 
 The accelerator has eight embedding caches, one beside each HBM channel pair. Each is one
-hardened ``embedding_cache`` holding four copies of the hardened ``codebook_partition``. The plan
-gave a die of about 435 x 205 um; the signed-off block (run ec-11, RTL frozen at commit 01a0016)
-is 441.72 x 217.35 um. Ports, link rules and registers are given in
-"Embedding cache interface", and the design in "Embedding cache specification".
+hardened ``embedding_cache`` that holds four copies of the hardened ``codebook_partition``. The
+chip sees only the top. Its ports, link rules and registers are given in "Embedding cache
+interface" (the register map is in its section Registers), and the design in "Embedding cache
+specification".
 
-Placement and pins
-------------------
+The figures below are those of the release candidates, run cp-04 for the partition and run
+ec-12 for the top, with the RTL frozen at commit 01a0016. Flat timing is the timing of both levels
+together on the sign-off outputs of those two runs. Where a figure comes from a timing session
+of ours on the same outputs, the text says so.
 
-* Lookup and pooled output pins are on the west edge, spread over about 120 um, for the sequencer
-  and the dense tile.
-* Miss and fill pins are on the north edge, for the memory NoC.
-* The register port, scan, clocks and resets are on the south edge.
-* The block routes signals on M1 to M7 and leaves M8 and M9 to its grid: straps 1.6 um wide at a
-  5.2 um pitch, VDD and VSS, across the whole die, which are its supply pins. Its drop (1.75%)
-  was signed off with the supply taken from the bump array, one bump per rail every 50 um, VDD at
-  (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's south-west corner,
-  16 um pads. A chip whose bumps fall elsewhere over the block should run the block's IR check
-  again with its own bump points (signoff/scripts/bump_sources.py writes them).
-* Clock insertion from the ``clk`` pin is 339.5 to 403.3 ps at SS over every flop and macro
-  clock pin of both levels (flat timing of cp-03 and ec-11).
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The die is 441.72 x 217.35 um, with its origin at the south-west corner. The abstract has no
+ORIGIN offset, and the final DEF gives ``DIEAREA ( 0 0 ) ( 441720 217350 )``. The core is
+439.56 x 215.19 um, 1.08 um inside the die (ec-12). The abstract obstructs M1 to M9 over the
+whole die, so the chip routes nothing across the block. Signals are routed on M2 to M7, and M8
+and M9 hold the supply grid.
 
-* ``clk`` and ``cfg_clk`` are asynchronous to each other. In shift mode both are driven at 10 ns
-  with ``scan_en`` at 1.
-* The insertion delay from the ``clk`` pin to every flop and macro is at most 600 ps, and the
-  neighbouring tiles are balanced to that latency.
-* ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time, each for at least its
-  minimum length (specification, section Resets).
-* The memory NoC end of the miss and fill link must be reset with ``rst_n``, and the register
-  requester with ``cfg_rst_n``.
-* The block's outputs fall a few ``clk`` edges after ``rst_n`` is asserted, because the reset
-  passes a synchronizer first ("Embedding cache interface", section Resets). A transfer at those
-  edges is lost with the reset, so the neighbour must drop it too.
+The 596 signal pins sit on the west, north and south edges, and the east edge has none. The
+counts below were read from the top's abstract and agree pin by pin, in layer and position, with
+the final DEF (ec-12). Positions are pin centres from the south-west corner.
+
+================== ====== ==== ==== ==== ==== ===== ==========================
+pins               edge   M4   M5   M6   M7   total centres (um)
+================== ====== ==== ==== ==== ==== ===== ==========================
+``lookup_*``       west   29   0    21   0    50    y 48.7 to 168.6
+``pool_*``         west   165  0    110  0    275   y 48.8 to 168.5
+``miss_*``         north  0    25   0    9    34    x 193.4 to 207.9
+``fill_*``         north  0    75   0    56   131   x 211.2 to 241.0
+``cfg_*``          south  0    56   0    27   83    x 179.5 to 268.7
+``scan_*``         south  0    11   0    8    19    x 179.0 to 269.6
+clocks             south  0    2    0    0    2     x 220.3 and 224.4
+resets             south  0    0    0    2    2     x 209.2 and 209.5
+west edge          west   194  0    131  0    325
+north edge         north  0    100  0    65   165
+south edge         south  0    69   0    37   106
+================== ====== ==== ==== ==== ==== ===== ==========================
+
+``cfg_*`` counts the 83 register-port pins without ``cfg_clk`` and ``cfg_rst_n``, which are
+counted with the clocks and resets. The west pins are centred on the channel between the west
+pair of partitions, through which their buses reach the column. The pin shapes are
+0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 and 0.032 x 0.069 um
+on M7.
+
+On the south edge the scan pins are in two groups at the ends of the register-port span:
+``scan_in[3:0]`` and ``scan_out[3:0]`` at x 179.0 to 179.4 um, ``scan_in[8:4]`` and
+``scan_out[7:4]`` at x 269.2 to 269.6 um. ``scan_out[8]`` is at x 219.0 um and ``scan_en`` at
+x 209.1 um.
+
+Clocks
+------
+
+======== ===== ================== ========= ==================================================
+pin      layer centre (um)        period    tree
+======== ===== ================== ========= ==================================================
+clk      M5    (224.364, 0)       909 ps    trunk to the die centre, H to the four partition
+                                            pins, register tree of the column
+cfg_clk  M5    (220.332, 0)       5 ns      small tree in the south of the column
+======== ===== ================== ========= ==================================================
+
+``clk`` enters at the middle of the column's south edge, and ``cfg_clk`` 4.03 um west of it.
+The two clocks are asynchronous to each other. In shift mode both run at 10 ns with ``scan_en``
+at 1.
+
+Neighbouring tiles balance their port registers to the insertion of ``clk``. Flat timing on
+cp-04 and ec-12 gives these late arrivals from the ``clk`` pin, over all 18,687 flop and macro
+clock pins of both levels (clock gates are not sinks), under the committed ``func`` constraints.
+
+======= ============ ============ ========= ==================================
+corner  earliest     latest       skew      earliest early to latest late
+======= ============ ============ ========= ==================================
+SS      326.5 ps     369.5 ps     43.0 ps   89.7 ps
+FF      189.5 ps     221.4 ps     31.9 ps   57.5 ps
+======= ============ ============ ========= ==================================
+
+The earliest sink is a lookup-queue flop and the latest the clock pin of row RAM 2. The limits are
+600 ps of insertion and 100 ps of skew. The last column also counts the 5% derates of the shared
+trunk both ways, which the timing checks remove as common-path pessimism.
+
+``cfg_clk`` reaches 60 flops, those of the register port and of its reset synchronizer, which
+form scan chain 8. Its figures come from our timing session on ec-12's sign-off netlist and
+parasitics with the committed ``func`` constraints, one corner a session, in the timer that
+``tools/`` names for STA.
+
+======= ====================== ======================
+corner  late arrival           early arrival
+======= ====================== ======================
+SS      74.9 to 76.4 ps        64.8 to 65.9 ps
+TT      53.5 to 54.9 ps        46.4 to 47.5 ps
+FF      41.8 to 43.2 ps        36.5 to 37.5 ps
+======= ====================== ======================
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the registers of the level, behind the
+clock tree. Each register's arrival is taken midway between its early and late arrival, and the
+mean is over that clock's flops in the level, with the partitions and RAMs left out. The
+committed constraints reach it through a reference register, the one nearest the mean at the
+corner, which a Tcl file of the sign-off command picks once the tree is built. Minimum delays
+are 0, inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF.
+
+=============================== ===================== ========= ============= ===========
+ports                           neighbour             clock     ``func`` max  ``shift`` max
+=============================== ===================== ========= ============= ===========
+``lookup_*``                    sequencer, adjacent   clk       365 ps        4 ns
+``pool_*``                      dense tile            clk       410 ps        4 ns
+``miss_*``, ``fill_*``          memory NoC, far       clk       500 ps        4 ns
+``cfg_*``                       register requester    cfg_clk   2.5 ns        4 ns
+``scan_en``, chains 0 to 7      tester                clk       363.6 ps      4 ns
+chain 8                         tester                cfg_clk   2 ns          4 ns
+=============================== ===================== ========= ============= ===========
+
+Input and output delays are alike. The scan budgets are 40% of the period of the chain's clock.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so sign-off times
+no path from it. ``cfg_wdata[30:4]`` drive nothing, because no register bit lies there, and
+carry no delay. ``rst_n`` and ``cfg_rst_n`` have an input delay of 0 and a bound of one ``clk``
+period to their synchronizers (909 ps, 10 ns in ``shift``) with no hold check.
+
+The mean arrival itself, from the sign-off reports, and the reference registers' arrivals, from
+our session above, are these.
+
+========================= ======== ================ ================ ================
+arrival                   run      SS               TT               FF
+========================= ======== ================ ================ ================
+top ``clk``, mean         ec-12    315.8            232.9            185.3
+top ``clk``, reference    ec-12    295.0 / 336.6    215.8 / 250.0    173.0 / 197.4
+``cfg_clk``, mean         ec-12    70.5             50.7             39.9
+``cfg_clk``, reference    ec-12    65.3 / 75.7      47.0 / 54.3      37.1 / 42.7
+partition, mean           cp-04    183.9            132.0            103.4
+partition, reference      cp-04    168.0 / 199.6    121.5 / 142.4    95.6 / 111.0
+========================= ======== ================ ================ ================
+
+Arrivals are in ps, and reference rows give the early and the late arrival. The top's port
+registers lie within 20.3 ps of the ``clk`` mean at SS and 0.6 ps of the ``cfg_clk`` mean
+(ec-12). The partition's ports have 40% of the period each way (363.6 ps in ``func``, 4 ns in
+``shift``), which matters only when a partition is timed alone.
+
+A chip timer has neither that Tcl file nor the block's clock arrivals, so the hand-off SDC
+resolves each budget into a number from the clock's edge at the port, for each mode and corner
+(section Hand-off set and constraints). For example, the ``lookup_*`` input budget becomes
+365 + 336.6 = 701.6 ps at SS for ``-max`` and 295.0 ps for ``-min``, and the ``lookup_ready``
+output budget becomes 365 - 336.6 = 28.4 ps and -295.0 ps.
+
+Supply
+------
+
+The supply pins are the top's M9 straps: 84 of ``VDD`` and 85 of ``VSS``, each 1.6 um wide and
+215.2 um long (y 1.07 to 216.28 um). Each net has a strap every 5.2 um and the two nets alternate
+2.6 um apart, with the first ``VSS`` strap centred at x 3.08 um and the first ``VDD`` strap at
+x 5.68 um.
+
+======== ========================================================================================
+layer    top grid (ec-12)
+======== ========================================================================================
+M1, M2   rails, 0.018 um at 0.54 um
+M5, M6   straps of 0.12 um and 0.288 um at 5.4 um, over the column, the pin strip and the channels
+M7       0.544 um straps at 10 um, and pairs of them every 2.5 um over the partitions
+M8, M9   1.6 um straps at 5.2 um over the whole die, M9 being the pins
+======== ========================================================================================
+
+The partitions carry M1 and M2 rails and M5 and M6 straps, and take their supply at their M6
+pins from the top's M7.
+
+The drop was signed off with the supply taken from an assumed bump array, one bump of each rail
+every 50 um, with 16 um pads. ``VDD`` bumps are at (25 + 50i, 25 + 50j) um and ``VSS`` bumps at
+(50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 ``VDD`` and 32 ``VSS``
+bumps on the die. Each feeds the M9 straps of its net under its pad at eight points 2 um apart,
+992 points for ``VDD`` and 864 for ``VSS`` (ec-12).
+
+================================= ======== ===================== ===================== =======
+drop                              run      VDD                   VSS                   limit
+================================= ======== ===================== ===================== =======
+partition, from its M6 pins       cp-04    0.46% (3.2 mV)        0.45% (3.2 mV)        1%
+top, from the bumps               ec-12    1.75% (12.3 mV)       1.04% (7.3 mV)        2%
+================================= ======== ===================== ===================== =======
+
+The drops are static, of a 0.7 V supply, with the workload's power at TT: 328.9 mW for the block
+(ec-12), of which 73.1 mW is each partition (cp-04). The worst ``VDD`` point is in
+``u_partition_2`` and the worst ``VSS`` point in ``u_partition_1``. The two levels add to 2.21%
+against 3%.
+
+The top's drop depends on where the bumps fall, and the plan fixed only their pitch. A chip whose
+bumps lie elsewhere over the block should rerun the top's IR check with the chip's bump points.
+``signoff/scripts/bump_sources.py`` writes the sources of the sign-off configuration from the final
+DEF, and takes the first bump of each rail with ``--vdd-phase`` and ``--vss-phase``.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer
+into its own domain and is then applied synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Both clocks must therefore run while a reset is asserted. The minimum lengths
+are those of the specification, section Resets.
+
+=========== ======================== ============================ ==============================
+reset       pin (M7)                 minimum assertion            clears
+=========== ======================== ============================ ==============================
+rst_n       (209.488, 0)             4 ``clk`` cycles             the ``clk`` domain of both
+                                                                  levels, then the 256-cycle
+                                                                  tag sweep
+cfg_rst_n   (209.232, 0)             4 ``cfg_clk`` cycles (20 ns, the ``cfg_clk`` flops and the
+                                     22 ``clk`` cycles)           ``clk`` half of the register
+                                                                  handshake
+=========== ======================== ============================ ==============================
+
+At power-up:
+
+1. Start ``clk`` and ``cfg_clk`` with both resets asserted, and hold each reset for at least its
+   minimum length. The memory NoC end of the miss and fill link is reset with ``rst_n``, and the
+   register requester with ``cfg_rst_n``.
+2. Release the resets, in either order. The register requester may raise ``cfg_req`` in the first
+   ``cfg_clk`` cycle after ``cfg_rst_n`` is released. A request made while the core is still in
+   reset waits and is then performed.
+3. Wait for ``lookup_ready`` and ``fill_ready``. They rise when the tag sweep ends, about 260
+   ``clk`` cycles after ``rst_n`` is released (two synchronizer stages in the RTL and the
+   256-cycle sweep), and ``STATUS.sweep_busy`` reads 1 until then.
+4. Write the slots and load their codebooks (section Loading a table). Both slots are invalid
+   after ``rst_n``, so lookups are non-resident until then.
+
+A reset may also be asserted in mid-traffic. The outputs fall at the third ``clk`` edge after
+``rst_n`` is asserted, or at the fourth when the first synchronizer stage misses it, because the
+reset passes the synchronizer first. A transfer at those edges is lost with the reset, and the
+neighbour must drop it too. The behaviour of each port under each reset is given in "Embedding
+cache interface", section Resets.
 
 Loading a table
 ---------------
@@ -52,8 +243,115 @@ writes on the fill port. To change the table in a slot:
 The row cache needs no invalidate for this, because its tags hold the table number.
 Invalidate-all is needed only when rows change in memory.
 
-Hand-off
---------
+Scan
+----
 
-The hand-off set, how it is built and the state of sign-off are given in "Embedding cache
-hand-off note".
+Both levels have full scan with mux-D flops, and the macros are not on the chains. The flow
+stitches the chains after the first global placement. The lengths below are from the flow's
+stitching reports of the layouts of ec-12 and cp-04.
+
+===== ======= ========= ==================== =============== ===== ============== ===============
+chain clock   top flops continues into       partition flops total scan-in        scan-out
+===== ======= ========= ==================== =============== ===== ============== ===============
+0     clk     856       partition 0, chain 0 1,471           2,327 ``scan_in[0]`` ``scan_out[0]``
+1     clk     856       partition 0, chain 1 1,472           2,328 ``scan_in[1]`` ``scan_out[1]``
+2     clk     856       partition 1, chain 0 1,471           2,327 ``scan_in[2]`` ``scan_out[2]``
+3     clk     856       partition 1, chain 1 1,472           2,328 ``scan_in[3]`` ``scan_out[3]``
+4     clk     856       partition 2, chain 0 1,471           2,327 ``scan_in[4]`` ``scan_out[4]``
+5     clk     855       partition 2, chain 1 1,472           2,327 ``scan_in[5]`` ``scan_out[5]``
+6     clk     855       partition 3, chain 0 1,471           2,326 ``scan_in[6]`` ``scan_out[6]``
+7     clk     856       partition 3, chain 1 1,472           2,328 ``scan_in[7]`` ``scan_out[7]``
+8     cfg_clk 60        none                 0               60    ``scan_in[8]`` ``scan_out[8]``
+===== ======= ========= ==================== =============== ===== ============== ===============
+
+Top chain ``k`` (0 to 7) runs from ``scan_in[k]`` through its share of the top's ``clk`` flops
+into ``scan_in[c]`` of partition ``p = k/2`` (``u_partition_p``), with ``c = k mod 2``. That
+partition's chain ``c`` leaves at its ``scan_out[c]``, which the top connects to
+``scan_out[k]``. Chain 8 holds the ``cfg_clk`` flops and stays in the top. No chain changes clock,
+and none ends on the first stage of a synchronizer.
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. Each scan flop passes its bit on from
+QN, so the bit is inverted once a flop, and chains 0, 2, 4 and 5 (odd lengths) deliver their bits
+inverted at ``scan_out``.
+
+Figures that are estimates
+--------------------------
+
+The kit's SRAM views (``fakeram7_128x64`` in the partitions, ``fakeram_256x128`` in the column)
+are typical only, and serve all corners. These figures rest on them and are estimates:
+
+* timing through the RAMs at all corners, where their arcs carry 10% derates instead of 5%,
+  and the partition's timing views, which contain its banks
+* clock arrival at the 69 RAM clock pins, so also the latest ``clk`` sink in the insertion table
+* power, in which a RAM counts only what its view states, and so the drops of both levels
+
+Hand-off set and constraints
+----------------------------
+
+``make handoff`` builds the hand-off set of both levels under ``build/handoff/`` from the checkout
+and the installed tools, and then times it back against sign-off. None of it is committed.
+
+=========================== ====================================================================
+file (per level)            contents
+=========================== ====================================================================
+``LEVEL.gds``               final layout, the top's with the partition's in it
+``LEVEL.v``                 final netlist without taps and fillers
+``LEVEL.spef``              the parasitics that sign-off extracted and timed, one file for SS,
+                            TT and FF
+``LEVEL.lef``               abstract
+``LEVEL_SS.lib``, TT, FF    timing views, one session a corner
+``LEVEL_MODE_CORNER.sdc``   constraints of ``func`` and ``shift`` at SS, TT and FF
+``MANIFEST``                bytes and sha256 of every file, and the commit (generated)
+=========================== ====================================================================
+
+The list is written only when both sign-off runs say PASS and the files that sign-off judged are
+unchanged. These are the GDS, the final DEF, the mode SDC, and the partition's abstract and
+Liberty, which must also be the files the top was built with.
+
+The committed SDC counts each port budget from the mean clock arrival through the reference
+register that the sign-off command's Tcl file picks behind the tree, and integration has
+neither. The hand-off SDC holds the constraints as sign-off read them, with each port delay a
+number from the clock's edge at the port. The reference register's arrival at the corner (late
+for ``-max``, early for ``-min``) is added to input delays and taken off output delays. Arrivals
+change with the corner, so each mode has one file a corner. In the files built from the cp-03
+and ec-11 copies, the partition's ``-max`` input delay was 563.3 ps at SS and 474.9 ps at FF.
+The release run will renew these files, and section Port budgets gives the reference arrivals of
+cp-04 and ec-12. Each file also holds the clocks, uncertainties, propagated clocks, derates, case
+analysis, exceptions, drivers and loads, and sets on-chip variation.
+
+To time a level as sign-off did:
+
+1. Read the kit's Liberty of the corner for every Vt (at FF the first of the two SIMPLE releases),
+   both fakeram views and, at the top, the partition's view of the same corner.
+2. Read ``LEVEL.v`` and link.
+3. Read the mode's file for the corner, then ``LEVEL.spef``.
+4. Turn on recovery, removal and clock gating checks, which no SDC command sets.
+
+``make handoff-check`` does this for every level, mode and corner. It fails when worst setup or
+hold is more than 1 ps from sign-off's, or when a session leaves endpoints unconstrained. It
+compares worst slacks only. The read-back slacks of the release layouts are given by the release
+run's record.
+
+Two caveats apply:
+
+* Sign-off times the kit's clock gates without the ``when`` conditions of their clock arcs.
+* With the kit's Liberty as shipped, OpenSTA leaves scan-input endpoints unconstrained in
+  ``shift``, so that mode must be timed without those conditions. On ec-12's netlist and
+  parasitics at SS with the committed ``shift`` constraints, OpenSTA 3.1.0 left 4,932 scan inputs
+  unconstrained with the shipped sequential Liberty and none without the conditions.
+
+Sign-off state
+--------------
+
+=========== =============== ===================================== ============ ===========
+level       run             result                                setup at SS  hold at FF
+=========== =============== ===================================== ============ ===========
+partition   cp-04           SIGNOFF PASS                          +24.5 ps     +11.5 ps
+top         ec-12           every check passed but record         +63.3 ps     +10.3 ps
+flat        cp-04, ec-12    setup, hold, insertion and skew met   +23.6 ps     +10.3 ps
+=========== =============== ===================================== ============ ===========
+
+The record check of ec-12 failed because setup slack and cell area moved more than 2% from
+ec-11's recorded row, and the layout's figures were then recorded (ec-12). The hand-off set of
+these layouts needs a PASS from both sign-off runs. The state of sign-off and the rate of the
+design are also given in "Embedding cache hand-off note".
