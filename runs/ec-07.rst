@@ -6,12 +6,10 @@ the fixed pins instead took the placed setup slack from -48.0 ps (ec-06) to -8.0
 end became the free ``scan_en`` pin of ``u_partition_2``. Column utilisation was 56.7% after
 placement.
 
-Global routing then failed on the west channel::
-
-   [WARNING GRT-1285] 636 nets must cross the edge of the area from (0.0, 0.0) to (178.4, 217.3) um,
-   but at these settings the router counts 525 tracks across it, so the route can't finish.
-   Macros there: u_partition_0, u_partition_1.
-   [ERROR GRT-0116] Global routing finished with congestion.
+Global routing then failed on the west channel. The router counted 636 nets that must cross
+the west channel's edge (from (0.0, 0.0) to (178.4, 217.3) um, between ``u_partition_0`` and
+``u_partition_1``) against 525 tracks there, and stopped with congestion (the log lines are in
+tools/log_excerpts.rst).
 
 With the pins weighed, the lookup slice and the four copies of the tag key settle at the west edge,
 so their fan-out to the column crosses the channel as well as the 325 port nets. The next runs keep the

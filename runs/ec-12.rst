@@ -34,14 +34,13 @@ The ECO stage's log::
 
    eco before: worst setup 59.6 ps, worst hold 1.4 ps, setup tns 0.0 ps
    eco: 23 register-port inputs given a hold delay buffer
-   [INFO RSZ-9495] 1165 endpoints meet hold too narrowly for coupling and variation. They are padded ...
-   [INFO RSZ-0032] Inserted 1137 hold buffers.
    eco: 1198 new or resized cells, 21810 cells locked
    eco after: worst setup 59.6 ps, worst hold 10.9 ps, setup tns 0.0 ps
 
-The router's hold repair pads endpoints that meet hold by only a few ps, which no limit asks for.
-It added 1,137 buffers in the ECO stage (and 775 at global route, as in ec-11), about 7% of the
-top's cell area. We kept them: setup did not move, and the top's hold at FF rose to +10.3 ps.
+The router's hold repair found no hold miss against the 5 ps margin, but it also pads endpoints
+that meet hold by only a few ps (1,165 of them), which no limit asks for. It added 1,137 buffers
+in the ECO stage (and 775 at global route, as in ec-11), about 7% of the top's cell area; its
+log lines are in tools/log_excerpts.rst. We kept them: setup did not move, and the top's hold at FF rose to +10.3 ps.
 The partition's ECO stage found nothing to repair (cp-04).
 
 Flow figures
