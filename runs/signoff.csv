@@ -15,16 +15,16 @@ codebook_partition,timed_endpoints,14682
 codebook_partition,wire_length_um,220707
 embedding_cache,bench_hit_latency_cycles,8
 embedding_cache,bench_rows_per_kcycle,498
-embedding_cache,cell_area_um2,4063.21
+embedding_cache,cell_area_um2,4373.85
 embedding_cache,core_area_um2,94588.9
 embedding_cache,die_area_um2,96007.8
 embedding_cache,excepted_endpoints,396
 embedding_cache,exceptions,14
-embedding_cache,hold_slack_ns,0.002799
+embedding_cache,hold_slack_ns,0.010305
 embedding_cache,max_delays_ns,10.909
 embedding_cache,period_ns,0.909
-embedding_cache,power_mw,328.785
-embedding_cache,setup_slack_ns,0.027123
-embedding_cache,synth_cells,15688
+embedding_cache,power_mw,328.868
+embedding_cache,setup_slack_ns,0.063257
+embedding_cache,synth_cells,15705
 embedding_cache,timed_endpoints,30718
-embedding_cache,wire_length_um,465383
+embedding_cache,wire_length_um,464907
