@@ -1,18 +1,18 @@
 name,figure,value
 codebook_partition,bench_hit_latency_cycles,8
 codebook_partition,bench_rows_per_kcycle,498
-codebook_partition,cell_area_um2,3164.22
+codebook_partition,cell_area_um2,3156.26
 codebook_partition,core_area_um2,16772.4
 codebook_partition,die_area_um2,17356.3
 codebook_partition,excepted_endpoints,0
 codebook_partition,exceptions,2
-codebook_partition,hold_slack_ns,0.012539
+codebook_partition,hold_slack_ns,0.011511
 codebook_partition,period_ns,0.909
-codebook_partition,power_mw,73.1022
-codebook_partition,setup_slack_ns,0.024511
+codebook_partition,power_mw,73.0942
+codebook_partition,setup_slack_ns,0.024512
 codebook_partition,synth_cells,21227
 codebook_partition,timed_endpoints,14682
-codebook_partition,wire_length_um,220707
+codebook_partition,wire_length_um,220647
 embedding_cache,bench_hit_latency_cycles,8
 embedding_cache,bench_rows_per_kcycle,498
 embedding_cache,cell_area_um2,4373.85
