@@ -6,10 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails and M5/M6 straps serve the column, the strip and the channels. The M8/M9 mesh spans the
-# die. M7 straps of 0.544 um, the widest M7 the width table allows, stand under the M9 straps
-# (centred on them, same pitch) and carry the mesh down to the M6 straps of the column and to the
-# partitions' M6 pins: a via stack from M9 straight to M6 would leave M7 landings as wide as the
-# M9 strap, over the 640 nm maximum M7 width. They take about a tenth of the M7 tracks.
+# die. M7 straps of 0.544 um, the widest M7 the width table allows, stand every 10 um under the
+# mesh and carry it down to the M6 straps of the column and to the partitions' M6 pins: a via
+# stack from M9 straight to M6 would leave M7 landings as wide as the M9 strap, over the 640 nm
+# maximum M7 width. They take about a tenth of the M7 tracks.
 # Cut pitches: 0.078 um between M6 and M7 keeps V6 cuts (32 nm) 46 nm apart, over the 45 nm the
 # rule deck asks for where the technology LEF allows 34; 0.114 um between M8 and M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
