@@ -179,4 +179,5 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 4,373.9
      - 59.2% column
 
-Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
+Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``. The
+rule-deck samples of the final layouts are in ``drc-samples.rst``.
