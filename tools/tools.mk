@@ -17,3 +17,6 @@ SYNTH_FAULTS = SDC-002|ERROR:
 
 # EQUIVALENCE
 EQUIV_RUN    = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" python3 tools/equiv.py --threads $(TOOL_THREADS)
+
+# MUTANT PROOFS
+MUTANT_PROOF_RUN = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" python3 tools/mutant_proof.py --threads $(TOOL_THREADS)
