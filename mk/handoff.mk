@@ -43,6 +43,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/6_final.odb $(HANDOFF_SIGN
 	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
 	FLOW_SDC=constraints/$(2)/$(1).sdc FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
 	HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef HANDOFF_OUTPUT=$$@ \
+	HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc \
 	$(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/handoff_sdc.tcl \
 	    > $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log 2>&1 \
 	    || { tail -5 $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log; rm -f $$@; exit 1; }

@@ -41,6 +41,28 @@ proc reference_arrival {name side} {
     return $arrival
 }
 
+# The reference register is the one that sign-off's run chose at this mode and corner. The
+# router's session may pick another register near the mean (2.4 ps later at the top's SS in the
+# release run), so the pin is taken from sign-off's effective constraints, one for each clock.
+set signoff_sdc $::env(HANDOFF_SIGNOFF_SDC)
+if {![file exists $signoff_sdc]} {
+    error "handoff: sign-off's constraints $signoff_sdc are missing"
+}
+set reader [open $signoff_sdc]
+set signoff_references [dict create]
+foreach line [split [read $reader] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        if {[dict exists $signoff_references $clock] && [dict get $signoff_references $clock] ne $pin} {
+            error "handoff: sign-off used two reference pins for $clock"
+        }
+        dict set signoff_references $clock $pin
+    }
+}
+close $reader
+if {![dict size $signoff_references]} {
+    error "handoff: no reference pin in $signoff_sdc"
+}
+
 set reader [open $as_read]
 set lines [split [string trimright [read $reader] \n] \n]
 close $reader
@@ -73,6 +95,13 @@ foreach line $lines {
     }
     regsub -all { -(min|max)\M} " $options" "" options
     set options [string trim $options]
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock]} {
+        error "handoff: no clock in $line"
+    }
+    if {![dict exists $signoff_references $clock]} {
+        error "handoff: sign-off names no reference pin for $clock"
+    }
+    set pin [dict get $signoff_references $clock]
     foreach side $sides {
         set arrival [reference_arrival $pin $side]
         set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
