@@ -181,3 +181,7 @@ rows use ideal clocks. Area is standard-cell area without fill.
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
+
+Verification runs outside the flow have records of their own. ``verification-m3.rst`` covers the
+proofs of the four mutant survivors and the bench's assertion on hits in a fill's tag
+read-modify-write window (R9).
