@@ -6,11 +6,12 @@ budgets. Rows R1 to R13 are the faults found, and S1 to S3 come from a second re
 plan. Every fix is in "Embedding cache specification" and "Embedding cache interface", and the
 fix column says what was built.
 
-The bench runs are named by their ``+test`` argument. Ten exist, and all ten pass:
+The bench runs are named by their ``+test`` argument. Eleven exist, and all eleven pass:
 ``+test=workload``, ``+test=review_cache``, ``+test=review_ports``, ``+test=resets`` (seeds 1
-and 2), ``+test=random`` (seeds 1 to 4) and ``+test=model_cases``. The flow runs are cp-01 to cp-03
-(partition) and ec-01 to ec-09 (top). Their timing figures are estimates, because the SRAM Liberty is
-typical only. Row R12 is covered by a run that still misses the skew limit.
+and 2), ``+test=random`` (seeds 1 to 4), ``+test=model_cases`` and ``+test=fill_window``. The
+flow runs are cp-01 to cp-04 (partition) and ec-01 to ec-12 (top), and release 1.0 rebuilt cp-04
+and ec-12 from a clean checkout (commit b79a666). Their timing figures are estimates, because the
+SRAM Liberty is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,8 @@ typical only. Row R12 is covered by a run that still misses the skew limit.
      - The fill writer reads the tag at F+3 and writes at F+4, and ``lookup_ready`` is low for
        the transfers at F+2 and F+3. An accepted lookup is never stalled.
      - pipeline model, ``+test=review_cache`` (hits in twelve cycles around a fill, latency 8 in
-       each)
+       each), and the bench's assertion that every hit offered from F-1 to F+4 returns its row
+       once, covered at each edge by ``+test=fill_window`` (runs/verification-m3.rst)
    * - R10
      - A 62 um column is 55% full with the five macros alone and over 70% with the top's flops.
      - high

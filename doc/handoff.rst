@@ -10,9 +10,11 @@ of the design as built with the reference-model figure of that 256x64 plan.
 Rate against the 256x64 plan
 ----------------------------
 
-Both designs were run in the rate model (``model/rate.py``) with eight pooling adders a partition,
-bags of 8 to 32 rows, uniformly random codes and all hits, five seeds of 100,000 cycles each. The
-bench figure is from its sustained workload (``+test=workload``).
+Both designs were run in the rate model (``model/rate.py``, ``make model-rate``) with eight
+pooling adders a partition, bags of 8 to 32 rows, uniformly random codes and all hits, five seeds
+of 100,000 cycles each. The bench figures are those of the release sign-off reports of both
+levels (release 1.0, runs/release-1.0.rst), from the bench's sustained workload (``+test=workload``), where the sign-off
+command reads them as ``bench_rows_per_kcycle`` and ``bench_hit_latency_cycles``.
 
 ================================================= ================= ============== ==============
 design                                            model, rows a     replays a row  bench, rows
@@ -29,42 +31,32 @@ as built, sixteen banks on ``c[3:0]``             0.5000            0.634       
 * The bench measured 2,405 rows in 4,828 cycles. Its window runs from the first lookup's transfer
   to the last beat of the last bag, so it holds one pass through the pipeline besides the
   sustained flow.
-* Both figures meet the goal of 450 rows per 1,000 cycles.
+* The worst hit latency without bank conflict was 8 cycles in the same run, against the bound of
+  9. Both release reports give 498 rows per 1,000 cycles and 8 cycles, and the goals check of
+  each passes them against the bounds of 450 and 9.
 
-The worst hit latency without bank conflict was 8 cycles in the same run, against the bound of 9.
-At four adders the model gives 0.2500 rows a cycle for both designs, and the last dimension would
-be written at edge 10, so the design is built with eight.
+This note and sign-off agree: the rate and the latency above are the figures of the release
+sign-off reports, and both meet the specification's bounds. At four adders the model gives
+0.2500 rows a cycle for both designs, and the last dimension would be written at edge 10, so the
+design is built with eight.
 
 Hand-off set
 ------------
 
-Every view is built by ``make`` from the checkout and the installed tools, under ``build/``, and
-none is committed. The constraints are the committed SDC files under ``constraints/``, one for
-each level and mode.
-
-=================== ========================== ==========================
-view                partition                  top
-=================== ========================== ==========================
-GDS                 final stage                final stage
-netlist             final stage                final stage
-SPEF                final stage                final stage
-SDC                 ``func`` and ``shift``     ``func`` and ``shift``
-abstract (LEF)      from the final database    from the final database
-Liberty             SS, TT and FF              SS, TT and FF
-=================== ========================== ==========================
-
-``make gds-LEVEL`` builds a level's GDS, final netlist (``build/LEVEL/6_final.v``) and SPEF
-(``6_final.spef``); ``make views`` writes each level's abstract and timing views under
-``build/LEVEL/views``, one session a corner, from an SDC without a driving cell. The partition's
-views are what the top is built and timed with; the top's are the block's. Every timing figure
-through the SRAMs is an estimate, because the SRAM Liberty of the kit is typical only.
+``make handoff`` collects the hand-off set of both levels under ``build/handoff/``: GDS, final
+netlist, the SPEF that sign-off extracted, the abstract and Liberty at SS, TT and FF, and the SDC
+of each mode at each corner with every port delay resolved to a number. It writes a generated
+list of the files with their sizes, checksums and the commit, and checks that the SDC gives back
+sign-off's worst setup and hold within 1 ps. None of it is committed. The partition's abstract
+and Liberty are the files that the top was built and signed off with. "Integration notes" describes
+the set, the pins, the clocks, the budgets and the supply.
 
 Sign-off state
 --------------
 
-Both levels are signed off. The partition's whole run (cp-03) gives SIGNOFF PASS with setup
-+24.5 ps at SS, hold +12.5 ps at FF and 0.46% of IR drop. The top's whole run (ec-11) gives
-SIGNOFF PASS with setup +27.1 ps at SS, hold +2.8 ps at FF and 1.75% of IR drop fed at the bumps.
-Flat timing over both levels gives +3.7 ps of setup at SS, +2.8 ps of hold at FF and 63.8 ps of
-clock skew. The hand-off views are those of cp-03 and ec-11, and the RTL is frozen at commit
-01a0016.
+Release 1.0 is commit b79a666. From a clean checkout, ``make signoff`` and ``signoff run
+--release`` gave SIGNOFF PASS on both levels: the partition with setup +24.5 ps at SS, hold
++11.5 ps at FF and 0.46% of IR drop, the top with setup +63.3 ps, hold +10.3 ps and 1.75% of
+drop fed at the bumps. Flat timing over both levels gives +23.6 ps of setup at SS, +10.3 ps of
+hold at FF and 43.0 ps of clock skew. The hand-off set is that of runs cp-04 and ec-12, and the
+RTL is frozen at commit 01a0016.

@@ -347,11 +347,11 @@ Sign-off state
 level       run             result                                setup at SS  hold at FF
 =========== =============== ===================================== ============ ===========
 partition   cp-04           SIGNOFF PASS                          +24.5 ps     +11.5 ps
-top         ec-12           every check passed but record         +63.3 ps     +10.3 ps
+top         ec-12           SIGNOFF PASS                          +63.3 ps     +10.3 ps
 flat        cp-04, ec-12    setup, hold, insertion and skew met   +23.6 ps     +10.3 ps
 =========== =============== ===================================== ============ ===========
 
-The record check of ec-12 failed because setup slack and cell area moved more than 2% from
-ec-11's recorded row, and the layout's figures were then recorded (ec-12). The hand-off set of
-these layouts needs a PASS from both sign-off runs. The state of sign-off and the rate of the
+Release 1.0 (commit b79a666) rebuilt both layouts from a clean checkout and gave SIGNOFF PASS on
+both levels under ``make signoff`` and with the release bars; ``make handoff`` then read every
+hand-off SDC back within 1 ps of sign-off (runs/release-1.0.rst). The state of sign-off and the rate of the
 design are also given in "Embedding cache hand-off note".
