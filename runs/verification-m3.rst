@@ -155,6 +155,13 @@ mutant 99's lane without the ``done`` mask::
    mutant-miter: top_99_unmasked: Output 0 of miter "miter" was asserted in frame 4.  Time =
    0.01 sec (906 registers, 14 after signal correspondence; 2 clock gates, 0 macros)
 
+The sign-off's mutant check, rerun with the new bench run (``--only mutants -j 4``), draws the
+same mutants and passes with the same survivors::
+
+   build/h1_mut_cp  PASS mutants  all 29 of 30 caught, control 19 of 20 caught (1 set aside)
+   build/h1_mut     PASS mutants  all 30 of 30 caught (1 proved equivalent, 1 set aside),
+                                  control 18 of 20 caught
+
 What was not checked
 --------------------
 
