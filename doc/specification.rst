@@ -184,6 +184,9 @@ passes through the queue in order with ``skip`` set, adds nothing, closes its ba
 last row and is counted in ``NONRESIDENT_COUNT``. If both slots hold the same table, slot 0 is
 used.
 
+The lookups first offered at F-1 to F+4 read the tag RAM from F to F+5, around the fill's read at
+F+3 and write at F+4. Those offered at F+2 and F+3 are transferred at F+4.
+
 Invalidate-all
 --------------
 
