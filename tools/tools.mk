@@ -7,6 +7,9 @@ EQUIV      ?= eqcheck
 STA        ?= laypnr
 VIEWER     ?= openroad
 
+# Hooks that the layout scripts source after their own library (flow/scripts/lib.tcl)
+PNR_HOOKS  ?= tools/pnr_hooks.tcl
+
 # THREADS
 TOOL_THREADS ?= 3
 
