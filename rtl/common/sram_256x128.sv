@@ -1,20 +1,34 @@
-// Wrapper of one 256x128 single-port SRAM macro.
+// Single-port 256-word by 128-bit SRAM on the kit's fakeram_256x128 macro, with a clock gate of its own.
+// The macro's clock runs only in the cycles in which it reads or writes: the gate opens on the
+// same enable as ce_in, so a macro that is not enabled sees no clock edge and draws no clock
+// energy. With ce_in low the macro holds its output either way, so the gate changes no function.
+// test_enable opens the gate in scan shift, as every clock gate of the design does.
 module sram_256x128 (
-    input  logic         clk,
-    input  logic         enable,
-    input  logic         write,
-    input  logic [7:0]   address,
+    input  logic        clk,
+    input  logic        test_enable,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
     input  logic [127:0] write_data,
     output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
-      .rd_out (read_data),
-      .addr_in(address),
-      .we_in  (write),
-      .wd_in  (write_data),
-      .clk    (clk),
-      .ce_in  (enable)
-  );
+    logic macro_clk;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(test_enable),
+        .gated_clk(macro_clk)
+    );
+
+    fakeram_256x128 u_macro (
+        .clk(macro_clk),
+        .ce_in(enable),
+        .we_in(write),
+        .addr_in(address),
+        .wd_in(write_data),
+        .rd_out(read_data)
+    );
 
 endmodule

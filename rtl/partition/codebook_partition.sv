@@ -131,6 +131,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_0 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[0]),
         .write(bank_write[0]),
         .address(bank_address[0]),
@@ -140,6 +141,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_1 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[1]),
         .write(bank_write[1]),
         .address(bank_address[1]),
@@ -149,6 +151,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_2 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[2]),
         .write(bank_write[2]),
         .address(bank_address[2]),
@@ -158,6 +161,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_3 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[3]),
         .write(bank_write[3]),
         .address(bank_address[3]),
@@ -167,6 +171,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_4 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[4]),
         .write(bank_write[4]),
         .address(bank_address[4]),
@@ -176,6 +181,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_5 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[5]),
         .write(bank_write[5]),
         .address(bank_address[5]),
@@ -185,6 +191,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_6 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[6]),
         .write(bank_write[6]),
         .address(bank_address[6]),
@@ -194,6 +201,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_7 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[7]),
         .write(bank_write[7]),
         .address(bank_address[7]),
@@ -203,6 +211,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_8 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[8]),
         .write(bank_write[8]),
         .address(bank_address[8]),
@@ -212,6 +221,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_9 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[9]),
         .write(bank_write[9]),
         .address(bank_address[9]),
@@ -221,6 +231,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_10 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[10]),
         .write(bank_write[10]),
         .address(bank_address[10]),
@@ -230,6 +241,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_11 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[11]),
         .write(bank_write[11]),
         .address(bank_address[11]),
@@ -239,6 +251,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_12 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[12]),
         .write(bank_write[12]),
         .address(bank_address[12]),
@@ -248,6 +261,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_13 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[13]),
         .write(bank_write[13]),
         .address(bank_address[13]),
@@ -257,6 +271,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_14 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[14]),
         .write(bank_write[14]),
         .address(bank_address[14]),
@@ -266,6 +281,7 @@ module codebook_partition #(
 
     sram_128x64 u_bank_15 (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(bank_enable[15]),
         .write(bank_write[15]),
         .address(bank_address[15]),

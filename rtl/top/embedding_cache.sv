@@ -142,6 +142,7 @@ module embedding_cache (
 
   sram_256x128 u_tag_ram (
       .clk       (clk),
+      .test_enable(scan_en),
       .enable    (tag_enable),
       .write     (tag_write),
       .address   (slice_row[7:0]),
@@ -151,6 +152,7 @@ module embedding_cache (
 
   sram_256x128 u_row_ram_0 (
       .clk       (clk),
+      .test_enable(scan_en),
       .enable    (slice_read | row_write[0]),
       .write     (row_write[0]),
       .address   (slice_row[7:0]),
@@ -160,6 +162,7 @@ module embedding_cache (
 
   sram_256x128 u_row_ram_1 (
       .clk       (clk),
+      .test_enable(scan_en),
       .enable    (slice_read | row_write[1]),
       .write     (row_write[1]),
       .address   (slice_row[7:0]),
@@ -169,6 +172,7 @@ module embedding_cache (
 
   sram_256x128 u_row_ram_2 (
       .clk       (clk),
+      .test_enable(scan_en),
       .enable    (slice_read | row_write[2]),
       .write     (row_write[2]),
       .address   (slice_row[7:0]),
@@ -178,6 +182,7 @@ module embedding_cache (
 
   sram_256x128 u_row_ram_3 (
       .clk       (clk),
+      .test_enable(scan_en),
       .enable    (slice_read | row_write[3]),
       .write     (row_write[3]),
       .address   (slice_row[7:0]),
