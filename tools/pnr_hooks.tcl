@@ -5,11 +5,28 @@
 # meet hold too narrowly "for coupling and variation" (RSZ-9495), unless -hold_missed_only is
 # given or the margin is below zero. In release 1.0 this padding placed 1,137 of the top's
 # 1,137 ECO hold buffers and 770 of its 775 global-route ones, on endpoints that already met the
-# flow's margin (runs/ec-13). OpenROAD's repair_timing repairs to the margin alone, which is what
+# flow's margin (runs/hold-1.0.rst). OpenROAD's repair_timing repairs to the margin alone, which is what
 # the flow's margins are written for, so every hold repair here gets -hold_missed_only.
+#
+# SETUP REPAIR ONLY WHERE THE MARGIN IS MISSED
+# Before detailed routing, laypnr's repair_timing -setup sizes all cells together for slack and
+# area even where every end meets the margin (RSZ-9969): on the top's global routes of a trial
+# run (ec-16) it resized 2,708 cells, 2,081 of them up, with the worst slack already 17.7 ps
+# over the margin. OpenROAD's repair_timing finds no violation there and changes nothing, so a
+# setup repair whose margin is met already is left out here.
 if {[info commands ::repair_timing_unhooked] eq ""} {
     rename ::repair_timing ::repair_timing_unhooked
     proc ::repair_timing {args} {
+        set setup_only [expr {"-setup" in $args && "-hold" ni $args}]
+        if {$setup_only} {
+            set index [lsearch -exact $args -setup_margin]
+            set margin [expr {$index >= 0 ? [lindex $args [expr {$index + 1}]] : 0.0}]
+            set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            if {$worst >= $margin} {
+                puts [format "hook: setup repair left out, worst setup slack %.1f ps meets the margin of %.1f ps" $worst $margin]
+                return
+            }
+        }
         set hold [expr {"-hold" in $args || "-setup" ni $args}]
         if {$hold && "-hold_missed_only" ni $args && "-recover_power" ni $args} {
             lappend args -hold_missed_only
