@@ -38,7 +38,10 @@ module pool_gather (
   logic [3:0]   bag_read_ptr;
   logic         advance;
   logic         start;
-  logic         next_beat;
+  logic         start_if_held;
+  logic         start_if_ready;
+  logic         load_if_ready;
+  logic         load;
   logic [1:0]   beat_select;
   logic [3:0]   release_head;
   logic         data_clk;
@@ -114,13 +117,19 @@ module pool_gather (
   // Beat p takes partition p's head and releases it, so every head belongs to
   // the next bag once beat 3 is loaded. The beat after 3 is beat 0 of the next
   // bag, which keeps pool_ready off the data select.
+  // pool_ready comes from the far west edge and is the last input here, so each decision that
+  // it takes part in is written as its choice between two terms of registers alone: start and
+  // load keep it one gate from their loads, the data clock gate and the bag pointers.
   assign advance = pool_valid & pool_ready;
-  assign start = (~pool_valid | (advance & (pool_beat == 2'd3))) & (&head_valid);
-  assign next_beat = advance & (pool_beat != 2'd3);
+  assign start_if_held = ~pool_valid & (&head_valid);
+  assign start_if_ready = (~pool_valid | (pool_beat == 2'd3)) & (&head_valid);
+  assign start = pool_ready ? start_if_ready : start_if_held;
+  assign load_if_ready = start_if_ready | (pool_valid & (pool_beat != 2'd3));
+  assign load = pool_ready ? load_if_ready : start_if_held;
   assign beat_select = pool_valid ? pool_beat + 2'd1 : 2'd0;
 
   for (genvar p = 0; p < 4; p++) begin : g_release
-    assign release_head[p] = (start | next_beat) & (beat_select == 2'(p));
+    assign release_head[p] = load & (beat_select == 2'(p));
   end
 
   always_ff @(posedge clk) begin
@@ -129,11 +138,11 @@ module pool_gather (
       pool_beat <= '0;
       result_credit <= '0;
     end else begin
-      if (start | next_beat)
+      if (load)
         pool_valid <= 1'b1;
       else if (advance)
         pool_valid <= 1'b0;
-      if (start | next_beat)
+      if (load)
         pool_beat <= beat_select;
       result_credit <= release_head;
     end
@@ -141,7 +150,7 @@ module pool_gather (
 
   clock_gate u_data_gate (
       .clk        (clk),
-      .enable     (start | next_beat),
+      .enable     (load),
       .test_enable(scan_en),
       .gated_clk  (data_clk)
   );
