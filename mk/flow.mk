@@ -46,7 +46,7 @@ flow-force:
 # flow_stage LEVEL STAGE
 define flow_stage
 $(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp: flow-force $(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp)
-	@$(FLOW_PYTHON) flow/stamp.py $$@ $(FLOW_COMMON) $(FLOW_INPUTS_$(2)) $$(wildcard flow/$(1)/*.tcl) \
+	@$(FLOW_PYTHON) flow/stamp.py $$@ $(FLOW_COMMON) $(PNR_HOOKS) $(FLOW_INPUTS_$(2)) $$(wildcard flow/$(1)/*.tcl) \
 	    $(FLOW_SDC_$(1)) constraints/environment.sdc $(FLOW_NETLIST_$(1)) \
 	    $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) \
 	    $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp)
@@ -55,7 +55,7 @@ $(BUILD)/$(1)/$(FLOW_DB_$(2)).odb: $(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp | $(if $(
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
-	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(call flow_threads,$(1)) SDC_SCAN_EN_FREE=1 \
+	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(call flow_threads,$(1)) SDC_SCAN_EN_FREE=1 FLOW_TOOL_HOOKS="$(PNR_HOOKS)" \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
 	$(PNR) -threads $(call flow_threads,$(1)) -no_splash -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
 	status=$$$$?; \
@@ -192,3 +192,29 @@ ir-estimate: $(BUILD)/embedding_cache/$(FLOW_IR_STAGE).odb
 	    > $(BUILD)/embedding_cache/logs/ir_estimate.log 2>&1 \
 	    || { tail -5 $(BUILD)/embedding_cache/logs/ir_estimate.log; exit 1; }
 	@grep -E '^(ir estimate|Net|Percentage drop)' $(BUILD)/embedding_cache/logs/ir_estimate.log
+
+# HOLD CENSUS AND TIMING CORRELATION
+# The hold buffers that one repair step added, by endpoint class and by the slack their endpoint
+# had before it, and the endpoint-by-endpoint correlation of a stage's timing under estimated and
+# extracted wires (runs/hold-1.0.rst). Any build folder serves, such as a rebuild of a release:
+#   make hold-census CENSUS_LEVEL=embedding_cache CENSUS_BEFORE=5_route CENSUS_AFTER=5_eco \
+#        CENSUS_PARASITICS=build/embedding_cache/5_route.spef
+#   make timing-correlation CENSUS_LEVEL=embedding_cache CORRELATION_STAGE=5_route
+CENSUS_LEVEL      ?= embedding_cache
+CENSUS_RESULTS    ?= $(BUILD)/$(CENSUS_LEVEL)
+CENSUS_BEFORE     ?= 5_route
+CENSUS_AFTER      ?= 5_eco
+CENSUS_PARASITICS ?= $(CENSUS_RESULTS)/$(CENSUS_BEFORE).spef
+CORRELATION_STAGE ?= 5_route
+census_blocks = $(if $(FLOW_BLOCK_LEF_$(CENSUS_LEVEL)),--block-lef $(FLOW_BLOCK_LEF_$(CENSUS_LEVEL)) --block-lib $(FLOW_BLOCK_LIB_$(CENSUS_LEVEL)))
+
+.PHONY: hold-census timing-correlation
+hold-census:
+	PNR="$(PNR)" $(FLOW_PYTHON) flow/hold_census.py --level $(CENSUS_LEVEL) --results $(CENSUS_RESULTS) \
+	    --before $(CENSUS_BEFORE) --after $(CENSUS_AFTER) --parasitics $(CENSUS_PARASITICS) \
+	    --sdc $(FLOW_SDC_$(CENSUS_LEVEL)) $(census_blocks) --threads $(call flow_threads,$(CENSUS_LEVEL))
+
+timing-correlation:
+	PNR="$(PNR)" $(FLOW_PYTHON) flow/timing_correlation.py --level $(CENSUS_LEVEL) --results $(CENSUS_RESULTS) \
+	    --stage $(CORRELATION_STAGE) --sdc $(FLOW_SDC_$(CENSUS_LEVEL)) $(census_blocks) \
+	    --threads $(call flow_threads,$(CENSUS_LEVEL)) placement global_route $(CENSUS_RESULTS)/$(CORRELATION_STAGE).spef

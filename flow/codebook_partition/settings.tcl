@@ -64,13 +64,23 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 20
 set cts_max_sink_slew 50    ;# at SS, so that the typical corner stays under 60 ps
-# Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
-set hold_margin 6
+set ram_gate_levels 2    ;# one buffer level above the flops' leaf buffers (see the clock script)
+set ram_gate_cell ICGx8DC_ASAP7_75t_R   ;# drives a RAM clock pin in 41 ps at SS, as a BUFx12 leaf its flops
+# REPAIR MARGINS
+# After the tree and on global routes, setup is repaired to 10 ps. Global-route estimates read
+# setup 7.5 to 8 ps worse than the extracted wires on average (release 1.0's route stage, runs/hold-1.0.rst),
+# so this comes out near the ECO stage's 15 ps on the extracted wires (the release 1.1 goal at SS).
+set setup_margin 10
+# Hold there is repaired only where it misses. Global-route estimates of hold slack came within
+# 3 ps of the extracted wires' at 95% of the endpoints under 20 ps (mean -0.1 ps at the top,
+# +0.2 ps at the partition), so no margin is kept ahead of routing: the margin is kept
+# once, on the extracted wires of the ECO stage.
+set hold_margin 0
 
 # ECO
 # Setup at SS and hold at FF are repaired on the extracted routed wires, and the changed cells
 # are routed incrementally.
-set eco_setup_margin 0
+set eco_setup_margin 15
 # Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
 set eco_hold_margin 6
 

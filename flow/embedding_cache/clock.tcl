@@ -1,25 +1,20 @@
-# MACRO AND PARTITION CLOCK PINS
-# The RAMs and the partitions come off the clock net while the register tree is built, so that
-# the tree builder does not put them on a macro tree of their own.
+# RAM GATES AND PARTITION CLOCK PINS
+# The RAMs' clock gates and the partitions come off the clock net while the register tree is
+# built, so that the tree builder puts neither on a macro tree of its own.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set ram_clock_pins {}
+set ram_gates [hold_back_ram_gates $clock_net]
 set partition_clock_pins {}
 foreach iterm [$clock_net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock]} {
-        continue
-    }
-    if {[string match fakeram* [$master getName]]} {
-        lappend ram_clock_pins $iterm
-    } else {
+    if {[$master isBlock]} {
         lappend partition_clock_pins $iterm
     }
 }
-foreach iterm [concat $ram_clock_pins $partition_clock_pins] {
+foreach iterm $partition_clock_pins {
     $iterm disconnect
 }
-puts "clock: [llength $ram_clock_pins] RAM and [llength $partition_clock_pins] partition clock pins held back"
+puts "clock: [llength $ram_gates] RAM clock gates and [llength $partition_clock_pins] partition clock pins held back"
 
 # REGISTER TREE
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
@@ -110,59 +105,11 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
-# RAM CLOCK PINS
-# A RAM clock pin loads about as much as fifty flops, so each RAM gets a leaf buffer of its own
-# beside the pin. It is fed from a net that drives ungated leaf buffers, which puts the RAM at
-# the leaves' level of the register tree: the net whose driver is nearest the RAM's pin, so that
-# the wire to the RAM's buffer adds little. Fed from the net above the nearest leaf instead, the
-# row RAMs' pins came 7 to 39 ps after the column's median flop (flat timing of ec-08).
-set ungated {}
-set pending [list [[$register_root findITerm Y] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        lappend ungated $inst
-        lappend pending [[$inst findITerm Y] getNet]
-    }
-}
-set leaves {}
-foreach inst $ungated {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves $inst
-            break
-        }
-    }
-}
-foreach iterm $ram_clock_pins {
-    lassign [lrange [$iterm getAvgXY] 1 2] ram_x ram_y
-    set nearest {}
-    set best 1e12
-    foreach leaf $leaves {
-        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-        if {$driver eq "NULL" || $driver eq ""} {
-            continue
-        }
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
-    if {$nearest eq ""} {
-        error "clock: no driven leaf net for [[$iterm getInst] getName]"
-    }
-    set parent [[$nearest findITerm A] getNet]
-    $iterm connect $parent
-    set name [[$iterm getInst] getName]
-    set side [expr {[[$iterm getInst] getOrient] in {R180 MY} ? 2.0 : -2.0}]
-    insert_buffer -buffer_cell $ram_clock_buffer -load_pins [get_pins $name/clk] \
-        -location [list [expr {[microns $ram_x] + $side}] [microns $ram_y]] \
-        -buffer_name clk_[string map {. _ / _} $name] -net_name clk_[string map {. _ / _} $name]
-}
+# RAM CLOCK GATES
+# A RAM clock pin loads about as much as fifty flops, so each RAM's gate is sized as a leaf
+# buffer and stands beside the pin (lib.tcl, hang_ram_gates). It is fed from the net that drives
+# the ungated leaf buffer nearest the RAM's pin, which puts the RAM at the leaves' level of the
+# register tree with little wire ahead of the gate. Fed from the net above the nearest leaf
+# instead, the row RAMs' pins came 7 to 39 ps after the column's median flop (flat timing of
+# ec-08).
+hang_ram_gates $ram_gates [ungated_leaf_buffers [[$register_root findITerm Y] getNet]] $ram_gate_cell $ram_gate_levels

@@ -83,7 +83,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 50
 set cts_max_sink_slew 50    ;# at SS, so that the typical corner stays under 60 ps
 set partition_h_buffer BUFx12_ASAP7_75t_L
-set ram_clock_buffer BUFx8_ASAP7_75t_L
+set ram_gate_levels 2    ;# one buffer level above the flops' leaf buffers (see the clock script)
+set ram_gate_cell ICGx8DC_ASAP7_75t_R   ;# drives a RAM clock pin in 41 ps at SS, as a BUFx12 leaf its flops
 set arm_delay_buffer BUFx4_ASAP7_75t_L
 set arm_step 35             ;# delay that one arm buffer adds, ps
 # Insertion of the partition's own tree at SS, pin to flop, as the mean that the arms balance to:
@@ -98,13 +99,22 @@ set partition_insertion 176
 # called for. Without that buffer the column would sit 2.9 ps later, where the tree step
 # estimated 2.0 ps, so the routed lag is now taken as none.
 set routed_clock_lag 0
-set hold_margin 2
+# REPAIR MARGINS
+# After the tree and on global routes, setup is repaired to 10 ps. Global-route estimates read
+# setup 7.5 to 8 ps worse than the extracted wires on average (release 1.0's route stage, runs/hold-1.0.rst),
+# so this comes out near the ECO stage's 15 ps on the extracted wires (the release 1.1 goal at SS).
+set setup_margin 10
+# Hold there is repaired only where it misses. Global-route estimates of hold slack came within
+# 3 ps of the extracted wires' at 95% of the endpoints under 20 ps (mean -0.1 ps at the top,
+# +0.2 ps at the partition), so no margin is kept ahead of routing: the margin is kept
+# once, on the extracted wires of the ECO stage.
+set hold_margin 0
 
 # ECO
 # Setup at SS and hold at FF are repaired on the extracted routed wires, and the changed cells
 # are routed incrementally.
-set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_setup_margin 15
+set eco_hold_margin 6
 set register_port_delay_cell BUFx2_ASAP7_75t_R   ;# see flow/embedding_cache/eco.tcl
 
 # FILL

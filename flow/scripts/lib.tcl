@@ -5,6 +5,11 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/$level/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
+# The tool's hooks (tools/), where the tool's commands differ from OpenROAD's
+foreach hook [expr {[info exists ::env(FLOW_TOOL_HOOKS)] ? $::env(FLOW_TOOL_HOOKS) : {}}] {
+    source $hook
+}
+
 # LIBRARIES AND CONSTRAINTS
 # A level that lists timing_corners in its settings is timed and repaired at all of them at
 # once. A single corner, as for a timing view, is read without corner names.
@@ -291,4 +296,117 @@ proc report_timing_summary {file} {
     report_tns -max -digits 1
     report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end > $file
     report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout capacitance slew} >> $file
+}
+
+# RAM CLOCK GATES
+# Each RAM's clock comes through a clock gate of its own (the wrapper's u_clock_gate), which
+# opens only in the cycles in which the RAM reads or writes. The gate of each RAM, as a list of
+# {gate instance, the RAM's clock pin}; a RAM whose clock is not driven by a gate stops the flow.
+proc ram_clock_gates {} {
+    set gates {}
+    foreach inst [macro_insts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "RAM [$inst getName] has no clock gate of its own in front of its clock pin"
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "clock gate [[$driver getInst] getName] drives more than its RAM"
+        }
+        lappend gates [list [$driver getInst] $iterm]
+    }
+    return $gates
+}
+
+# Takes the gates' clock pins off the clock net, so that the tree builder builds the register
+# tree without them; returns the gates.
+proc hold_back_ram_gates {clock_net} {
+    set gates [ram_clock_gates]
+    foreach gate $gates {
+        set clock_pin [[lindex $gate 0] findITerm CLK]
+        if {[$clock_pin getNet] ne $clock_net} {
+            error "clock gate [[lindex $gate 0] getName] is not on [$clock_net getName]"
+        }
+        $clock_pin disconnect
+    }
+    return $gates
+}
+
+# Ungated leaf buffers of a register tree: buffers below a net that drive scan flops' clock pins
+proc ungated_leaf_buffers {net} {
+    set ungated {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend ungated $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    set leaves {}
+    foreach inst $ungated {
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+# Hangs each RAM's gate in the register tree: its clock pin goes on the net that feeds the leaf
+# buffer nearest the RAM's clock pin (levels 1), or on the net that many buffers further up
+# that leaf's branch, and the gate, sized to drive the RAM's pin as a leaf buffer drives its
+# flops, stands beside that pin. Its enable path then ends next to the RAM's own enable pin.
+proc hang_ram_gates {gates leaves gate_cell {levels 1}} {
+    set master [[ord::get_db] findMaster $gate_cell]
+    if {$master eq "NULL"} {
+        error "no clock gate cell $gate_cell"
+    }
+    foreach gate $gates {
+        lassign $gate inst iterm
+        lassign [lrange [$iterm getAvgXY] 1 2] ram_x ram_y
+        set nearest {}
+        set best 1e12
+        foreach leaf $leaves {
+            set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} {
+                continue
+            }
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        if {$nearest eq ""} {
+            error "clock: no driven leaf net for [[$iterm getInst] getName]"
+        }
+        set feed [[$nearest findITerm A] getNet]
+        for {set level 1} {$level < $levels} {incr level} {
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "clock: the branch above [$nearest getName] has fewer than $levels buffer levels"
+            }
+            set feed [[[$driver getInst] findITerm A] getNet]
+        }
+        [$inst findITerm CLK] connect $feed
+        $inst swapMaster $master
+        set side [expr {[[$iterm getInst] getOrient] in {R180 MY} ? 2.0 : -2.0}]
+        $inst setLocation [ord::microns_to_dbu [expr {[microns $ram_x] + $side}]] $ram_y
+        $inst setPlacementStatus PLACED
+    }
+    puts "clock: [llength $gates] RAM clock gates ($gate_cell) hung $levels buffer level(s) above the flops, beside their RAMs"
 }

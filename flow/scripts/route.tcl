@@ -10,7 +10,7 @@ global_route -congestion_report_file $results/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
