@@ -36,3 +36,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# RELEASE 1.1 GOALS
+# Power and area recovery without margin given away (issue of release 1.1): the banks' clocks are
+# gated and hold is repaired to its margin alone. Release 1.0 read 73.1 mW and 3,156.3 um2.
+[[goal]]
+figure = "power_mw"                 # TT, the locked workload
+max = 32
+
+[[goal]]
+figure = "cell_area_um2"            # with room for the sixteen bank clock gates
+max = 3220
+
+[[goal]]
+figure = "setup_slack_ns"           # SS
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"            # FF
+min = 0.005

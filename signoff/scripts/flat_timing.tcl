@@ -57,6 +57,10 @@ report_clock_latency -include_internal_latency -digits 1 > $report.latency.rpt
 # insertion and 100 ps of skew.
 set insertion_limit [expr {[info exists ::env(FLAT_INSERTION_LIMIT)] ? $::env(FLAT_INSERTION_LIMIT) : 600.0}]
 set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 100.0}]
+# Release 1.1 goals: setup at SS at least 15 ps, hold at FF at least 5 ps, in flat timing as at
+# each level; slack at the other corner only has to be positive.
+set setup_goal [expr {[info exists ::env(FLAT_SETUP_GOAL)] ? $::env(FLAT_SETUP_GOAL) : 15.0}]
+set hold_goal [expr {[info exists ::env(FLAT_HOLD_GOAL)] ? $::env(FLAT_HOLD_GOAL) : 5.0}]
 set sinks 0
 set earliest_early 1e9
 set earliest_late 1e9
@@ -102,6 +106,12 @@ puts [format "flat %s %s setup_ps %.1f hold_ps %.1f" $mode $corner [expr {$setup
 set misses {}
 if {$setup < 0 || $hold < 0} {
   lappend misses [format "slack (setup %.1f ps, hold %.1f ps)" [expr {$setup * 1.0}] [expr {$hold * 1.0}]]
+}
+if {$corner eq "SS" && $setup < $setup_goal} {
+  lappend misses [format "setup %.1f ps at SS (goal %.1f)" [expr {$setup * 1.0}] $setup_goal]
+}
+if {$corner eq "FF" && $hold < $hold_goal} {
+  lappend misses [format "hold %.1f ps at FF (goal %.1f)" [expr {$hold * 1.0}] $hold_goal]
 }
 if {$latest > $insertion_limit} {
   lappend misses [format "insertion up to %.1f ps (limit %.1f)" $latest $insertion_limit]
