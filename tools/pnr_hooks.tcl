@@ -27,6 +27,11 @@ if {[info commands ::repair_timing_unhooked] eq ""} {
                 return
             }
         }
+        # Behind the tree, a setup repair changes the cells of failing paths alone (-few_cells),
+        # as OpenROAD's does, instead of sizing every cell together for slack and area.
+        if {$setup_only && [info exists ::clock_tree_built] && $::clock_tree_built && "-few_cells" ni $args} {
+            lappend args -few_cells
+        }
         set hold [expr {"-hold" in $args || "-setup" ni $args}]
         if {$hold && "-hold_missed_only" ni $args && "-recover_power" ni $args} {
             lappend args -hold_missed_only
