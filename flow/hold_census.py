@@ -20,7 +20,8 @@ import sys
 import tempfile
 
 BINS = [(-1e9, 0.0, "under 0"), (0.0, 1.0, "0 to 1"), (1.0, 2.0, "1 to 2"), (2.0, 3.0, "2 to 3"),
-        (3.0, 5.0, "3 to 5"), (5.0, 10.0, "5 to 10"), (10.0, 1e8, "10 or more")]
+        (3.0, 5.0, "3 to 5"), (5.0, 6.0, "5 to 6"),
+        (6.0, 10.0, "6 to 10"), (10.0, 1e8, "10 or more")]
 CLASSES = ["sram", "register_port", "flop", "clock_gate", "partition", "output_port", "logic"]
 CLASS_TEXT = {"sram": "SRAM inputs", "register_port": "register-port inputs", "flop": "flops",
               "clock_gate": "clock-gate enables", "partition": "partition pins",

@@ -5,7 +5,11 @@ set macro_masters {fakeram7_128x64}
 set timing_corners {SS FF}
 
 # FLOORPLAN
-set target_utilisation 0.52
+# 52.2%, what release 1.0 reached at its floorplan. Release 1.1's netlist has 2,998 um2 of cells
+# with scan, 61 more than 1.0's (the sixteen bank clock gates and synthesis of the new wrappers):
+# at 52.0% the core took one more row and the die 17,495 um2, over the outline goal of 17,440
+# (cp-09). At 52.2% the core is 168.80 x 99.63 um and the die 17,402 um2.
+set target_utilisation 0.522
 set utilisation_tolerance 0.02
 set core_margin 1.08
 set macro_halo 1.0

@@ -100,10 +100,12 @@ set partition_insertion 176
 # estimated 2.0 ps, so the routed lag is now taken as none.
 set routed_clock_lag 0
 # REPAIR MARGINS
-# After the tree and on global routes, setup is repaired to 10 ps. Global-route estimates read
-# setup 7.5 to 8 ps worse than the extracted wires on average (release 1.0's route stage, runs/hold-1.0.rst),
-# so this comes out near the ECO stage's 15 ps on the extracted wires (the release 1.1 goal at SS).
-set setup_margin 10
+# After the tree and on global routes, setup is repaired to 5 ps. Global-route estimates read
+# setup 7.5 to 8 ps worse than the extracted wires on average (release 1.0's route stage,
+# runs/hold-1.0.rst), and the ECO stage repairs to 15 ps on the extracted wires (the release 1.1
+# goal at SS). With 10 ps here the global-route repair resized 1,911 cells, 1,695 of them up, and
+# the extracted worst slack came out at +26.4 ps (ec-18), 11 ps beyond what the ECO stage keeps.
+set setup_margin 5
 # Hold there is repaired only where it misses. Global-route estimates of hold slack came within
 # 3 ps of the extracted wires' at 95% of the endpoints under 20 ps (mean -0.1 ps at the top,
 # +0.2 ps at the partition), so no margin is kept ahead of routing: the margin is kept
