@@ -49,6 +49,21 @@ set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report.setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report.hold.rpt
 
+# Every endpoint's worst setup and hold slack, for the endpoint-by-endpoint comparison
+set ends [open $report.ends w]
+set count 0
+foreach side {max min} {
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+        puts $ends [format "%s\t%s\t%.4f" $side [string map {\\ {}} [get_full_name [$path_end pin]]] \
+            [sta::time_sta_ui [$path_end slack]]]
+        incr count
+    }
+}
+close $ends
+if {$count == 0} {
+    error "hand-off timing found no endpoint"
+}
+
 set line [format "handoff %s %s %s setup_ps %.3f hold_ps %.3f" $level $mode $corner $setup $hold]
 set writer [open $report w]
 puts $writer $line
