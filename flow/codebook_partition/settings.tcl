@@ -85,7 +85,9 @@ set hold_margin 0
 # Setup at SS and hold at FF are repaired on the extracted routed wires, and the changed cells
 # are routed incrementally.
 set eco_setup_margin 15
-# Flat timing across the levels reads hold inside a partition 4 to 6 ps worse than alone.
+# Hold at FF on the extracted wires, to 6 ps: the goal of 5 ps, plus the 0.6 ps by which sign-off
+# read the partition's worst hold below the flow (cp-09: +5.58 against +6.2 ps). In flat timing
+# of cp-09 with ec-17 the worst hold lay at the top, and no partition endpoint came under it.
 set eco_hold_margin 6
 
 # FILL

@@ -116,7 +116,11 @@ set hold_margin 0
 # Setup at SS and hold at FF are repaired on the extracted routed wires, and the changed cells
 # are routed incrementally.
 set eco_setup_margin 15
-set eco_hold_margin 6
+# Hold at FF on the extracted wires, to 8 ps: the goal of 5 ps, plus the 2.05 ps by which sign-off
+# read the top's worst hold below the flow (ec-17: +4.05 against +6.1 ps, scan-in pins of the
+# pooled output's flops behind their clock gate; flat timing read +3.9 ps on the same endpoint),
+# and 1 ps for the spread between layouts.
+set eco_hold_margin 8
 set register_port_delay_cell BUFx2_ASAP7_75t_R   ;# see flow/embedding_cache/eco.tcl
 
 # FILL
