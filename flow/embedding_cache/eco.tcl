@@ -1,3 +1,14 @@
+# PORT BUDGETS ON THE EXTRACTED WIRES
+# The port budgets count from the register whose clock arrives nearest the mean (the SDC's
+# at_mean_arrival), chosen when the SDC is read. The stage reads it before the extracted wires,
+# so in ec-21 the core inputs counted from a register whose clock came 10.2 ps later at FF than
+# sign-off's, and lookup_bag[6] missed hold at sign-off by 1.2 ps where the flow read +9.0. Read
+# again on the extracted wires, the SDC takes a register within 0.1 ps of FF's mean, as sign-off
+# does at FF, and the repair below sees the ports' hold as sign-off will.
+read_constraints
+set_propagated_clock [all_clocks]
+puts "eco: constraints read again on the extracted wires; core ports count from [get_full_name [lindex [at_mean_arrival clk] 3]]"
+
 # REGISTER PORT INPUTS
 # Each register-port input reaches its cfg_clk port flop through the input buffer alone, and its
 # hold budget is 0 against the flop's clock, so the flow's margin was all its hold slack at the
