@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Rows R1 to R13 are the faults found, and S1 to S3 come from a second review of the fixed
-plan. Every fix is in "Embedding cache specification" and "Embedding cache interface", and the
+plan. P1 to P3 come from release 1.0's power and area reports and were fixed for release 1.1. Every fix is in "Embedding cache specification" and "Embedding cache interface", and the
 fix column says what was built.
 
 The bench runs are named by their ``+test`` argument. Eleven exist, and all eleven pass:
@@ -156,3 +156,31 @@ SRAM Liberty is typical only.
        partition, enough for one bag every four cycles.
      - ``+test=review_cache`` (a miss at the queue head with bank-colliding hits behind it,
        ``pool_ready`` high 96 cycles in 256 in two of four rounds), ``+test=random``
+   * - P1
+     - Every SRAM takes ``clk`` ungated, and the macros' Liberty charges clock energy on every edge
+       with no condition. In the workload one bank of a partition is accessed in about 7% of
+       cycles, yet the macros drew 213.5 of the block's 328.9 mW (release 1.0's power report).
+     - high
+     - Each SRAM wrapper clocks its macro through the project's ``clock_gate``, enabled by the
+       macro's ``ce_in`` and opened by ``scan_en``. In layout each gate hangs one buffer level
+       above the flops' leaf buffers, beside its macro, so the macros are clocked with the flops.
+     - the sign-off power check on the workload (records cp-11 and ec-22), the bench's eleven runs
+       with unchanged figures, sign-off's equivalence and gate-level runs, flat timing (clock
+       insertion and skew over every flop and macro pin)
+   * - P2
+     - The top's hold repair added 2,643 buffers in release 1.0, about 7% of its cell area, most
+       of them on endpoints that already met the margin (run record hold-1.0).
+     - medium
+     - The router's hold repair keeps to its margin; hold is repaired before routing only where
+       it misses, and its margin is kept once, in the ECO stage on extracted wires, sized from
+       the measured correlation of the flow's timing with sign-off's.
+     - run record hold-1.0 (census and correlation), ec-22 (hold buffers and cell area), the
+       sign-off goals on cell area and hold
+   * - P3
+     - With the SRAM gates the top's synthesis put ``pool_ready``, which crosses the die from the
+       west edge, five gates deep in front of the pooled output's clock gate, and setup missed
+       there by 38 to 43 ps (ec-14).
+     - medium
+     - ``pool_gather`` writes start and the pooled output's load as ``pool_ready``'s choice
+       between two terms of registers alone.
+     - the bench's eleven runs, the sign-off setup figure of the top (ec-22)

@@ -7,8 +7,8 @@ leakage power of every instance at the power corner, in W) and the run's power_m
 or clkload* by the flow and the tree builder, and the clock gates), sequential (flops and
 latches), combinational (every other standard cell), macro (SRAMs and hardened blocks, from
 their Liberty), and the rest of power_mw, which is what the sign-off command adds beyond the
-instances' Liberty power: the specification's allowance a macro. A missing file, an unparsed row
-or an empty table fails.
+instances' Liberty power: the specification's allowance a macro and, at the top, each hardened
+partition at the power_mw of its own run. A missing file, an unparsed row or an empty table fails.
 
     power_parts.py build/signoff/codebook_partition
 """
@@ -52,7 +52,7 @@ def main():
     instances = sum(sum(v) for v in totals.values())
     rows = [[part] + [f"{x:.2f}" for x in totals[part]] + [f"{sum(totals[part]):.2f}"] for part in PARTS]
     rows.append(["all instances"] + [f"{sum(totals[p][i] for p in PARTS):.2f}" for i in range(3)] + [f"{instances:.2f}"])
-    rows.append(["beyond the instances (allowance)", "", "", "", f"{power_mw - instances:.2f}"])
+    rows.append(["beyond the instances (allowance, partitions)", "", "", "", f"{power_mw - instances:.2f}"])
     rows.append(["power_mw", "", "", "", f"{power_mw:.2f}"])
     header = ["part", "internal", "switching", "leakage", "total"]
     widths = [max(len(r[i]) for r in rows + [header]) for i in range(5)]
