@@ -12,6 +12,33 @@ ec-12 for the top, with the RTL frozen at commit 01a0016. Flat timing is the tim
 together on the sign-off outputs of those two runs. Where a figure comes from a timing session
 of ours on the same outputs, the text says so.
 
+Release 1.1: SRAM clock gates and power
+---------------------------------------
+
+Release 1.1 (candidate runs cp-11 and ec-22) clocks each of the 69 SRAMs through a clock gate of
+its own, inside the SRAM wrapper (``u_bank_N.u_clock_gate`` in each partition,
+``u_tag_ram.u_clock_gate`` and ``u_row_ram_N.u_clock_gate`` in the column). A gate opens in the
+cycles in which its SRAM reads or writes, on the SRAM's own ``ce_in``, and ``scan_en`` opens it in
+shift. Nothing changes at the ports: function, rate, latency, clock period and port budgets are
+those of release 1.0. For integration:
+
+* The gates are ``ICGx8DC_ASAP7_75t_R`` cells beside each SRAM's clock pin, fed one buffer level
+  above the flops' leaf buffers, so the SRAMs are clocked with the flops around them. Flat timing
+  over both levels counts the SRAM clock pins among the sinks of insertion and skew, and the gates
+  themselves not.
+* A stock OpenSTA reading the hand-off SDC in shift mode matches sign-off only without the kit
+  clock gates' ``when`` conditions (section Hand-off set and constraints); this now also holds for
+  the gate of every SRAM.
+* Power at TT on the locked workload: each partition 28.3 mW (73.1 at release 1.0), of which
+  16.0 mW is the specification's allowance of 1.0 mW a bank and 5.0 mW the banks' Liberty power
+  (49.5 at release 1.0, 47.4 of it clock energy); the block 138.4 mW (power check run again once the partition's run had ended) (328.9 at release 1.0). The
+  drops of both levels follow these figures (section Supply and drop).
+
+The outline, pin and clock-arrival tables below are those of release 1.0 (ec-12) and were not
+brought up to date for release 1.1, whose top die is 441.45 x 217.89 um (ec-22) and whose
+partition die is 170.96 x 101.79 um (cp-11). Take the outline and pins from release 1.1's
+abstracts in the hand-off set.
+
 Outline and pins
 ----------------
 

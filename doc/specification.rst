@@ -400,31 +400,30 @@ buffers toward the inner edge. The macros block M1 to M4 only, so M5 and M6 cros
 RTL freeze
 ----------
 
-The RTL is frozen at commit 01a0016. Later RTL changes need a reason from a report, a review or a
-failing test. The sizes at that RTL, from the signed-off layouts:
+The RTL is frozen at commit bdd6ee6 (release 1.1), after two changes with a reason from a report:
+the SRAM clock gates (release 1.0's power report, section SRAM clock gates below) and
+``pool_ready`` written as a late choice in the pooled output (the timing report of run ec-14).
+Release 1.0 was frozen at commit 01a0016. Later RTL changes need a reason from a report, a review
+or a failing test. The sizes at that RTL, from the signed-off layouts of release 1.1:
 
 ======================== ===================== ============================= ==================
 quantity                 target                measured                      source
 ======================== ===================== ============================= ==================
-partition cells                                21,227 (synthesis)            cp-04
-partition die                                  170.96 x 101.52 um            cp-04
-partition core                                 168.80 x 99.36 um             cp-04
-partition utilization    52%                   52.2% floorplan, 53.5% final  cp-04
-top cells (own)                                15,705 (synthesis)            ec-12
-top die                                        441.72 x 217.35 um            ec-12
-top core                                       439.56 x 215.19 um            ec-12
-top column                                     90.67 x 215.19 um             ec-12
-column utilization       54%                   54.8% floorplan, 59.2% final  ec-12
-all cells, synthesis     about 112,000         100,613 (4 x 21,227 + 15,705) cp-04, ec-12
-all cells, placed                              115,384 and 69 SRAMs          cp-04, ec-12
+partition cells                                21,740 (synthesis)            cp-11
+partition die            at most 17,440 um2    170.96 x 101.79 um (17,402)   cp-11
+partition core                                 168.80 x 99.63 um             cp-11
+partition utilization    52%                   52.4% floorplan, 53.6% final  cp-11
+top cells (own)                                15,565 (synthesis)            ec-22
+top die                  at most 96,490 um2    441.45 x 217.89 um (96,188)   ec-22
+top core                                       439.29 x 215.73 um            ec-22
+all cells, synthesis     about 112,000         102,525                       cp-11, ec-22
+all cells, placed                              115,889 and 69 SRAMs          cp-11, ec-22
 ======================== ===================== ============================= ==================
 
-The placed count is taken after the ECO stage, without fill and tap cells: 23,094 cells and 16
-SRAMs a partition, 23,008 cells and 5 SRAMs at the top. Repair, hold and clock buffers make up
-the difference from synthesis. With the 1,342 taps of each partition and the top's 5,069, and
-the four partition instances, it is 125,894 instances, and with fill 324,324. At ec-11 the synthesis sum was 100,596
-(4 x 21,227 + 15,688). The top's synthesis changed by 17 cells in ec-12, because the flow's
-``scan_en`` delay changed in the SDC that synthesis reads.
+The placed count is taken after the ECO stage, without fill and tap cells; the clock gates of the
+69 SRAMs are among the cells. At release 1.0 (cp-04 and ec-12) the synthesis sum was 100,613
+(4 x 21,227 + 15,705) and the placed count 115,384. The partition's 513 more cells come from the
+sixteen gates and the new synthesis of its wrappers; at 52.2% its core keeps the outline.
 
 Clock and power
 ---------------
@@ -436,14 +435,34 @@ column's macros and flops. ``cfg_clk`` has its own small tree in the south of th
 The insertion limit is 600 ps from the pin to every flop and macro clock pin. The plan aims at 200 ps to
 the partition pins and 300 ps inside a partition, and balances the top's own sinks to the same
 500 ps. The remaining 100 ps is the skew allowed across both levels, so the latest sink stays at
-600 ps. Every macro clock pin (25 fF, about fifty flops' load) is a sink of the register tree from
-the start, balanced with the address and lane registers that talk to it. There are 69 of them.
+600 ps. There are 69 macro clock pins (25 fF each, about fifty flops' load).
+
+SRAM clock gates (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``sram_128x64``, ``sram_256x128``) clocks its macro through the project's
+``clock_gate`` (``u_clock_gate``), whose enable is the macro's own ``ce_in`` and whose test enable
+is ``scan_en``. The gate opens in the cycles in which that macro reads or writes, and only in them;
+in shift it is open. The macros' Liberty charges clock energy on every edge at ``clk`` with no
+condition, so in release 1.0, whose macros took ``clk`` ungated, they drew two thirds of the
+block's power (213.5 of 328.9 mW at TT in the workload), while one bank of a partition is
+accessed in about 7% of the workload's cycles. The macro holds its output while ``ce_in`` is low,
+so the gate changes no function, and the codebook read, the bank select and the return crossbar
+into the lane register still complete in one cycle.
+
+In layout each gate is held off the clock net while the register tree is built, then fed from
+the net one buffer level above the leaf buffer nearest its macro, and placed beside the macro's
+clock pin, sized ``ICGx8DC`` (41 ps into a macro pin at SS, as a leaf buffer into its flops). The
+macro is then clocked with the flops around it, and the gate's enable path ends beside the
+macro's own enable pin. The enable paths into the gates are timed at SS like any other; a gate
+fed from the leaf buffer's own net put the banks 32 to 37 ps after the flops that launch into them
+at FF (records cp-05 and cp-06).
 
 The partition's tree in run cp-01 has 190 to 209 ps of insertion and 18.8 ps of skew, within its
 300 ps share. A first top tree tried in run ec-01 gave 704 to 836 ps of insertion and 132 ps of
 skew, so the top's tree has a structure of its own: a buffered trunk from the pin to the die
-centre, an H to the four partition pins, the register tree below the trunk's end, and a leaf
-buffer of its own for each column RAM. The tree step adds a delay buffer to the arms only while the
+centre, an H to the four partition pins, the register tree below the trunk's end, and, for each
+column RAM, its clock gate beside the RAM (a leaf buffer of its own until release 1.0). The tree step adds a delay buffer to the arms only while the
 column's flops would come more than half a buffer after the partitions'. In ec-11 one such buffer
 put the partitions' median flop 32.9 ps after the column's, and the mean arrival over both levels,
 from which the port budgets count in flat timing, 30 ps after the column's port registers. In
@@ -489,12 +508,16 @@ Timing closure
 --------------
 
 Each level is closed in its own layout flow, with SS and FF loaded together from placement on.
-Setup and hold are repaired on the placement, behind the clock tree and on the global routes. An
-ECO stage then repairs both on the extracted routed wires, legalises only the cells it added or
-resized, and routes them incrementally. Its hold margin is 6 ps in the partition, because flat
-timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and 5 ps at the top.
-The router's hold repair also pads endpoints that meet hold by only a few picoseconds. At the top
-that added 1,137 buffers in the ECO stage of ec-12 and no setup loss.
+Setup is repaired on the placement, behind the clock tree and on the global routes, to 10 ps from
+the tree on; a repair whose margin is met already is left out. Hold is repaired before routing
+only where it misses. An ECO stage then repairs both on the extracted routed wires, to 15 ps of
+setup and 6 ps of hold at each level, legalises only the cells it added or resized, and routes
+them incrementally. Each margin is kept once, where a measured correlation supports it (run record
+hold-1.0): global-route estimates of hold came within 3 ps of the extraction at 95% of the
+endpoints, and those of setup read 7.5 to 8 ps worse. In release 1.0 the router's hold repair also
+padded endpoints that met its margin already: 2,643 hold buffers at the top, of which all 1,137 of
+the ECO stage sat on endpoints that met the 5 ps margin. Release 1.1 keeps the repair to its
+margin (608 hold buffers at the top in ec-17).
 
 The register port's inputs reach their ``cfg_clk`` flops through the input buffer alone, and their
 hold budget is 0 from the flop's clock. The top's ECO stage puts one more buffer in front of each

@@ -58,6 +58,76 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0
      - 3,156.3
      - 53.5%
+   * - cp-05
+     - partition
+     - trial 1 (release 1.1): SRAM gates at the leaves, to GDS
+     - +18.3 (flow, extracted)
+     - 0
+     - +8.3 (flow FF)
+     - not read
+     - 0 router
+     - 3,284 (flow, with taps)
+     - 53.6%
+   * - cp-06
+     - partition
+     - trial 2: gates a level up, hold to its margin, to GDS
+     - +38.1 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 3,245 (flow)
+     - 53.4%
+   * - cp-07
+     - partition
+     - trial 4: ICGx8DC gates, to GDS
+     - +39.9 (flow)
+     - 0
+     - +6.3 (flow FF)
+     - not read
+     - 0 router
+     - 3,286 (flow)
+     - 53.6%
+   * - cp-08
+     - partition
+     - trial 5: setup 10 ps before routing, to GDS; sign-off results lost
+     - +31.3 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 3,257 (flow)
+     - 53.4%
+   * - cp-09
+     - partition
+     - trial 6: whole sign-off, FAIL (die outline)
+     - +40.8 (sign-off SS)
+     - 0
+     - +5.6 (sign-off FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 3,217.7
+     - 53.4%
+   * - cp-10
+     - partition
+     - trial 7: core at 52.2%, to GDS
+     - +24.5 (flow)
+     - 0
+     - +6.2 (flow FF)
+     - not read
+     - 0 router
+     - 3,238 (flow)
+     - 53.6%
+   * - cp-11
+     - partition
+     - release 1.1 (6551e6e): whole sign-off, PASS
+     - +43.9 (sign-off SS)
+     - 0
+     - +5.3 (sign-off FF)
+     - 0
+     - 0 router, 0 judged deck markers
+     - 3,192.4
+     - 53.6%
    * - ec-01
      - top
      - placement (tree tried)
@@ -178,8 +248,112 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,373.9
      - 59.2% column
+   * - ec-13
+     - top
+     - trial 1: SRAM gates at the leaves, to GDS
+     - -0.2 (flow, extracted)
+     - -0.2
+     - +11.0 (flow FF)
+     - not read
+     - 0 router
+     - 4,285 (flow, with taps)
+     - not read
+   * - ec-14
+     - top
+     - trial 2, to GDS
+     - -43.3 (flow)
+     - not read
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 4,213 (flow)
+     - not read
+   * - ec-15
+     - top
+     - trial 4: wire allowance in synthesis, to GDS
+     - +40.0 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 4,396 (flow)
+     - not read
+   * - ec-16
+     - top
+     - trial 5: pool_ready as a late choice, to GDS
+     - +55.3 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 4,392 (flow)
+     - not read
+   * - ec-17
+     - top
+     - trial 6: whole sign-off, FAIL (hold, die, record)
+     - +27.2 (sign-off SS)
+     - 0
+     - +4.05 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,124.7
+     - not read
+   * - ec-18
+     - top
+     - trial 7: on cp-10, to GDS
+     - +26.4 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 4,336 (flow)
+     - not read
+   * - ec-19
+     - top
+     - trial 8: setup 5 ps before routing, to GDS
+     - +18.0 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 4,336 (flow)
+     - not read
+   * - ec-20
+     - top
+     - trial 9: setup repair on failing paths alone, to GDS
+     - +14.0 (flow)
+     - 0
+     - +6.1 (flow FF)
+     - not read
+     - 0 router
+     - 4,246 (flow)
+     - not read
+   * - ec-21
+     - top
+     - trial 10: hold to 8 ps in the ECO stage; whole sign-off, FAIL (port hold)
+     - +21.8 (sign-off SS)
+     - 0
+     - -1.16 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,116.2
+     - not read
+   * - ec-22
+     - top
+     - release 1.1 candidate: constraints read again in the ECO stage; whole sign-off, FAIL (hold goal, levels)
+     - +15.2 (sign-off SS)
+     - 0
+     - +0.6 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,116.6
+     - not read
 
-Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``. The
+Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
+Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-22) give the flow's own figures where no
+sign-off run was made, marked "flow"; trial 3 was stopped before it gave a layout (ec-15).
+``hold-1.0.rst`` sorts release 1.0's hold buffers and measures the correlation of estimated and
+extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
 
 Verification runs outside the flow have records of their own. ``verification-m3.rst`` covers the

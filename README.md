@@ -12,83 +12,93 @@ and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Top layout](doc/images/embedding_cache.png)
 
-The top after routing (run ec-12, drawn by `make readme-picture`): the west pair of partitions
-with the lookup and output buses in the channel between them, the central column of row and tag
-RAMs, and the east pair. The grey bands are the channels and the pin strip, kept free of cells
-in global placement. The partition after routing (run cp-04), with its sixteen banks along the
-north and south edges and its pins on the east edge, is in
+The top after routing (run ec-22, release 1.1's candidate, drawn by `make readme-picture`): the
+west pair of partitions with the lookup and output buses in the channel between them, the
+central column of row and tag RAMs, and the east pair. The grey bands are the channels and the
+pin strip, kept free of cells in global placement. The partition after routing (run cp-11), with
+its sixteen banks along the north and south edges and its pins on the east edge, is in
 [doc/images/codebook_partition.png](doc/images/codebook_partition.png).
+
+## Releases
+
+| release | commit | state | partition | top and block | flat timing |
+|---|---|---|---|---|---|
+| 1.0 | b79a666 | clean checkout: `make signoff` and `--release` SIGNOFF PASS on both levels, `make handoff` read back within 1 ps (worst slacks) | setup +24.5 ps, hold +11.5 ps, 73.1 mW, 3,156.3 um2 (cp-04) | setup +63.3 ps, hold +10.3 ps, 328.9 mW, 4,373.9 um2 (ec-12) | setup +23.6 ps, hold +10.3 ps, skew 43.0 ps |
+| 1.1 candidate | none (candidate layouts of 5a2cb0b) | working build: partition SIGNOFF PASS (cp-11), top SIGNOFF FAIL (levels, hold goal; ec-22) (ec-22); the clean-checkout release run was not made | setup +43.9 ps, hold +5.3 ps, 28.3 mW, 3,192.4 um2 (cp-11) | setup +15.2 ps, hold +0.6 ps, block 138.4 mW, 4,116.6 um2 (ec-22) | setup -3.1 ps (own check: FAIL, goal +15), hold +5.4 ps, skew 65.5 ps |
+
+Release 1.0's record is [runs/release-1.0.rst](runs/release-1.0.rst). Release 1.1 gates every
+SRAM's clock and keeps each hold margin once, where a measured correlation supports it
+([runs/hold-1.0.rst](runs/hold-1.0.rst)); its trials are cp-05 to cp-11 and ec-13 to ec-22 in
+[runs/](runs/index.rst), and [runs/signoff.csv](runs/signoff.csv) holds the candidate's figures.
 
 ## Targets and results
 
-**Release 1.0 is commit b79a666.** A clean checkout with an empty build folder gave SIGNOFF PASS
-on both levels under `make signoff` and under `signoff run --release`, flat timing and the
-project's own checks passed, and `make handoff` built the hand-off set with its SDC reproducing
-sign-off's slack within 1 ps ([runs/release-1.0.rst](runs/release-1.0.rst)). The figures below
-are those of that run, whose layouts are those of runs cp-04 and ec-12, recorded in
-[runs/signoff.csv](runs/signoff.csv).
+The figures of release 1.1's candidate, cp-11 and ec-22, from whole sign-off runs in the working
+build (not from a clean checkout), with release 1.0's beside them.
 
-| target | specification | measured | run |
+| target | specification or goal | release 1.1 candidate | release 1.0 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.909 ns, setup slack >= 0 | partition +24.5 ps; top +63.3 ps; flat +23.6 ps | cp-04, ec-12, flat timing |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +11.5 ps; top +10.3 ps; flat +10.3 ps (FF) | cp-04, ec-12, flat timing |
-| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 (498 rows per 1,000 cycles) | bench `+test=workload` in the release runs |
-| hit latency to the last accumulator write | <= 9 cycles | 8 | bench `+test=workload` in the release runs |
-| clock insertion, pin to every flop and macro | <= 600 ps | 326.5 to 369.5 ps at SS (late arrivals) | flat timing on cp-04 and ec-12 |
-| skew across the hierarchy | <= 100 ps | 43.0 ps at SS, 31.9 ps at FF (spread of late arrivals) | flat timing on cp-04 and ec-12 |
-| SLVT share of cells | <= 28% | partition 8.2%, top 8.9% | `make vt-share` on cp-04, ec-12 |
-| static IR drop | 1% partition, 2% top (3% in all) | 0.46%; 1.75% fed at the bumps, 2.21% together | cp-04, ec-12 |
-| die outline | at most 17,440 and 96,490 um2 | 17,356 and 96,008 um2 | cp-04, ec-12 |
-| utilisation | 52% partition, 54% top column | 52.2% and 54.8% at the floorplan, 53.5% and 59.2% at the end | cp-04, ec-12 |
-| channels between partitions | <= 12 um | 12 um | flow settings |
-| cells | about 112,000 (24,000 a partition, 16,000 top) | synthesis 21,227 and 15,705, 100,613 in all; placed after the ECO stage 23,094 and 23,008 cells, 115,384 in all with 69 SRAMs | cp-04, ec-12 |
-| DRC and LVS | no class beyond a stock block's | both levels clean; the rule deck ran on a sample of windows (below) | cp-04, ec-12, runs/drc-samples.rst |
-| power | | 328.9 mW at TT in the workload, partitions at 73.1 mW each | ec-12 |
-
-The placed counts leave out fill and tap cells. With the taps (1,342 a partition, 5,069 at the
-top) and the four partition instances the design has 125,894 instances, and 324,324 with fill.
-Repair, hold and clock buffers make up the difference from synthesis.
+| power at TT on the locked workload | partition 32 mW, block 160 mW (release 1.1 goals) | partition 28.3 mW; block 138.4 mW (power check run again once the partition's run had ended) | 73.1 and 328.9 mW |
+| cell area | partition 3,220, top 4,150 um2 (release 1.1 goals) | 3,192.4 and 4,116.6 um2 | 3,156.3 and 4,373.9 um2 |
+| setup at SS | >= 0; +15 ps (release 1.1 goal) | partition +43.9 ps; top +15.2 ps; flat -3.1 ps (own check: FAIL, goal +15) | +24.5, +63.3, +23.6 ps |
+| hold at FF | >= 0; +5 ps (release 1.1 goal) | partition +5.3 ps; top +0.6 ps; flat +5.4 ps | +11.5, +10.3, +10.3 ps |
+| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 | 0.498 |
+| hit latency to the last accumulator write | <= 9 cycles | 8 | 8 |
+| clock insertion, pin to every flop and macro | <= 600 ps | 329.8 to 395.3 ps at SS | 326.5 to 369.5 ps |
+| skew across the hierarchy | <= 100 ps | 65.5 ps at SS | 43.0 ps |
+| SLVT share of cells | <= 28% | partition 11.4%, top 10.1% | 8.2% and 8.9% |
+| static IR drop | 1% partition, 2% top | 0.34%; 0.56%, read without the partitions' power (ec-22), so not the block's | 0.46%; 1.75% |
+| die outline | at most 17,440 and 96,490 um2 | 17,402 and 96,188 um2 | 17,356 and 96,008 um2 |
+| cells, synthesis | about 112,000 | 21,740 and 15,565, 102,525 in all | 21,227 and 15,705, 100,613 |
+| DRC and LVS | no class beyond a stock block's | both levels clean on the sampled windows | clean |
 
 ## State
 
-Closed: both levels through the ECO stage to GDS, whole sign-off in both modes at the slow,
-typical and fast corners with extracted parasitics, the release bars, flat timing over both
-levels, the project's own checks (SLVT share, scan shift, unknown control outputs after reset)
-and the hand-off set (`make handoff`). [signoff/pending](signoff/pending) is empty. The run table
-and the run records are in [runs/](runs/index.rst).
+Closed in release 1.1's candidate: a clock gate in front of each of the 69 SRAMs (RTL frozen at
+bdd6ee6), the tree hanging each gate beside its SRAM at the flops' level, hold repaired to its
+margin alone, the margins sized from the measured correlation, the release 1.1 goals in each
+level's own configuration, the hand-off read-back endpoint by endpoint. Open: see the pending
+list and the weaknesses below. [signoff/pending](signoff/pending) lists the top's hold goal and its levels check.
 
-The RTL is frozen at commit 01a0016 (rtl/ unchanged since). At that RTL the partition's die is
-170.96 x 101.52 um with a core of 168.80 x 99.36 um, filled to 52.2% at the floorplan against the
-52% target. The top's die is 441.72 x 217.35 um with a core of 439.56 x 215.19 um; its column is
-90.67 x 215.19 um, filled to 54.8% at the floorplan against the 54% target. Later RTL changes
-need a reason from a report, a review or a failing test.
+Open in release 1.1 (runs/release-1.1.rst):
+
+- The top's sign-off run (ec-22) reads SIGNOFF FAIL: hold at FF is +0.6 ps against the 5 ps goal
+  on four lookup_bag inputs, whose budget the flow counts from another reference register than
+  sign-off (best figure +4.05 ps in ec-17), and the levels check finds no partition run for the
+  partition GDS that the top reads, a cause not found. Both stand in signoff/pending.
+- Flat timing fails its setup goal: -3.1 ps at SS on pool_data[179], whose budget flat timing
+  counts from the mean over both levels' flops.
+- runs/signoff.csv holds the top's power_mw as 25.2 mW, taken while the partition's run was
+  still going; the power check alone read 138.4 mW afterwards. The row must be recorded again.
+- `make handoff` was not run on release 1.1; its endpoint-by-endpoint read-back has not yet run.
 
 Known weaknesses:
 
-- Timing and power through the SRAMs rest on typical-only Liberty and are estimates.
-- The rule deck runs on a sample of each die's windows. Over the release run and further seeds,
-  96 of the partition's 198 windows (48.5%) and 417 of the top's 990 (42.1%) were checked, all
-  clean (runs/drc-samples.rst). The other windows were not checked.
-- The top's IR figure depends on the bump array's position, which the plan gives only as one
-  bump a rail every 50 um; its phase here is the die's south-west corner. The integration notes
-  ask for the drop to be run again with the chip's own bumps.
-- One mutant survives the sign-off's mutation check at the top: an extra enable of bank 8 while
-  no lane is granted (mutant 106). It differs only at the macro's pins; no proof that no port
-  shows it was made. Mutants 12, 96 and 99 are proved equivalent at the partition's ports by a
-  reachability search, for 12 and 96 in two parts, from all-zero registers with `scan_en` at 0
-  (runs/verification-m3.rst); the sign-off command still lists them as survivors.
-- The bench's R9 check now asserts that every hit offered in a fill's tag read-modify-write
-  window returns its row once, and `+test=fill_window` covers each edge of the window; it is
-  bounded to one-row resident lookups (runs/verification-m3.rst).
-- A register request in the two or three edges after `rst_n` falls, before the synchronized
-  reset arrives, can still be performed (stated in the interface).
-- The router's hold repair pads every endpoint that meets hold by only a few ps (1,137 buffers
-  in the top's ECO stage, about 7% of its cell area), which no limit asks for.
-- The clock window from the earliest early-derated arrival to the latest late-derated one is
-  89.7 ps at SS. The skew figure above is the spread of late arrivals at one corner.
-- The hand-off SDC is checked by worst slacks alone, within 1 ps; the partition's functional
-  setup at SS reads back 0.91 ps from sign-off's. Shift mode in a stock OpenSTA
-  matches sign-off only without the kit clock gates' `when` conditions (doc/integration.rst).
+- The clean-checkout release run of release 1.1 (`make signoff`, `signoff run --release` on both
+  levels, `make handoff` from an empty build folder) was not made: the session's time ran out
+  after the last layout change. The candidate's figures come from sign-off runs in the working
+  build, whose layouts a clean clone of 6551e6e reproduced byte for byte in their DEFs before
+  the top's last ECO change.
+- Hold at FF keeps little over the 5 ps goal: partition +5.3 ps, top +0.6 ps. Sign-off reads hold
+  0.6 to 0.9 ps below the flow's final timing in the partition and 2.05 ps below at the top's
+  scan-in pins behind clock gates; the ECO margins (6 and 8 ps) rest on those two measurements.
+- The flow's final report and its tree and route stages still choose the port budgets' reference
+  register before the extracted wires are read; only the top's ECO stage reads the constraints
+  again on them (ec-22).
+- Timing and power through the SRAMs rest on typical-only Liberty and are estimates; the macros'
+  clock power now follows their gated clocks, and their leakage and the specification's
+  allowance (1.0 and 2.5 mW a macro) stand.
+- The rule deck runs on a sample of each die's windows; release 1.1's layouts were checked only
+  on the sign-off runs' own samples, not on the further seeds of release 1.0 (runs/drc-samples.rst).
+- The top's IR figure depends on the bump array's position (one bump a rail every 50 um, phase at
+  the die's south-west corner).
+- Mutant survivors: partition 12 and 96 (proved equivalent by a reachability search in
+  runs/verification-m3.rst, still listed by the sign-off command); the top's mutation check passed in ec-22 (its survivors were not read this session).
+- The bench's R9 check is bounded to one-row resident lookups (runs/verification-m3.rst).
+- A register request in the two or three edges after `rst_n` falls can still be performed
+  (stated in the interface).
+- Shift mode in a stock OpenSTA matches sign-off only without the kit clock gates' `when`
+  conditions (doc/integration.rst), which now also stand in front of every SRAM.
 
 ## Building
 
