@@ -19,9 +19,14 @@ set core [at_mean_arrival clk]
 set port_side [at_mean_arrival cfg_clk]
 
 # LOOKUP (sequencer, adjacent)
+# The flow's hold allowance: the top's ECO stage reads this file with ::lookup_hold_allowance
+# set (flow/embedding_cache/settings.tcl gives its measured reason), and these inputs' -min
+# delay then counts that many ps earlier for its hold repair alone. Sign-off, the timing views
+# and the hand-off read the file without it, at the budget of 0.
+set lookup_hold_allowance [expr {[info exists ::lookup_hold_allowance] ? $::lookup_hold_allowance : 0}]
 set inputs [get_ports {lookup_valid lookup_table* lookup_row* lookup_bag* lookup_last}]
 set_input_delay {*}$core -max 365 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min [expr {-$lookup_hold_allowance}] $inputs
 set_output_delay {*}$core -max 365 [get_ports lookup_ready]
 set_output_delay {*}$core -min 0 [get_ports lookup_ready]
 

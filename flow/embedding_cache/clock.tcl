@@ -17,8 +17,14 @@ foreach iterm $partition_clock_pins {
 puts "clock: [llength $ram_gates] RAM clock gates and [llength $partition_clock_pins] partition clock pins held back"
 
 # REGISTER TREE
+# Every net of the tree gets the non-default rule (double width and spacing), not its root
+# alone. With the root alone, the leaves that reach the west channel's flops (lookup slice, code
+# dispatch, pooled-output bag entries) came 2 to 8 ps later at FF in sign-off's extraction than in
+# the flow's, where every other leaf agreed within 1 ps, and hold into those flops read 7 ps
+# better in the flow than at sign-off (trials ec-24 to ec-26). With the rule on every net, the
+# top's worst hold at sign-off rose from +4.8 to +6.6 ps for the same cell area (ec-27).
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -apply_ndr root_only
+clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -apply_ndr full
 
 # TRUNK
 # A buffered trunk runs from the clk pin at the south edge to the die centre, and the register

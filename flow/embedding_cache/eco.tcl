@@ -5,6 +5,8 @@
 # sign-off's, and lookup_bag[6] missed hold at sign-off by 1.2 ps where the flow read +9.0. Read
 # again on the extracted wires, the SDC takes a register within 0.1 ps of FF's mean, as sign-off
 # does at FF, and the repair below sees the ports' hold as sign-off will.
+# The lookup inputs' hold allowance (settings.tcl) is read by the SDC from ::lookup_hold_allowance.
+set ::lookup_hold_allowance $eco_lookup_hold_allowance
 read_constraints
 set_propagated_clock [all_clocks]
 puts "eco: constraints read again on the extracted wires; core ports count from [get_full_name [lindex [at_mean_arrival clk] 3]]"

@@ -10,7 +10,10 @@ global_route -congestion_report_file $results/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+# A level whose global-route estimates are measured apart from its extracted wires gives them a
+# setup margin of their own (route_setup_margin); the others keep the tree's.
+set route_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
+repair_timing -setup -skip_pin_swap -setup_margin $route_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
