@@ -37,6 +37,24 @@ foreach instance [get_cells u_partition_*] {
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/$mode/embedding_cache.sdc
+# In shift mode the SDC holds scan_en at 1, and OpenSTA then passes no rising edge through an
+# integrated clock gate whose SE pin is held at 1: 10,588 of the 18,687 clk registers had no clock
+# arrival in ec-28, and none of their paths was timed. Here scan_en is held at 1 on the scan
+# flops' SE pins instead, where it selects the shift path; the gates' SE pins are left free, and
+# a free enable passes the clock. Paths through other logic that scan_en reaches are then timed
+# for both of its values, which is pessimistic.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  if {![llength $scan_enables]} {
+    error "flat timing: no scan flop found for shift mode"
+  }
+  set_case_analysis 1 $scan_enables
+  puts "flat $mode $corner: scan_en held at 1 on [llength $scan_enables] scan flops' SE pins"
+}
 set_propagated_clock [all_clocks]
 
 # REPORTS
@@ -72,7 +90,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
     error "flat timing: no clock arrival at [get_full_name $pin] ($early, $late)"
   }
   incr sinks
