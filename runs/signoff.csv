@@ -15,16 +15,16 @@ codebook_partition,timed_endpoints,14714
 codebook_partition,wire_length_um,231414
 embedding_cache,bench_hit_latency_cycles,8
 embedding_cache,bench_rows_per_kcycle,498
-embedding_cache,cell_area_um2,4116.63
+embedding_cache,cell_area_um2,4115.63
 embedding_cache,core_area_um2,94768
 embedding_cache,die_area_um2,96187.5
 embedding_cache,excepted_endpoints,396
 embedding_cache,exceptions,14
-embedding_cache,hold_slack_ns,0.000623
+embedding_cache,hold_slack_ns,0.006582
 embedding_cache,max_delays_ns,10.909
 embedding_cache,period_ns,0.909
-embedding_cache,power_mw,25.2121
-embedding_cache,setup_slack_ns,0.015245
+embedding_cache,power_mw,138.418
+embedding_cache,setup_slack_ns,0.019424
 embedding_cache,synth_cells,15565
 embedding_cache,timed_endpoints,30728
-embedding_cache,wire_length_um,470291
+embedding_cache,wire_length_um,473424
