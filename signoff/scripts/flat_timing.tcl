@@ -16,9 +16,10 @@ foreach path [list $top_dir/layout/final.v $partition_dir/layout/final.v \
 }
 
 # LIBRARIES
-foreach vt {RVT LVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $lib
+# The groups that sign-off reads, each in its first release: FF has a second SIMPLE release.
+foreach vt {R L SL} {
+  foreach group {SIMPLE AO OA INVBUF SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]] 0]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
