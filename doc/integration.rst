@@ -7,15 +7,16 @@ chip sees only the top. Its ports, link rules and registers are given in "Embedd
 interface" (the register map is in its section Registers), and the design in "Embedding cache
 specification".
 
-The figures below are those of the release candidates, run cp-04 for the partition and run
-ec-12 for the top, with the RTL frozen at commit 01a0016. Flat timing is the timing of both levels
+The figures below are those of the release candidates, run cp-11 for the partition and run
+ec-28 for the top, with the RTL frozen at commit bdd6ee6. Flat timing is the timing of both levels
 together on the sign-off outputs of those two runs. Where a figure comes from a timing session
-of ours on the same outputs, the text says so.
+of ours on the same outputs, the text says so. Figures that are still those of release 1.0 name
+its runs, cp-04 and ec-12.
 
 Release 1.1: SRAM clock gates and power
 ---------------------------------------
 
-Release 1.1 (candidate runs cp-11 and ec-22) clocks each of the 69 SRAMs through a clock gate of
+Release 1.1 (candidate runs cp-11 and ec-28) clocks each of the 69 SRAMs through a clock gate of
 its own, inside the SRAM wrapper (``u_bank_N.u_clock_gate`` in each partition,
 ``u_tag_ram.u_clock_gate`` and ``u_row_ram_N.u_clock_gate`` in the column). A gate opens in the
 cycles in which its SRAM reads or writes, on the SRAM's own ``ce_in``, and ``scan_en`` opens it in
@@ -29,43 +30,39 @@ those of release 1.0. For integration:
 * A stock OpenSTA reading the hand-off SDC in shift mode matches sign-off only without the kit
   clock gates' ``when`` conditions (section Hand-off set and constraints); this now also holds for
   the gate of every SRAM.
-* Power at TT on the locked workload: each partition 28.3 mW (73.1 at release 1.0), of which
-  16.0 mW is the specification's allowance of 1.0 mW a bank and 5.0 mW the banks' Liberty power
-  (49.5 at release 1.0, 47.4 of it clock energy); the block 138.4 mW (power check run again once the partition's run had ended) (328.9 at release 1.0). The
-  drops of both levels follow these figures (section Supply and drop).
-
-The outline, pin and clock-arrival tables below are those of release 1.0 (ec-12) and were not
-brought up to date for release 1.1, whose top die is 441.45 x 217.89 um (ec-22) and whose
-partition die is 170.96 x 101.79 um (cp-11). Take the outline and pins from release 1.1's
-abstracts in the hand-off set.
+* Power at TT on the locked workload is 28.3 mW for each partition in cp-11 (73.1 in cp-04), of
+  which 16.0 mW is the specification's allowance of 1.0 mW a bank and 5.0 mW the banks' Liberty
+  power (49.5 in cp-04, 47.4 of it clock energy). The block takes 138.4 mW in ec-28 (328.9 in
+  ec-12). The drops of both levels follow these figures, and section Supply still gives those of
+  release 1.0.
 
 Outline and pins
 ----------------
 
-The die is 441.72 x 217.35 um, with its origin at the south-west corner. The abstract has no
-ORIGIN offset, and the final DEF gives ``DIEAREA ( 0 0 ) ( 441720 217350 )``. The core is
-439.56 x 215.19 um, 1.08 um inside the die (ec-12). The abstract obstructs M1 to M9 over the
-whole die, so the chip routes nothing across the block. Signals are routed on M2 to M7, and M8
-and M9 hold the supply grid.
+The die is 441.45 x 217.89 um, with its origin at the south-west corner, and the final DEF gives
+``DIEAREA ( 0 0 ) ( 441450 217890 )``. The core is 439.29 x 215.73 um, 1.08 um inside the die on
+every side (ec-28). The flow writes a level's abstract with each layer that carries shapes
+obstructed over the whole die. The final DEF of ec-28 has shapes on M1 to M9, so the chip routes
+nothing across the block. Signals are routed on M2 to M7, and M8 and M9 hold the supply grid.
 
-The 596 signal pins sit on the west, north and south edges, and the east edge has none. The
-counts below were read from the top's abstract and agree pin by pin, in layer and position, with
-the final DEF (ec-12). Positions are pin centres from the south-west corner.
+The 596 signal pins sit on the west, north and south edges, and the east edge has none. The top's
+abstract of ec-28 is not yet written, so the counts and positions below are read from the final
+DEF (ec-28). Positions are pin centres from the south-west corner.
 
 ================== ====== ==== ==== ==== ==== ===== ==========================
 pins               edge   M4   M5   M6   M7   total centres (um)
 ================== ====== ==== ==== ==== ==== ===== ==========================
-``lookup_*``       west   29   0    21   0    50    y 48.7 to 168.6
-``pool_*``         west   165  0    110  0    275   y 48.8 to 168.5
-``miss_*``         north  0    25   0    9    34    x 193.4 to 207.9
-``fill_*``         north  0    75   0    56   131   x 211.2 to 241.0
-``cfg_*``          south  0    56   0    27   83    x 179.5 to 268.7
-``scan_*``         south  0    11   0    8    19    x 179.0 to 269.6
-clocks             south  0    2    0    0    2     x 220.3 and 224.4
-resets             south  0    0    0    2    2     x 209.2 and 209.5
-west edge          west   194  0    131  0    325
-north edge         north  0    100  0    65   165
-south edge         south  0    69   0    37   106
+``lookup_*``       west   29   0    21   0    50    y 49.0 to 165.8
+``pool_*``         west   164  0    111  0    275   y 49.2 to 168.9
+``miss_*``         north  0    18   0    16   34    x 191.3 to 208.5
+``fill_*``         north  0    77   0    54   131   x 211.5 to 246.1
+``cfg_*``          south  0    52   0    31   83    x 179.5 to 268.9
+``scan_*``         south  0    10   0    9    19    x 179.0 to 269.4
+clocks             south  0    2    0    0    2     x 220.2 and 224.2
+resets             south  0    1    0    1    2     x 195.2 and 201.7
+west edge          west   193  0    132  0    325
+north edge         north  0    95   0    70   165
+south edge         south  0    65   0    41   106
 ================== ====== ==== ==== ==== ==== ===== ==========================
 
 ``cfg_*`` counts the 83 register-port pins without ``cfg_clk`` and ``cfg_rst_n``, which are
@@ -76,8 +73,12 @@ on M7.
 
 On the south edge the scan pins are in two groups at the ends of the register-port span:
 ``scan_in[3:0]`` and ``scan_out[3:0]`` at x 179.0 to 179.4 um, ``scan_in[8:4]`` and
-``scan_out[7:4]`` at x 269.2 to 269.6 um. ``scan_out[8]`` is at x 219.0 um and ``scan_en`` at
-x 209.1 um.
+``scan_out[7:4]`` at x 269.0 to 269.4 um. ``scan_out[8]`` is at x 218.7 um and ``scan_en`` at
+x 208.5 um (ec-28).
+
+The partition's die is 170.96 x 101.79 um, and its abstract has 380 signal pins and 19 M6 shapes
+of each supply. The abstract obstructs M1 to M6 over the whole die and agrees pin by pin, in layer
+and position, with the partition's final DEF (cp-11).
 
 Clocks
 ------
@@ -85,41 +86,42 @@ Clocks
 ======== ===== ================== ========= ==================================================
 pin      layer centre (um)        period    tree
 ======== ===== ================== ========= ==================================================
-clk      M5    (224.364, 0)       909 ps    trunk to the die centre, H to the four partition
+clk      M5    (224.220, 0)       909 ps    trunk to the die centre, H to the four partition
                                             pins, register tree of the column
-cfg_clk  M5    (220.332, 0)       5 ns      small tree in the south of the column
+cfg_clk  M5    (220.188, 0)       5 ns      small tree in the south of the column
 ======== ===== ================== ========= ==================================================
 
-``clk`` enters at the middle of the column's south edge, and ``cfg_clk`` 4.03 um west of it.
-The two clocks are asynchronous to each other. In shift mode both run at 10 ns with ``scan_en``
-at 1.
+``clk`` enters at the middle of the column's south edge, and ``cfg_clk`` 4.03 um west of it
+(ec-28). The two clocks are asynchronous to each other. In shift mode both run at 10 ns with
+``scan_en`` at 1.
 
 Neighbouring tiles balance their port registers to the insertion of ``clk``. Flat timing on
-cp-04 and ec-12 gives these late arrivals from the ``clk`` pin, over all 18,687 flop and macro
+cp-11 and ec-28 gives these late arrivals from the ``clk`` pin, over all 18,687 flop and macro
 clock pins of both levels (clock gates are not sinks), under the committed ``func`` constraints.
 
 ======= ============ ============ ========= ==================================
 corner  earliest     latest       skew      earliest early to latest late
 ======= ============ ============ ========= ==================================
-SS      326.5 ps     369.5 ps     43.0 ps   89.7 ps
-FF      189.5 ps     221.4 ps     31.9 ps   57.5 ps
+SS      319.4 ps     380.9 ps     61.5 ps   107.1 ps
+FF      194.5 ps     230.9 ps     36.4 ps   64.3 ps
 ======= ============ ============ ========= ==================================
 
-The earliest sink is a lookup-queue flop and the latest the clock pin of row RAM 2. The limits are
+At SS the earliest sink is the clock pin of bank 12's SRAM in ``u_partition_3`` and the latest a
+flop of ``u_result_pack`` in ``u_partition_1``. At FF the earliest is a flop of ``u_result_pack``
+in ``u_partition_3`` and the latest one of ``u_config_registers`` in the column. The limits are
 600 ps of insertion and 100 ps of skew. The last column also counts the 5% derates of the shared
 trunk both ways, which the timing checks remove as common-path pessimism.
 
 ``cfg_clk`` reaches 60 flops, those of the register port and of its reset synchronizer, which
-form scan chain 8. Its figures come from our timing session on ec-12's sign-off netlist and
-parasitics with the committed ``func`` constraints, one corner a session, in the timer that
-``tools/`` names for STA.
+form scan chain 8. Its figures come from our timing session in OpenSTA 3.1.0 on ec-28's sign-off
+netlist and parasitics with the committed ``func`` constraints, one corner a session.
 
 ======= ====================== ======================
 corner  late arrival           early arrival
 ======= ====================== ======================
-SS      74.9 to 76.4 ps        64.8 to 65.9 ps
-TT      53.5 to 54.9 ps        46.4 to 47.5 ps
-FF      41.8 to 43.2 ps        36.5 to 37.5 ps
+SS      72.1 to 72.9 ps        62.2 to 62.8 ps
+TT      51.7 to 52.5 ps        44.8 to 45.4 ps
+FF      40.5 to 41.4 ps        35.2 to 35.9 ps
 ======= ====================== ======================
 
 Port budgets
@@ -149,38 +151,39 @@ no path from it. ``cfg_wdata[30:4]`` drive nothing, because no register bit lies
 carry no delay. ``rst_n`` and ``cfg_rst_n`` have an input delay of 0 and a bound of one ``clk``
 period to their synchronizers (909 ps, 10 ns in ``shift``) with no hold check.
 
-The mean arrival itself, from the sign-off reports, and the reference registers' arrivals, from
-our session above, are these.
+The mean arrival itself comes from the sign-off reports. The reference registers are those that
+sign-off chose at each corner, and their arrivals come from our OpenSTA sessions above, which
+read the partition's timing view of the same corner at the top.
 
 ========================= ======== ================ ================ ================
 arrival                   run      SS               TT               FF
 ========================= ======== ================ ================ ================
-top ``clk``, mean         ec-12    315.8            232.9            185.3
-top ``clk``, reference    ec-12    295.0 / 336.6    215.8 / 250.0    173.0 / 197.4
-``cfg_clk``, mean         ec-12    70.5             50.7             39.9
-``cfg_clk``, reference    ec-12    65.3 / 75.7      47.0 / 54.3      37.1 / 42.7
-partition, mean           cp-04    183.9            132.0            103.4
-partition, reference      cp-04    168.0 / 199.6    121.5 / 142.4    95.6 / 111.0
+top ``clk``, mean         ec-28    327.1            241.6            192.6
+top ``clk``, reference    ec-28    303.9 / 350.4    224.2 / 259.0    179.4 / 205.9
+``cfg_clk``, mean         ec-28    67.6             48.7             38.3
+``cfg_clk``, reference    ec-28    62.5 / 72.5      45.1 / 52.2      35.7 / 41.0
+partition, mean           cp-11    198.3            142.3            111.8
+partition, reference      cp-11    181.6 / 215.1    130.0 / 154.7    102.0 / 121.5
 ========================= ======== ================ ================ ================
 
 Arrivals are in ps, and reference rows give the early and the late arrival. The top's port
-registers lie within 20.3 ps of the ``clk`` mean at SS and 0.6 ps of the ``cfg_clk`` mean
-(ec-12). The partition's ports have 40% of the period each way (363.6 ps in ``func``, 4 ns in
+registers lie within 20.6 ps of the ``clk`` mean at SS and 0.4 ps of the ``cfg_clk`` mean
+(ec-28). The partition's ports have 40% of the period each way (363.6 ps in ``func``, 4 ns in
 ``shift``), which matters only when a partition is timed alone.
 
 A chip timer has neither that Tcl file nor the block's clock arrivals, so the hand-off SDC
 resolves each budget into a number from the clock's edge at the port, for each mode and corner
-(section Hand-off set and constraints). For example, the ``lookup_*`` input budget becomes
-365 + 336.6 = 701.6 ps at SS for ``-max`` and 295.0 ps for ``-min``, and the ``lookup_ready``
-output budget becomes 365 - 336.6 = 28.4 ps and -295.0 ps.
+(section Hand-off set and constraints). For example, with ec-28's reference arrivals at SS the
+``lookup_*`` input budget becomes 365 + 350.4 = 715.4 ps for ``-max`` and 303.9 ps for ``-min``,
+and the ``lookup_ready`` output budget becomes 365 - 350.4 = 14.6 ps and -303.9 ps.
 
 Supply
 ------
 
 The supply pins are the top's M9 straps: 84 of ``VDD`` and 85 of ``VSS``, each 1.6 um wide and
-215.2 um long (y 1.07 to 216.28 um). Each net has a strap every 5.2 um and the two nets alternate
+215.7 um long (y 1.07 to 216.82 um). Each net has a strap every 5.2 um and the two nets alternate
 2.6 um apart, with the first ``VSS`` strap centred at x 3.08 um and the first ``VDD`` strap at
-x 5.68 um.
+x 5.68 um (ec-28).
 
 ======== ========================================================================================
 layer    top grid (ec-12)
@@ -226,12 +229,12 @@ asynchronous reset. Both clocks must therefore run while a reset is asserted. Th
 are those of the specification, section Resets.
 
 =========== ======================== ============================ ==============================
-reset       pin (M7)                 minimum assertion            clears
+reset       pin (ec-28)              minimum assertion            clears
 =========== ======================== ============================ ==============================
-rst_n       (209.488, 0)             4 ``clk`` cycles             the ``clk`` domain of both
+rst_n       M7, (201.680, 0)         4 ``clk`` cycles             the ``clk`` domain of both
                                                                   levels, then the 256-cycle
                                                                   tag sweep
-cfg_rst_n   (209.232, 0)             4 ``cfg_clk`` cycles (20 ns, the ``cfg_clk`` flops and the
+cfg_rst_n   M5, (195.228, 0)         4 ``cfg_clk`` cycles (20 ns, the ``cfg_clk`` flops and the
                                      22 ``clk`` cycles)           ``clk`` half of the register
                                                                   handshake
 =========== ======================== ============================ ==============================
@@ -309,7 +312,8 @@ are typical only, and serve all corners. These figures rest on them and are esti
 
 * timing through the RAMs at all corners, where their arcs carry 10% derates instead of 5%,
   and the partition's timing views, which contain its banks
-* clock arrival at the 69 RAM clock pins, so also the latest ``clk`` sink in the insertion table
+* clock arrival at the 69 RAM clock pins, so also the earliest ``clk`` sink at SS in the insertion
+  table
 * power, in which a RAM counts only what its view states, and so the drops of both levels
 
 Hand-off set and constraints
@@ -343,7 +347,7 @@ for ``-max``, early for ``-min``) is added to input delays and taken off output 
 change with the corner, so each mode has one file a corner. In the files built from the cp-03
 and ec-11 copies, the partition's ``-max`` input delay was 563.3 ps at SS and 474.9 ps at FF.
 The release run will renew these files, and section Port budgets gives the reference arrivals of
-cp-04 and ec-12. Each file also holds the clocks, uncertainties, propagated clocks, derates, case
+cp-11 and ec-28. Each file also holds the clocks, uncertainties, propagated clocks, derates, case
 analysis, exceptions, drivers and loads, and sets on-chip variation.
 
 To time a level as sign-off did:
