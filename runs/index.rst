@@ -348,10 +348,71 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,116.6
      - not read
+   * - ec-23
+     - top
+     - ec-22 rebuilt; sign-off slack only
+     - +15.2 (sign-off SS)
+     - 0
+     - +0.6 (sign-off FF)
+     - not read
+     - not run
+     - 4,265 flow, with taps
+     - 57.9%
+   * - ec-24
+     - top
+     - fast partition H, lookup hold allowance; sign-off slack only
+     - +22.3 (sign-off SS)
+     - 0
+     - +1.3 (sign-off FF)
+     - not read
+     - not run
+     - 4,300 flow, with taps
+     - 58.1%
+   * - ec-25
+     - top
+     - setup margin -15 ps on global routes; sign-off slack only
+     - +13.8 (sign-off SS)
+     - 0
+     - +4.8 (sign-off FF)
+     - not read
+     - not run
+     - 4,266 flow, with taps
+     - 57.9%
+   * - ec-26
+     - top
+     - ECO setup margin 16 ps; sign-off slack only
+     - +13.8 (sign-off SS)
+     - 0
+     - +4.8 (sign-off FF)
+     - not read
+     - not run
+     - 4,267 flow, with taps
+     - 57.9%
+   * - ec-27
+     - top
+     - tree's rule on every net; sign-off slack only
+     - +16.0 (sign-off SS)
+     - 0
+     - +6.6 (sign-off FF)
+     - not read
+     - not run
+     - 4,264 flow, with taps
+     - 57.9%
+   * - ec-28
+     - top
+     - release 1.1: ECO setup margin 18 ps; whole sign-off, every check and goal passed, FAIL on two stale pending rows
+     - +19.4 (sign-off SS)
+     - 0
+     - +6.6 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,115.6
+     - 57.9%
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
-Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-22) give the flow's own figures where no
+Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-28) give the flow's own figures where no
 sign-off run was made, marked "flow"; trial 3 was stopped before it gave a layout (ec-15).
+ec-23 to ec-27 ran sign-off's slack check alone (``--only slack``) into folders of their own.
 ``hold-1.0.rst`` sorts release 1.0's hold buffers and measures the correlation of estimated and
 extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
