@@ -6,8 +6,8 @@ PNR        ?= laypnr
 EQUIV      ?= eqcheck
 STA        ?= laypnr
 VIEWER     ?= openroad
-# Flat timing reads the committed SDC's port budgets as sign-off's timer does (tools/README.rst).
-FLAT_STA   ?= sta
+# Flat timing and the hand-off read-back time as sign-off's timer does (tools/README.rst).
+SIGNOFF_TIMER ?= sta
 
 # Hooks that the layout scripts source after their own library (flow/scripts/lib.tcl)
 PNR_HOOKS  ?= tools/pnr_hooks.tcl
