@@ -98,7 +98,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) flow/handoff_list.py
 handoff_timing = result=$(HANDOFF_DIR)/check/$(1)_$(2)_$(3); rm -f $$result $$result.ends; \
     HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
     HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(1))" HANDOFF_REPORT=$$result \
-    $(STA) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/handoff_timing.tcl > $$result.log 2>&1 \
+    $(SIGNOFF_TIMER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/handoff_timing.tcl > $$result.log 2>&1 \
     || { tail -3 $$result.log; rm -f $$result; }; \
     $(FLOW_PYTHON) flow/log_check.py $$result.log || rm -f $$result;
 

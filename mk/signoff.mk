@@ -49,7 +49,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/embedding_cache \
 	  FLAT_PARTITION=$(SIGNOFF_OUT)/codebook_partition FLAT_REPORT=$(BUILD)/flat/$$mode.$$corner \
-	  $(FLAT_STA) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/flat_timing.tcl \
+	  $(SIGNOFF_TIMER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/flat_timing.tcl \
 	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -h '^flat \|Error\|error' $(BUILD)/flat/$$mode.$$corner.log | head -3; \
 	done; done; \
