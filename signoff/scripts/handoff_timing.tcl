@@ -15,11 +15,50 @@ foreach path [list $netlist $spef $sdc] {
     }
 }
 
+# CLOCK GATES WITHOUT CONDITIONS
+# Sign-off times the kit's clock gates without the when conditions of their timing arcs. With
+# them, OpenSTA passes no clock through a gate whose SE is held at 1 and leaves the shift mode's
+# gated registers unclocked, so the sequential groups are read from a copy without them.
+proc gate_arcs_unconditional {source target} {
+    set in [open $source]
+    set out [open $target.[pid] w]
+    set gate 0
+    set depth 0
+    set timing_depth -1
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^\s")]+)} $line -> cell]} {
+            set gate [string match ICG* $cell]
+        }
+        if {$gate && $timing_depth < 0 && [regexp {^\s*timing\s*\(} $line]} {
+            set timing_depth $depth
+        }
+        set skip [expr {$timing_depth >= 0 && [regexp {^\s*(when|sdf_cond)\s*:} $line]}]
+        incr depth [expr {[regexp -all "\\\{" $line] - [regexp -all "\\\}" $line]}]
+        if {$timing_depth >= 0 && $depth <= $timing_depth} {
+            set timing_depth -1
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    file rename -force $target.[pid] $target
+}
+
 # LIBRARIES
 # FF has a second, later SIMPLE release; the first is the one the layout was signed off with.
+set unconditional $handoff/check/liberty
+file mkdir $unconditional
 foreach vt {R L SL} {
     foreach group {SIMPLE AO OA INVBUF SEQ} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]] 0]
+        set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*]] 0]
+        if {$group eq "SEQ"} {
+            set copy $unconditional/[file tail $lib]
+            gate_arcs_unconditional $lib $copy
+            set lib $copy
+        }
+        read_liberty $lib
     }
 }
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
