@@ -358,16 +358,17 @@ To time a level as sign-off did:
 3. Read the mode's file for the corner, then ``LEVEL.spef``.
 4. Turn on recovery, removal and clock gating checks, which no SDC command sets.
 
-``make handoff-check`` does this for every level, mode and corner. It fails when worst setup or
-hold is more than 1 ps from sign-off's, or when a session leaves endpoints unconstrained. It
-compares worst slacks only. The read-back slacks of the release layouts are given by the release
-run's record.
+``make handoff-check`` does this in OpenSTA for every level, mode and corner. It fails when
+worst setup or hold, or the slack of any of sign-off's 100 worst endpoints of each check, is more
+than 1 ps from sign-off's, or when a session leaves endpoints unconstrained. The read-back slacks
+of the release layouts are given by the release run's record.
 
 Two caveats apply:
 
 * Sign-off times the kit's clock gates without the ``when`` conditions of their clock arcs.
 * With the kit's Liberty as shipped, OpenSTA leaves scan-input endpoints unconstrained in
-  ``shift``, so that mode must be timed without those conditions. On ec-12's netlist and
+  ``shift``, so that mode must be timed without those conditions. ``make handoff-check`` reads
+  the sequential Liberty from a copy without the conditions of the gates' timing arcs. On ec-12's netlist and
   parasitics at SS with the committed ``shift`` constraints, OpenSTA 3.1.0 left 4,932 scan inputs
   unconstrained with the shipped sequential Liberty and none without the conditions.
 
@@ -377,12 +378,14 @@ Sign-off state
 =========== =============== ===================================== ============ ===========
 level       run             result                                setup at SS  hold at FF
 =========== =============== ===================================== ============ ===========
-partition   cp-04           SIGNOFF PASS                          +24.5 ps     +11.5 ps
-top         ec-12           SIGNOFF PASS                          +63.3 ps     +10.3 ps
-flat        cp-04, ec-12    setup, hold, insertion and skew met   +23.6 ps     +10.3 ps
+partition   cp-11           SIGNOFF PASS                          +43.9 ps     +5.3 ps
+top         ec-28           SIGNOFF PASS                          +19.4 ps     +6.6 ps
+flat        cp-11, ec-28    setup, hold, insertion and skew met   +16.4 ps     +5.3 ps
 =========== =============== ===================================== ============ ===========
 
-Release 1.0 (commit b79a666) rebuilt both layouts from a clean checkout and gave SIGNOFF PASS on
-both levels under ``make signoff`` and with the release bars; ``make handoff`` then read every
-hand-off SDC back within 1 ps of sign-off (runs/release-1.0.rst). The state of sign-off and the rate of the
+Release 1.1 rebuilt both layouts from clean checkouts and gave SIGNOFF PASS on both levels
+under ``make signoff`` and with the release bars, and ``make handoff`` read every hand-off SDC
+back within 1 ps of sign-off, worst slacks and the 100 worst endpoints of each check (the run
+record of release 1.1). Release 1.0 (commit b79a666) did the same with worst slacks alone. Flat
+timing runs in OpenSTA, sign-off's timer. The state of sign-off and the rate of the
 design are also given in "Embedding cache hand-off note".
