@@ -179,7 +179,8 @@ read-only register is ignored.
 ======= ================== ======= =========== ==============================================
 address name               access  reset       fields
 ======= ================== ======= =========== ==============================================
-0x0000  ID                 RO      0x454D4301  identification
+0x0000  ID                 RO      0x454D4302  identification, revision 2 (0x454D4301 in
+                                               revision 1)
 0x0004  SLOT0              RW      0           [31] valid, [3:0] table
 0x0008  SLOT1              RW      0           [31] valid, [3:0] table
 0x000C  CONTROL            RW1S    0           [0] invalidate-all, write 1 to start, reads 1
@@ -193,6 +194,9 @@ address name               access  reset       fields
 0x0030  REPLAY_COUNT       RO      0           sum of every partition's ``status_replays``
                                                over every cycle
 0x0034  NONRESIDENT_COUNT  RO      0           lookups to a non-resident table
+0x0038  MISS_LEVEL         RO/W    0           [4:0] ``live``, [12:8] ``peak``; a write of
+                                               any data sets ``peak`` to ``live`` (revision 2;
+                                               unmapped in revision 1)
 ======= ================== ======= =========== ==============================================
 
 The counters wrap at 2\ :sup:`32`. Every accepted lookup is counted in ``LOOKUP_COUNT`` and in
@@ -215,6 +219,34 @@ counter                                  increments at
 
 A write of 1 to ``STATUS[0]`` in the same cycle as a stray
 fill leaves the flag set.
+
+Miss-merge level
+~~~~~~~~~~~~~~~~
+
+``MISS_LEVEL.live`` is the number of miss-merge entries in use, 0 to 16. An entry is in use from
+the miss that takes it until the row fill that answers its miss request releases it, stale or
+not, and whether or not its request has yet been transferred on the miss link. Misses that join
+an entry take none. ``MISS_LEVEL.peak`` is the highest value that ``live`` has taken since
+``rst_n`` or since the last write to ``MISS_LEVEL``. Both fields step at fixed edges:
+
+=========================================== ==================================================
+event                                       ``live`` steps, and ``peak`` follows, at
+=========================================== ==================================================
+miss that takes an entry, lookup at edge 0  edge 4, as ``MISS_COUNT`` (the entry is taken at
+                                            edge 3)
+row fill transferred at F that claims a     edge F+6 (the entry is released at F+5); a stray
+request                                     fill changes nothing
+write to ``MISS_LEVEL`` performed at edge W ``peak`` at edge W
+``rst_n``                                   both 0 while the core's reset is applied
+=========================================== ==================================================
+
+At every edge ``peak`` takes the larger of itself and the value that ``live`` takes at that edge,
+so ``peak`` is never below ``live``. A write sets ``peak`` to the value that ``live`` takes at the
+write's edge W. A write at the edge at which an allocation raises ``live`` therefore leaves
+``peak`` equal to the raised value, and a write at the edge at which a fill lowers it leaves
+``peak`` equal to the lowered value. A read performed at edge E returns both fields as they stood
+after edge E-1. The data of a write is ignored. Invalidate-all leaves ``live`` unchanged, since
+stale entries stay in use until their fills return.
 
 Partition ports
 ---------------
