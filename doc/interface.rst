@@ -232,9 +232,9 @@ an entry take none. ``MISS_LEVEL.peak`` is the highest value that ``live`` has t
 =========================================== ==================================================
 event                                       ``live`` steps, and ``peak`` follows, at
 =========================================== ==================================================
-miss that takes an entry, lookup at edge 0  edge 4, as ``MISS_COUNT`` (the entry is taken at
-                                            edge 3)
-row fill transferred at F that claims a     edge F+6 (the entry is released at F+5); a stray
+miss that takes an entry, lookup at edge 0  edge 5, one edge after ``MISS_COUNT`` (the entry
+                                            is taken at edge 3)
+row fill transferred at F that claims a     edge F+7 (the entry is released at F+5); a stray
 request                                     fill changes nothing
 write to ``MISS_LEVEL`` performed at edge W ``peak`` at edge W
 ``rst_n``                                   both 0 while the core's reset is applied

@@ -213,18 +213,20 @@ Revision 2 (release 1.2) adds the register ``MISS_LEVEL`` (0x0038) and changes `
 tells the revisions apart by ``ID``. Nothing else changes: ports, pins, the other registers,
 rate, latency, clocks and timing budgets stay as in revision 1, and the partition is untouched.
 
-``miss_merge`` passes its 16 ``entry_live`` flags to ``config_registers``, which adds them up and
-registers the sum as ``live`` one edge later. The same sum updates ``peak``, which takes the
-larger of itself and the sum at every edge, or the sum alone at the edge of a write to
-``MISS_LEVEL``. Because ``live`` and ``peak`` are loaded from one value at one edge, ``peak`` is
-never below ``live`` and equals it after a write, whatever the miss merge does in that cycle.
-An entry is live from the edge at which a miss takes it (edge 3 after the lookup's transfer)
-until the fill writer releases it at F+5, so ``live`` steps at edge 4 and at F+6.
+``miss_merge`` passes its 16 ``entry_live`` flags to ``config_registers``, which adds them up
+into a count register one edge later. At the next edge ``live`` takes the count, and ``peak``
+takes the larger of itself and the count, or the count alone at the edge of a write to
+``MISS_LEVEL``. Because both fields load from one register at one edge, ``peak`` is never below
+``live`` and equals it after a write, whatever the miss merge does in that cycle. An entry is
+live from the edge at which a miss takes it (edge 3 after the lookup's transfer) until the fill
+writer releases it at F+5, so ``live`` steps at edge 5 and at F+7.
 
-The sum is a 16-input population count into five bits, fed only by registers, and the two
-5-bit registers load from it. The path is short against the 909 ps period, and no
-exception is needed. ``live`` and ``peak`` are reset by the core's synchronized ``rst_n``. The
-write data is not read, so ``cfg_wdata[4]`` to ``cfg_wdata[30]`` stay unread.
+The count is a 16-input population count into five bits. It is registered beside the miss
+merge because the flags and the register port lie far apart in the floorplan, and the count
+alone took most of the 909 ps period once its wires were placed. The two fields then load from
+a register. No exception is needed. The three 5-bit registers are reset by the core's
+synchronized ``rst_n``. The write data is not read, so ``cfg_wdata[4]`` to ``cfg_wdata[30]``
+stay unread.
 
 Codebook writes
 ---------------

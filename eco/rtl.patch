@@ -18,23 +18,24 @@
  
    logic        request_sync;
    logic        perform;
-@@ -56,6 +58,9 @@
+@@ -56,6 +58,10 @@
    logic [31:0] nonresident_count;
    logic [7:0]  replays_seen;
    logic [3:0]  replay_sum;
 +  logic [4:0]  live_sum;
++  logic [4:0]  live_count;
 +  logic [4:0]  miss_live;
 +  logic [4:0]  miss_peak;
  
    // HANDSHAKE
    // Address and data are stable from the cfg_clk edge that raised the request,
-@@ -146,6 +151,28 @@
+@@ -146,6 +152,30 @@
      end
    end
  
 +  // MISS MERGE LEVEL
-+  // The count is registered one edge after the entries change, so the peak compares the same
-+  // value that the live field takes at that edge, and a write leaves peak equal to live.
++  // The count of live entries is registered once beside the miss merge, and both fields load
++  // from that register at the same edge, so peak is never below live and equals it after a write.
 +  always_comb begin
 +    live_sum = '0;
 +    for (int e = 0; e < 16; e++)
@@ -43,21 +44,23 @@
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
++      live_count <= '0;
 +      miss_live <= '0;
 +      miss_peak <= '0;
 +    end else begin
-+      miss_live <= live_sum;
++      live_count <= live_sum;
++      miss_live <= live_count;
 +      if (perform_write & (address == ADDR_MISS_LEVEL))
-+        miss_peak <= live_sum;
-+      else if (live_sum > miss_peak)
-+        miss_peak <= live_sum;
++        miss_peak <= live_count;
++      else if (live_count > miss_peak)
++        miss_peak <= live_count;
 +    end
 +  end
 +
    // READS
    always_comb begin
      case (address)
-@@ -160,6 +187,7 @@
+@@ -160,6 +190,7 @@
        ADDR_MERGE_COUNT: read_value = merge_count;
        ADDR_REPLAY_COUNT: read_value = replay_count;
        ADDR_NONRESIDENT_COUNT: read_value = nonresident_count;

@@ -1,0 +1,100 @@
+# REVISION 2 AS AN ECO
+# rtl/ and tb/ stay at release 1.1. The revision's RTL and bench are patches in eco/, applied to
+# copies under build/eco/, and the ECO script takes the change into release 1.1's routed top.
+ECO_DIR      := $(BUILD)/eco
+ECO_RTL_DIR  := $(ECO_DIR)/rtl
+ECO_TB_DIR   := $(ECO_DIR)/tb
+ECO_SOURCES  := $(ECO_DIR)/sources.stamp
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): eco/rtl.patch $(wildcard eco/tb.patch) $(shell find rtl tb -type f)
+	rm -rf $(ECO_RTL_DIR) $(ECO_TB_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL_DIR)
+	cp -r tb $(ECO_TB_DIR)
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < eco/tb.patch; fi
+	touch $@
+
+# RESYNTHESIS
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/embedding_cache.v
+ECO_RTL        = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_embedding_cache))
+
+$(ECO_NETLIST): $(ECO_SOURCES) $(SYNTH_SDC_embedding_cache) constraints/environment.sdc tools/synth.tcl $(SYNTH_VIEW_embedding_cache)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH_RUN) embedding_cache $(@D) $(SYNTH_SDC_embedding_cache) "$(SYNTH_VIEW_embedding_cache)" -- $(ECO_RTL) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
+	if grep -E "$(SYNTH_FAULTS)" $(@D)/synth.log; then rm -f $@; exit 1; fi
+	cat $(@D)/summary.rpt
+
+# START DATABASE
+# Release 1.1's routed top and sign-off's own extraction of it, one SPEF a corner.
+ECO_START       := $(BUILD)/embedding_cache
+ECO_START_RUN   := $(ECO_DIR)/start_signoff
+ECO_START_SPEF  := $(ECO_START_RUN)/parasitics
+ECO_PLATFORM_LIB = $(FLOW_PLATFORM)/lib/NLDM
+
+$(ECO_START_SPEF)/SS.spef: $(ECO_START)/6_final.odb $(ECO_START)/6_final.gds
+	signoff run signoff/embedding_cache.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_START_RUN) > $(ECO_DIR)/start_signoff.log 2>&1 \
+	  || { tail -n 5 $(ECO_DIR)/start_signoff.log; exit 1; }
+	test -f $@
+
+# CONE PATCH
+# Scan stitching rewires the partitions' scan inputs and the scan outputs, which the RTL ties.
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard $(ECO_PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
+    $(ECO_PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(ECO_PATCH): $(ECO_NETLIST) $(ECO_START)/6_final.odb eco/cone_patch.py
+	python3 eco/cone_patch.py --new $(ECO_NETLIST) --old $(ECO_START)/6_final.v --top embedding_cache \
+	  $(addprefix --lef ,$(FLOW_CELL_LEF) $(FLOW_MACRO_LEF_embedding_cache) $(FLOW_BLOCK_LEF_embedding_cache)) \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore 'macro:*:scan_in*' --ignore 'port:scan_out*' \
+	  --out $@ --report $(ECO_DIR)/cones.rpt
+
+# ECO LAYOUT
+ECO_RESULTS := $(ECO_DIR)/embedding_cache
+ECO_THREADS ?= 8
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_PATCH) $(ECO_START_SPEF)/SS.spef eco/eco.tcl $(FLOW_COMMON) $(PNR_HOOKS) \
+    flow/embedding_cache/settings.tcl $(FLOW_SDC_embedding_cache) constraints/environment.sdc
+	@mkdir -p $(ECO_RESULTS)/logs
+	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(ECO_RESULTS) FLOW_THREADS=$(ECO_THREADS) FLOW_SDC=$(FLOW_SDC_embedding_cache) \
+	FLOW_TOOL_HOOKS="$(PNR_HOOKS)" FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_embedding_cache)" \
+	SDC_SCAN_EN_FREE=1 ECO_START_DB=$(ECO_START)/6_final.odb ECO_START_SPEF=$(ECO_START_SPEF) \
+	ECO_START_CHAINS=$(ECO_START)/scan_chains.rpt ECO_PATCH=$(ECO_PATCH) \
+	$(PNR) -threads $(ECO_THREADS) -no_splash -exit eco/eco.tcl > $(ECO_RESULTS)/logs/eco.log 2>&1 \
+	  || { grep -E '^eco|Error|ERROR' $(ECO_RESULTS)/logs/eco.log | tail -n 20; rm -f $@; exit 1; }
+	@grep -E '^eco' $(ECO_RESULTS)/logs/eco.log
+	@$(FLOW_PYTHON) flow/log_check.py $(ECO_RESULTS)/logs/eco.log || { rm -f $@; exit 1; }
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.rpt: $(ECO_RESULTS)/6_final.odb ;
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/scripts/stream_gds.py $(FLOW_BLOCK_GDS_embedding_cache)
+	$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(ECO_RESULTS)/6_final.def \
+	    --technology $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(FLOW_CELL_LEF) $(FLOW_MACRO_LEF_embedding_cache) $(FLOW_BLOCK_LEF_embedding_cache)) \
+	    $(addprefix --gds ,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_embedding_cache)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(ECO_RESULTS)/logs/gds.log 2>&1 \
+	    || { tail -5 $(ECO_RESULTS)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_RESULTS)/logs/gds.log
+
+ECO_VIEWS := $(ECO_RESULTS)/views/embedding_cache.lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(ECO_RESULTS)/views/embedding_cache_$(corner).lib)
+
+$(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.odb flow/scripts/views.tcl flow/scripts/lib.tcl
+	@for corner in $(FLOW_VIEW_CORNERS); do \
+	    FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(ECO_RESULTS) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
+	    FLOW_SDC=$(FLOW_SDC_embedding_cache) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 \
+	    FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_embedding_cache)" \
+	    FLOW_VIEW_STAGE=6_final FLOW_CORNER=$$corner \
+	    $(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/views.tcl \
+	        > $(ECO_RESULTS)/logs/views_$$corner.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/views_$$corner.log; exit 1; }; \
+	    $(FLOW_PYTHON) flow/log_check.py $(ECO_RESULTS)/logs/views_$$corner.log || exit 1; \
+	done
+
+.PHONY: eco eco-layout eco-views
+eco-layout: $(ECO_RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
