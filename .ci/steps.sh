@@ -48,6 +48,11 @@ step partition-bench signoff_step partition-bench signoff/codebook_partition.tom
 step top-bench signoff_step top-bench signoff/embedding_cache.toml -j $THREADS \
   --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_top
 
+# Revision 2, whose RTL and bench are patches applied to copies under build/eco/
+step eco-sources make eco-sources
+step eco-bench signoff_step eco-bench signoff/embedding_cache_eco.toml -j $THREADS \
+  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_eco
+
 # PARTITION THROUGH PLACEMENT
 step partition-synthesis make synth-codebook_partition
 step partition-placement make place-codebook_partition

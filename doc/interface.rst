@@ -174,7 +174,8 @@ Registers
 The registers are 32 bits wide and live in the ``clk`` domain, reset by ``rst_n``. The address is
 decoded on all 16 bits. An unmapped address, including one that is not a multiple of 4, reads 0,
 ignores writes and is acknowledged. Bits not listed read 0 and ignore writes, and a write to a
-read-only register is ignored.
+read-only register is ignored. ``RO/W`` marks a register whose fields are read-only and whose
+write, of any data, has the one effect that its row gives.
 
 ======= ================== ======= =========== ==============================================
 address name               access  reset       fields

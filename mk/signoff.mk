@@ -7,9 +7,10 @@ FLAT_MODES      := func shift
 FLAT_CORNERS    := SS FF
 
 .PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks \
-    release release-codebook_partition release-embedding_cache drc-sample
+    release release-codebook_partition release-embedding_cache release-embedding_cache_eco \
+    signoff-embedding_cache_eco drc-sample
 
-signoff: signoff-codebook_partition signoff-embedding_cache flat-timing own-checks
+signoff: signoff-codebook_partition signoff-$(TOP_CONFIG) flat-timing own-checks
 
 signoff-codebook_partition: gds-codebook_partition views-codebook_partition
 	signoff run signoff/codebook_partition.toml -j $(SIGNOFF_JOBS)
@@ -17,12 +18,16 @@ signoff-codebook_partition: gds-codebook_partition views-codebook_partition
 signoff-embedding_cache: signoff-codebook_partition gds-embedding_cache
 	signoff run signoff/embedding_cache.toml -j $(SIGNOFF_JOBS)
 
+# The ECO's top, after the partition's run, which its levels check reads.
+signoff-embedding_cache_eco: signoff-codebook_partition eco
+	signoff run signoff/embedding_cache_eco.toml -j $(SIGNOFF_JOBS)
+
 # RELEASE
 # The release bars on the same layouts, each level in a folder of its own beside the sign-off
 # runs: mutants count by the design's own bench alone, and nothing may stand open.
 RELEASE_OUT := $(BUILD)/release
 
-release: release-codebook_partition release-embedding_cache
+release: release-codebook_partition release-$(TOP_CONFIG)
 
 release-codebook_partition: gds-codebook_partition views-codebook_partition
 	signoff run signoff/codebook_partition.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition
@@ -30,15 +35,20 @@ release-codebook_partition: gds-codebook_partition views-codebook_partition
 release-embedding_cache: release-codebook_partition gds-embedding_cache
 	signoff run signoff/embedding_cache.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache
 
+release-embedding_cache_eco: release-codebook_partition eco
+	signoff run signoff/embedding_cache_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_eco
+
 # RULE-DECK SAMPLES
 # Sign-off runs the rule deck on a sample of windows. Another seed draws others:
 # make drc-sample DRC_LEVEL=embedding_cache DRC_SEED=3
 DRC_LEVEL ?= embedding_cache
 DRC_SEED  ?= 2
 
-drc-sample: gds-$(DRC_LEVEL)
-	signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $(DRC_SEED) -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/drc/$(DRC_LEVEL).seed$(DRC_SEED)
+DRC_CONFIG = $(if $(filter embedding_cache,$(DRC_LEVEL)),$(TOP_CONFIG),$(DRC_LEVEL))
+
+drc-sample: $(if $(filter embedding_cache_eco,$(DRC_CONFIG)),eco,gds-$(DRC_LEVEL))
+	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/drc/$(DRC_CONFIG).seed$(DRC_SEED)
 
 # FLAT TIMING
 # The top with each partition copy from the partition's own sign-off netlist and parasitics: slack,
@@ -47,7 +57,7 @@ flat-timing:
 	@mkdir -p $(BUILD)/flat
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/embedding_cache \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/$(TOP_CONFIG) \
 	  FLAT_PARTITION=$(SIGNOFF_OUT)/codebook_partition FLAT_REPORT=$(BUILD)/flat/$$mode.$$corner \
 	  $(SIGNOFF_TIMER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/flat_timing.tcl \
 	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1; \
@@ -60,7 +70,7 @@ flat-timing:
 # control outputs after reset.
 vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/codebook_partition/layout/final.v
-	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/embedding_cache/layout/final.v
+	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
 own-checks: vt-share checks
 

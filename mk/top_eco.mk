@@ -43,13 +43,23 @@ $(ECO_START_SPEF)/SS.spef: $(ECO_START)/6_final.odb $(ECO_START)/6_final.gds
 	  || { tail -n 5 $(ECO_DIR)/start_signoff.log; exit 1; }
 	test -f $@
 
+# The start must be release 1.1's top as signed off: its DEF, netlist and chain report, and the
+# partition's DEF, against the checksums of release 1.1's clean-checkout runs.
+ECO_START_CHECK := $(ECO_DIR)/start.checked
+
+$(ECO_START_CHECK): eco/start.sha256 $(ECO_START)/6_final.odb $(BUILD)/codebook_partition/6_final.odb
+	@mkdir -p $(@D)
+	cd $(BUILD) && sha256sum --quiet --strict -c $(CURDIR)/eco/start.sha256 \
+	  || { echo "eco: the start database is not release 1.1's"; exit 1; }
+	touch $@
+
 # CONE PATCH
 # Scan stitching rewires the partitions' scan inputs and the scan outputs, which the RTL ties.
 ECO_PATCH := $(ECO_DIR)/patch.tcl
 ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard $(ECO_PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))) \
     $(ECO_PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-$(ECO_PATCH): $(ECO_NETLIST) $(ECO_START)/6_final.odb eco/cone_patch.py
+$(ECO_PATCH): $(ECO_NETLIST) $(ECO_START_CHECK) eco/cone_patch.py
 	python3 eco/cone_patch.py --new $(ECO_NETLIST) --old $(ECO_START)/6_final.v --top embedding_cache \
 	  $(addprefix --lef ,$(FLOW_CELL_LEF) $(FLOW_MACRO_LEF_embedding_cache) $(FLOW_BLOCK_LEF_embedding_cache)) \
 	  $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore 'macro:*:scan_in*' --ignore 'port:scan_out*' \
@@ -98,3 +108,15 @@ $(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.odb flow/scripts/views.tcl flow/scripts/l
 .PHONY: eco eco-layout eco-views
 eco-layout: $(ECO_RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
+
+# PICTURES
+# The ECO's cells highlighted on the top, and a closer view of the box around them.
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	mkdir -p doc/images
+	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(ECO_RESULTS) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
+	FLOW_DEF=$(ECO_RESULTS)/6_final.def ECO_START_DEF=$(ECO_START)/6_final.def \
+	FLOW_IMAGE=doc/images/eco.png FLOW_DETAIL_IMAGE=doc/images/eco_detail.png FLOW_RESOLUTION=0.25 \
+	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -gui -threads $(or $(FLOW_THREADS),4) -no_splash -exit eco/picture.tcl > $(ECO_RESULTS)/logs/picture.log 2>&1
+	@grep '^picture' $(ECO_RESULTS)/logs/picture.log

@@ -38,7 +38,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # RELEASE 1.1 GOALS
-# Power and area recovery without margin given away (issue of release 1.1): the banks' clocks are
+# The release 1.1 goals recover power and area without giving margin away: the banks' clocks are
 # gated and hold is repaired to its margin alone. Release 1.0 read 73.1 mW and 3,156.3 um2.
 [[goal]]
 figure = "power_mw"                 # TT, the locked workload

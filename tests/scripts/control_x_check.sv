@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module control_x_check;
+module control_x_check #(
+    parameter logic [31:0] ID_VALUE = 32'h454D_4301  // the revision's ID register
+);
 
   // TOP PORTS
   // Every data input stays unknown for the whole run and every register starts unknown, so an
@@ -184,7 +186,7 @@ module control_x_check;
       if (cfg_ack === 1'b1)
         break;
     end
-    if (cfg_ack !== 1'b1 || cfg_rdata !== 32'h454D_4301) begin
+    if (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE) begin
       errors++;
       $error("ID read gives cfg_ack %b, cfg_rdata %h", cfg_ack, cfg_rdata);
     end
