@@ -6,7 +6,6 @@ HANDOFF_DIR          := $(BUILD)/handoff
 HANDOFF_MODES        := func shift
 HANDOFF_CORNERS      := SS TT FF
 HANDOFF_TOLERANCE_PS := 1.0
-HANDOFF_ENDPOINTS    := 100
 HANDOFF_BLOCKS_embedding_cache := codebook_partition
 # Sign-off writes each level's run here, and its report names the files that it judged.
 HANDOFF_SIGNOFF      := $(BUILD)/signoff
@@ -92,8 +91,9 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) flow/handoff_list.py
 
 # READ-BACK CHECK
 # Each level, mode and corner timed from the set's own files in a fresh session, against the
-# slack that sign-off reported, and endpoint by endpoint over the HANDOFF_ENDPOINTS worst of each
-# check in sign-off's own list. A session that fails leaves no figures, which fails the comparison.
+# slack that sign-off reported, and over every endpoint of each check in sign-off's own list, one
+# path for each path group that reaches the endpoint. A session that fails leaves no figures,
+# which fails the comparison.
 # handoff_timing LEVEL MODE CORNER
 handoff_timing = result=$(HANDOFF_DIR)/check/$(1)_$(2)_$(3); rm -f $$result $$result.ends; \
     HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -108,5 +108,4 @@ handoff-check: $(HANDOFF_FILES)
 	    $(call handoff_timing,$(level),$(mode),$(corner)))))
 	$(FLOW_PYTHON) signoff/scripts/handoff_compare.py --results $(HANDOFF_DIR)/check \
 	    $(foreach level,$(LEVELS),--report $(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json) \
-	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	    --endpoints $(HANDOFF_ENDPOINTS)
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance-ps $(HANDOFF_TOLERANCE_PS)

@@ -3,9 +3,11 @@
 
 For each level, mode and corner, the timing of the set's own files (signoff/scripts/
 handoff_timing.tcl) against sign-off's: the worst setup and hold slack against the report's
-figures, and the ENDPOINTS worst setup and the ENDPOINTS worst hold endpoints of sign-off's own
-list (timing/MODE/CORNER/sta.tsv beside the report), each within the tolerance. An endpoint that
-the read-back lacks, a list that can't be read or has fewer endpoints fails.
+figures, and every endpoint of sign-off's own list (timing/MODE/CORNER/sta.tsv beside the
+report), each within the tolerance. An endpoint has one path in each path group that reaches it
+(a crossing's register has one in its clock's group and one in the group of its max delay), and
+each of them is compared. An endpoint or path that either side lacks, or a list that can't be
+read, fails.
 """
 import argparse
 import json
@@ -14,10 +16,11 @@ import re
 import sys
 
 FIGURE = re.compile(r"^handoff (\S+) (\S+) (\S+) setup_ps (-?\d+\.\d+) hold_ps (-?\d+\.\d+)$")
+CHECKS = (("max", "setup"), ("min", "hold"))
 
 
 def signed_endpoints(path):
-    """Sign-off's worst slack of each endpoint, in ps, by side (max, min)."""
+    """Sign-off's slacks of each endpoint, in ps, by side (max, min), one a path group."""
     found = {"max": {}, "min": {}}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
@@ -25,21 +28,24 @@ def signed_endpoints(path):
             continue
         if len(fields) != 7 or fields[1] not in found:
             raise ValueError(f"unparsed slack line: {line}")
-        side, slack, pin = fields[1], 1000.0 * float(fields[4]), fields[5]
-        found[side][pin] = min(slack, found[side].get(pin, slack))
+        found[fields[1]].setdefault(fields[5], []).append(1000.0 * float(fields[4]))
     return found
 
 
 def read_back_endpoints(path):
     found = {"max": {}, "min": {}}
     for line in path.read_text().splitlines():
-        side, pin, slack = line.split("\t")
-        found[side][pin] = float(slack)
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[0] not in found:
+            raise ValueError(f"unparsed read-back line: {line}")
+        found[fields[0]].setdefault(fields[1], []).append(float(fields[2]))
     return found
 
 
-def compare_endpoints(signed_path, read_path, count, tolerance):
-    """The worst COUNT endpoints of each side of sign-off's list, each against the read-back."""
+def compare_endpoints(signed_path, read_path, tolerance):
+    """Every endpoint of each side of sign-off's list against the read-back, path group by path
+    group. The slacks of an endpoint are paired in order, which pairs each group's path with its
+    own when the two timers agree."""
     try:
         signed = signed_endpoints(signed_path)
         read = read_back_endpoints(read_path)
@@ -47,19 +53,32 @@ def compare_endpoints(signed_path, read_path, count, tolerance):
         return True, f"endpoints unreadable ({error})"
     texts = []
     fault = False
-    for side, name in (("max", "setup"), ("min", "hold")):
-        worst = sorted(signed[side].items(), key=lambda item: item[1])[:count]
-        if len(worst) < count:
+    for side, name in CHECKS:
+        if not signed[side]:
             fault = True
-            texts.append(f"{name}: sign-off lists {len(worst)} endpoints, fewer than {count}")
+            texts.append(f"{name}: sign-off lists no endpoint")
             continue
-        missing = [pin for pin, _ in worst if pin not in read[side]]
-        differences = [read[side][pin] - slack for pin, slack in worst if pin in read[side]]
-        largest = max((abs(d) for d in differences), default=0.0)
-        outside = sum(abs(d) > tolerance for d in differences)
-        fault |= bool(missing) or outside > 0
-        texts.append(f"{name} {count} worst: largest difference {largest:.3f}, {outside} outside, {len(missing)} missing"
-                     + (f" (first {missing[0]})" if missing else ""))
+        missing = [pin for pin in signed[side] if pin not in read[side]]
+        extra = [pin for pin in read[side] if pin not in signed[side]]
+        unpaired = [pin for pin in signed[side] if pin in read[side] and len(read[side][pin]) != len(signed[side][pin])]
+        differences = {}
+        for pin, slacks in signed[side].items():
+            if pin in read[side]:
+                differences[pin] = max(abs(read_slack - signed_slack)
+                                       for signed_slack, read_slack in zip(sorted(slacks), sorted(read[side][pin])))
+        outside = sorted((pin for pin in differences if differences[pin] > tolerance), key=lambda pin: -differences[pin])
+        count = sum(len(slacks) for slacks in signed[side].values())
+        fault |= bool(missing or extra or unpaired or outside)
+        text = (f"{name} {len(signed[side])} endpoints, {count} paths: largest difference "
+                f"{max(differences.values(), default=0.0):.3f}, {len(outside)} outside")
+        text += "".join(f", {len(pins)} {word}" for pins, word in
+                        ((missing, "missing"), (extra, "extra"), (unpaired, "with another count of paths")) if pins)
+        first = (outside + missing + extra + unpaired)[:1]
+        if first:
+            pin = first[0]
+            text += (f" (first {pin}: read back {sorted(read[side].get(pin, []))},"
+                     f" signed off {[round(slack, 4) for slack in sorted(signed[side].get(pin, []))]})")
+        texts.append(text)
     return fault, "; ".join(texts)
 
 
@@ -70,7 +89,6 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
-    parser.add_argument("--endpoints", type=int, default=100)
     args = parser.parse_args()
 
     rows = []
@@ -108,14 +126,14 @@ def main():
                     cells.append(f"{check} {read_back[check]:9.3f} / {signed:9.3f} ({difference:+.3f})")
                 ends_fault, ends_text = compare_endpoints(
                     pathlib.Path(path).parent / "timing" / mode / corner / "sta.tsv",
-                    pathlib.Path(str(result) + ".ends"), args.endpoints, args.tolerance_ps)
+                    pathlib.Path(str(result) + ".ends"), args.tolerance_ps)
                 fault |= ends_fault
                 cells.append(ends_text)
                 failed += fault
                 rows.append(f"{label:32} {'   '.join(cells)}   {'FAIL' if fault else 'ok'}")
 
-    print(f"{'level mode corner':32} slack in ps, read back / signed off (difference), and sign-off's "
-          f"{args.endpoints} worst endpoints of each check, each within {args.tolerance_ps:g} ps")
+    print(f"{'level mode corner':32} slack in ps, read back / signed off (difference), and every endpoint "
+          f"of sign-off's list of each check, each path group's path, within {args.tolerance_ps:g} ps")
     print(*rows, sep="\n")
     total = len(args.report) * len(args.modes) * len(args.corners)
     print(f"{total - failed} passed, {failed} failed")

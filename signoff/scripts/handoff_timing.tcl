@@ -88,7 +88,8 @@ set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report.setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report.hold.rpt
 
-# Every endpoint's worst setup and hold slack, for the endpoint-by-endpoint comparison
+# Every endpoint's worst setup and hold path in each path group that reaches it. A crossing's
+# register is in its clock's group and in the max delay's, so it has two lines.
 set ends [open $report.ends w]
 set count 0
 foreach side {max min} {
