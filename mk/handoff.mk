@@ -10,6 +10,16 @@ HANDOFF_BLOCKS_embedding_cache := codebook_partition
 # Sign-off writes each level's run here, and its report names the files that it judged.
 HANDOFF_SIGNOFF      := $(BUILD)/signoff
 
+# SOURCES
+# Each level is handed off from a build folder (6_final.gds, .v, .odb and .def, and views/) and
+# from the sign-off run that judged it, named by its configuration (signoff/NAME.toml, run folder
+# $(HANDOFF_SIGNOFF)/NAME). An ECO of the top, for example, is handed off with
+# HANDOFF_SOURCE_embedding_cache=$(BUILD)/eco/embedding_cache HANDOFF_RUN_embedding_cache=embedding_cache_eco.
+$(foreach level,$(LEVELS),$(eval HANDOFF_SOURCE_$(level) ?= $(BUILD)/$(level)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_RUN_$(level) ?= $(level)))
+handoff_run = $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))
+handoff_views = $(HANDOFF_SOURCE_$(1))/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_$(1))/views/$(1)_$(corner).lib)
+
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
     $(call handoff_sdc,$(1))
@@ -21,11 +31,13 @@ handoff: $(HANDOFF_DIR)/MANIFEST handoff-check
 # SIGN-OFF RUNS
 # A missing report is made by a sign-off run. A report of another layout is not rerun here: the
 # list below refuses it.
-$(HANDOFF_SIGNOFF)/codebook_partition/report.json: | gds-codebook_partition views-codebook_partition
-	signoff run signoff/codebook_partition.toml -j $(SIGNOFF_JOBS)
+$(call handoff_run,codebook_partition)/report.json: | $(HANDOFF_SOURCE_codebook_partition)/6_final.gds \
+    $(call handoff_views,codebook_partition)
+	signoff run signoff/$(HANDOFF_RUN_codebook_partition).toml -j $(SIGNOFF_JOBS)
 
-$(HANDOFF_SIGNOFF)/embedding_cache/report.json: | $(HANDOFF_SIGNOFF)/codebook_partition/report.json gds-embedding_cache
-	signoff run signoff/embedding_cache.toml -j $(SIGNOFF_JOBS)
+$(call handoff_run,embedding_cache)/report.json: | $(call handoff_run,codebook_partition)/report.json \
+    $(HANDOFF_SOURCE_embedding_cache)/6_final.gds
+	signoff run signoff/$(HANDOFF_RUN_embedding_cache).toml -j $(SIGNOFF_JOBS)
 
 # handoff_copy TARGET SOURCE
 define handoff_copy
@@ -36,57 +48,59 @@ endef
 
 # handoff_constraints LEVEL MODE CORNER
 define handoff_constraints
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/6_final.odb $(HANDOFF_SIGNOFF)/$(1)/report.json \
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SOURCE_$(1))/6_final.odb $(call handoff_run,$(1))/report.json \
     constraints/$(2)/$(1).sdc constraints/environment.sdc flow/scripts/handoff_sdc.tcl flow/scripts/lib.tcl \
     $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1))
-	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
+	@mkdir -p $$(@D) $(HANDOFF_SOURCE_$(1))/logs
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
 	FLOW_SDC=constraints/$(2)/$(1).sdc FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
-	HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(3).spef HANDOFF_OUTPUT=$$@ \
-	HANDOFF_SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(3)/effective.sdc \
+	HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(call handoff_run,$(1))/parasitics/$(3).spef HANDOFF_OUTPUT=$$@ \
+	HANDOFF_SIGNOFF_SDC=$(call handoff_run,$(1))/timing/$(2)/$(3)/effective.sdc \
 	$(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/handoff_sdc.tcl \
-	    > $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log 2>&1 \
-	    || { tail -5 $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log; rm -f $$@; exit 1; }
-	@$(FLOW_PYTHON) flow/log_check.py $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log || { rm -f $$@; exit 1; }
-	@grep '^handoff' $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log
+	    > $(HANDOFF_SOURCE_$(1))/logs/handoff_$(2)_$(3).log 2>&1 \
+	    || { tail -5 $(HANDOFF_SOURCE_$(1))/logs/handoff_$(2)_$(3).log; rm -f $$@; exit 1; }
+	@$(FLOW_PYTHON) flow/log_check.py $(HANDOFF_SOURCE_$(1))/logs/handoff_$(2)_$(3).log || { rm -f $$@; exit 1; }
+	@grep '^handoff' $(HANDOFF_SOURCE_$(1))/logs/handoff_$(2)_$(3).log
 endef
 
 # handoff_level LEVEL
 # Sign-off extracts every corner afresh, and ASAP7's one set of rules gives the same file at each,
 # so one SPEF serves all corners. The copy stops if they ever differ.
 define handoff_level
-$(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb ;
+$(HANDOFF_SOURCE_$(1))/6_final.v: $(HANDOFF_SOURCE_$(1))/6_final.odb ;
 
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(BUILD)/$(1)/6_final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(BUILD)/$(1)/6_final.v))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(BUILD)/$(1)/views/$(1).lef))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(HANDOFF_SOURCE_$(1))/6_final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(HANDOFF_SOURCE_$(1))/6_final.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(HANDOFF_SOURCE_$(1))/views/$(1).lef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(HANDOFF_SOURCE_$(1))/views/$(1)_$(corner).lib)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(1),$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_SIGNOFF)/$(1)/report.json
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(call handoff_run,$(1))/report.json
 	@mkdir -p $$(@D)
 	@for corner in $(HANDOFF_CORNERS); do \
-	    cmp -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$$$corner.spef \
+	    cmp -s $(call handoff_run,$(1))/parasitics/SS.spef $(call handoff_run,$(1))/parasitics/$$$$corner.spef \
 	    || { echo "handoff: sign-off's $$$$corner parasitics of $(1) differ from SS; one SPEF can't serve"; exit 1; }; \
 	done
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $$@
+	cp $(call handoff_run,$(1))/parasitics/SS.spef $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 # LIST
 # The partition's GDS and views must be those that the top's stages and sign-off run recorded.
+# Sign-off's reports and the stage stamps name each file by its path, matched here by its last
+# folders.
 HANDOFF_PARTITION := $(HANDOFF_DIR)/codebook_partition/codebook_partition
-HANDOFF_VIEWS     := codebook_partition/views/codebook_partition
+HANDOFF_VIEWS     := $(notdir $(HANDOFF_SOURCE_codebook_partition))/views/codebook_partition
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) flow/handoff_list.py
 	$(FLOW_PYTHON) flow/handoff_list.py --handoff $(HANDOFF_DIR) $(addprefix --level ,$(LEVELS)) \
-	    $(foreach level,$(LEVELS),--report $(HANDOFF_SIGNOFF)/$(level)/report.json \
-	        --signed $(HANDOFF_DIR)/$(level)/$(level).gds=$(level)/6_final.gds \
-	        --signed $(BUILD)/$(level)/6_final.def \
+	    $(foreach level,$(LEVELS),--report $(call handoff_run,$(level))/report.json \
+	        --signed $(HANDOFF_DIR)/$(level)/$(level).gds=$(notdir $(HANDOFF_SOURCE_$(level)))/6_final.gds \
+	        --signed $(HANDOFF_SOURCE_$(level))/6_final.def \
 	        $(foreach mode,$(HANDOFF_MODES),--signed constraints/$(mode)/$(level).sdc)) \
 	    --signed $(HANDOFF_PARTITION).lef=$(HANDOFF_VIEWS).lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),--signed $(HANDOFF_PARTITION)_$(corner).lib=$(HANDOFF_VIEWS)_$(corner).lib) \
-	    --stamp $(BUILD)/embedding_cache/6_final.stamp \
+	    --stamp $(HANDOFF_SOURCE_embedding_cache)/6_final.stamp \
 	    --built $(HANDOFF_PARTITION).lef=$(HANDOFF_VIEWS).lef --built $(HANDOFF_PARTITION)_SS.lib=$(HANDOFF_VIEWS)_SS.lib
 
 # READ-BACK CHECK
@@ -107,5 +121,5 @@ handoff-check: $(HANDOFF_FILES)
 	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_timing,$(level),$(mode),$(corner)))))
 	$(FLOW_PYTHON) signoff/scripts/handoff_compare.py --results $(HANDOFF_DIR)/check \
-	    $(foreach level,$(LEVELS),--report $(level)=$(HANDOFF_SIGNOFF)/$(level)/report.json) \
+	    $(foreach level,$(LEVELS),--report $(level)=$(call handoff_run,$(level))/report.json) \
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance-ps $(HANDOFF_TOLERANCE_PS)
