@@ -359,9 +359,11 @@ To time a level as sign-off did:
 4. Turn on recovery, removal and clock gating checks, which no SDC command sets.
 
 ``make handoff-check`` does this in OpenSTA for every level, mode and corner. It fails when
-worst setup or hold, or the slack of any of sign-off's 100 worst endpoints of each check, is more
-than 1 ps from sign-off's, or when a session leaves endpoints unconstrained. The read-back slacks
-of the release layouts are given by the release run's record.
+worst setup or hold, or the slack of any endpoint of either check, is more than 1 ps from
+sign-off's, when an endpoint is timed on one side only, or when a session leaves endpoints
+unconstrained. The registers of the register port's crossings are reached by two path groups, that
+of their clock and that of the crossing's max delay, and each group's path is compared. The
+read-back slacks of the release layouts are given by the release run's record.
 
 Two caveats apply:
 

@@ -93,10 +93,6 @@ Known weaknesses:
   conditions (doc/integration.rst), which also stand in front of every SRAM.
 - The drops, grid and scan figures in the integration notes' Supply and Scan sections are still
   release 1.0's (ec-12); its outline, pin, clock and port-reference tables are release 1.1's.
-- The hand-off read-back compares sign-off's 100 worst endpoints of each check. A 3 ps error on
-  the `lookup_bag` inputs' hold delays, whose endpoints lie beyond them, went undetected; compared
-  over every endpoint, the top's setup lists differ from sign-off at 37 to 75 far-from-worst
-  endpoints by up to 4 ns, a cause not read (runs/release-1.1.rst).
 - `make signoff` and `--release` of release 1.1 ran from clean checkouts of 0a05f13 and 34d7d10;
   7170651 changes only the read-back's Liberty handling, and `make handoff` ran at it in those
   build folders.
@@ -114,7 +110,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 | `make ci` | bench, coverage and mutants of both levels, the partition through placement and equivalence, its layout and views for the top's synthesis, early sign-off of both levels, floorplan targets, model tests |
 | `make signoff` | every level from synthesis through the ECO stage to GDS, the sign-off command on each, then flat timing and the project's own checks (`make -k` shows every failure) |
 | `make release` | the sign-off command with the release bars on both levels, into `build/release/` |
-| `make handoff`, `make handoff-check` | the hand-off set of both levels under `build/handoff/` with a generated file list, and its SDC timed back against sign-off within 1 ps, worst slacks and the 100 worst endpoints of each check |
+| `make handoff`, `make handoff-check` | the hand-off set of both levels under `build/handoff/` with a generated file list, and its SDC timed back against sign-off within 1 ps, worst slacks and every endpoint of each check (`HANDOFF_SOURCE_LEVEL` and `HANDOFF_RUN_LEVEL` take a level from another build folder and sign-off run) |
 | `make drc-sample DRC_LEVEL=... DRC_SEED=...` | the rule deck on another sample of a level's windows |
 | `make mutant-proofs` | the equivalence proofs and reachability searches of the mutant survivors (runs/verification-m3.rst) |
 | `make synth-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views` | one level's synthesis, layout to the ECO stage or the final database, GDS, and both levels' abstract and timing views |
