@@ -20,6 +20,8 @@ TOP_CONFIG  := embedding_cache_eco
 TOP_LAYOUT  := $(BUILD)/eco/embedding_cache
 TOP_SCAN_NETLIST := $(BUILD)/eco/embedding_cache/6_final.v
 TOP_DESIGN  := designs/embedding_cache_eco.json
+HANDOFF_SOURCE_embedding_cache := $(TOP_LAYOUT)
+HANDOFF_RUN_embedding_cache    := $(TOP_CONFIG)
 else
 $(error RELEASE is 1.1 or 1.2)
 endif

@@ -80,6 +80,10 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_PATCH) $(ECO_START_SPEF)/SS.spef eco/eco.tcl $
 	  || { grep -E '^eco|Error|ERROR' $(ECO_RESULTS)/logs/eco.log | tail -n 20; rm -f $@; exit 1; }
 	@grep -E '^eco' $(ECO_RESULTS)/logs/eco.log
 	@$(FLOW_PYTHON) flow/log_check.py $(ECO_RESULTS)/logs/eco.log || { rm -f $@; exit 1; }
+	@# The stamp names the ECO's inputs, the partition's views among them, as a stage's stamp does.
+	$(FLOW_PYTHON) flow/stamp.py $(ECO_RESULTS)/6_final.stamp eco/eco.tcl $(FLOW_COMMON) $(PNR_HOOKS) \
+	    flow/embedding_cache/settings.tcl $(FLOW_SDC_embedding_cache) constraints/environment.sdc $(ECO_PATCH) \
+	    $(ECO_START)/6_final.def $(FLOW_BLOCK_LEF_embedding_cache) $(FLOW_BLOCK_LIB_embedding_cache)
 
 $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.rpt: $(ECO_RESULTS)/6_final.odb ;
 
