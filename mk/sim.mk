@@ -12,15 +12,19 @@ BENCH_JSON_GET = python3 -c 'import glob, json, sys; d = json.load(open("$(BENCH
 BENCH_RTL   = $(shell $(call BENCH_JSON_GET,"\n".join(f for p in d["files"] for f in sorted(glob.glob(p)))))
 BENCH_FILES = $(shell $(call BENCH_JSON_GET,"\n".join(d["bench"]["files"])))
 BENCH_TOP   = $(shell $(call BENCH_JSON_GET,d["bench"]["top"]))
+BENCH_INC   = $(shell $(call BENCH_JSON_GET," ".join("-I" + i for i in d["bench"]["inc"])))
 BENCH_CELLS := $(BENCH_DIR)/kit_cells.v
 BENCH_LIST  := $(BENCH_DIR)/bench.f
+BENCH_NAME  := $(BENCH_DIR)/design.txt
+BENCH_ECO    = $(if $(findstring $(ECO_DIR)/,$(BENCH_FILES)),$(ECO_SOURCES))
 
-.PHONY: bench bench-build bench-sim bench-run bench-signoff bench-clean
+.PHONY: bench bench-build bench-sim bench-run bench-signoff bench-clean FORCE
 
 # KIT CELLS
 # Only integrated clock gates are modelled here: the Liberty must call the cell a
 # latch_posedge_precontrol gate with pins CLK, ENA, SE and GCLK, or the build stops.
-$(BENCH_CELLS): $(BENCH_RTL) mk/sim.mk
+$(BENCH_CELLS): $(BENCH_ECO) $(BENCH_RTL) $(BENCH_NAME) mk/sim.mk
+	@[ -n "$(strip $(BENCH_RTL))" ] || { echo "bench: no RTL matches the files of $(BENCH_JSON)"; exit 1; }
 	mkdir -p $(@D)
 	@cells="$$(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' $(BENCH_RTL) | sort -u)"; \
 	: > $@.tmp; \
@@ -43,6 +47,12 @@ $(BENCH_CELLS): $(BENCH_RTL) mk/sim.mk
 	done
 	mv $@.tmp $@
 
+# The build folder is shared by both designs, so the lists are rebuilt whenever BENCH_JSON names
+# another one. A design with sources under build/eco has them patched first (mk/eco.mk).
+$(BENCH_NAME): FORCE
+	@mkdir -p $(@D)
+	@echo '$(BENCH_JSON)' | cmp -s - $@ || echo '$(BENCH_JSON)' > $@
+
 $(BENCH_LIST): $(BENCH_CELLS) $(BENCH_JSON)
 	printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) > $@
 
@@ -51,7 +61,7 @@ $(BENCH_LIST): $(BENCH_CELLS) $(BENCH_JSON)
 # period appended as sign-off does. A run passes only if its last line is BENCH PASS.
 bench-build: $(BENCH_LIST)
 	$(VERILATE) --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench \
-	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Itb \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT $(BENCH_INC) \
 	  -f $(BENCH_LIST) > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 -E '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 bench: bench-build
@@ -78,7 +88,7 @@ bench-run: bench-build
 SIM_SEED ?= 1
 SIM_FLAGS ?=
 bench-sim: $(BENCH_LIST)
-	$(SIM) -f $(BENCH_LIST) -Itb --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(BENCH_THREADS) $(SIM_FLAGS) \
+	$(SIM) -f $(BENCH_LIST) $(BENCH_INC) --top $(BENCH_TOP) --seed $(SIM_SEED) --threads $(BENCH_THREADS) $(SIM_FLAGS) \
 	  $(ARGS) $(BENCH_PERIOD) > $(BENCH_DIR)/sim.log 2>&1; status=$$?; tail -n 5 $(BENCH_DIR)/sim.log; \
 	  [ $$status -eq 0 ] && grep -v '^$$' $(BENCH_DIR)/sim.log | tail -n 1 | grep -qx 'BENCH PASS'
 
