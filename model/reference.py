@@ -10,6 +10,7 @@ FP32_NAN = 0x7FC00000
 BF16_NAN = 0x7FC0
 
 # BLOCK SIZES
+MERGE_ENTRIES = 16
 ROW_CODES = 16
 CENTROID_DIMENSIONS = 4
 DIMENSIONS = ROW_CODES * CENTROID_DIMENSIONS
@@ -21,7 +22,10 @@ ADDRESS_ID = 0x0000
 ADDRESS_SLOT = (0x0004, 0x0008)
 ADDRESS_LOOKUP_COUNT = 0x0020
 ADDRESS_NONRESIDENT_COUNT = 0x0034
-ID_VALUE = 0x454D4301
+ADDRESS_MISS_LEVEL = 0x0038
+ID_VALUES = {1: 0x454D4301, 2: 0x454D4302}
+REVISION = 2
+ID_VALUE = ID_VALUES[REVISION]
 MASK_32 = 0xFFFFFFFF
 
 
@@ -163,21 +167,58 @@ class ModelError(Exception):
     pass
 
 
+class MissLevel:
+    """Miss-merge entries in use (live) and the highest live since reset or the last write (peak).
+
+    One call of edge() is one clk edge. Its steps are applied first, so a write
+    in the same edge leaves peak at the raised or lowered live.
+    """
+
+    def __init__(self):
+        self.live = 0
+        self.peak = 0
+
+    def edge(self, taken=0, released=0, written=False):
+        live = self.live + taken - released
+        if not 0 <= live <= MERGE_ENTRIES:
+            raise ModelError(f"{live} merge entries in use, outside 0 to {MERGE_ENTRIES}")
+        self.live = live
+        self.peak = live if written else max(self.peak, live)
+
+    def reset(self):
+        self.live = 0
+        self.peak = 0
+
+    def value(self):
+        return (self.peak << 8) | self.live
+
+
 class EmbeddingCacheModel:
     """Transaction model of embedding_cache at its ports.
 
     The cache itself is transparent to the pooled output, so rows are kept by
-    {table, row}. A lookup is served the last row loaded for its key.
+    {table, row}. A lookup is served the last row loaded for its key. Misses
+    and fills are given to the model only as the merge entries they take and
+    release, which revision 2 reports in MISS_LEVEL.
     """
 
-    def __init__(self):
-        self.slot_valid = [False, False]
-        self.slot_table = [0, 0]
+    def __init__(self, revision=REVISION):
+        if revision not in ID_VALUES:
+            raise ModelError(f"no revision {revision}")
+        self.revision = revision
         self.codebook = {}
         self.rows = {}
         self.bag_values = [[] for _ in range(DIMENSIONS)]
+        self.miss_level = MissLevel()
+        self.core_reset()
+
+    def core_reset(self):
+        """rst_n: registers and counters return to reset values, rows and codebooks stay."""
+        self.slot_valid = [False, False]
+        self.slot_table = [0, 0]
         self.lookup_count = 0
         self.nonresident_count = 0
+        self.miss_level.reset()
 
     # register port
     def write_register(self, address, data):
@@ -185,10 +226,12 @@ class EmbeddingCacheModel:
             slot = ADDRESS_SLOT.index(address)
             self.slot_valid[slot] = bool((data >> 31) & 1)
             self.slot_table[slot] = data & 0xF
+        elif address == ADDRESS_MISS_LEVEL and self.revision >= 2:
+            self.miss_level.edge(written=True)
 
     def read_register(self, address):
         if address == ADDRESS_ID:
-            return ID_VALUE
+            return ID_VALUES[self.revision]
         if address in ADDRESS_SLOT:
             slot = ADDRESS_SLOT.index(address)
             return (int(self.slot_valid[slot]) << 31) | self.slot_table[slot]
@@ -196,7 +239,18 @@ class EmbeddingCacheModel:
             return self.lookup_count & MASK_32
         if address == ADDRESS_NONRESIDENT_COUNT:
             return self.nonresident_count & MASK_32
+        if address == ADDRESS_MISS_LEVEL and self.revision >= 2:
+            return self.miss_level.value()
         return 0
+
+    # miss and fill link
+    def miss(self):
+        """A miss that takes a merge entry (a miss that joins one takes none)."""
+        self.miss_level.edge(taken=1)
+
+    def row_fill(self):
+        """A row fill that claims a request releases its entry, stale or not."""
+        self.miss_level.edge(released=1)
 
     # fill port
     def codebook_write(self, fill_data):
@@ -245,17 +299,21 @@ class EmbeddingCacheModel:
 
 
 # TRANSACTION FILES
-def run_transactions(lines, out):
-    """Apply a transaction list and print the pooled beats.
+def run_transactions(lines, out, revision=REVISION):
+    """Apply a transaction list and print the pooled beats and register reads.
 
     Input lines (numbers in hex without prefix, # starts a comment):
       register ADDRESS DATA
+      read ADDRESS
       codebook FILL_DATA
       row TABLE ROW ROW_DATA
       lookup TABLE ROW BAG LAST
-    Output lines: pool BAG BEAT DATA
+      miss                       a miss that takes a merge entry
+      fill                       a row fill that claims a request
+      reset                      rst_n
+    Output lines: pool BAG BEAT DATA, read ADDRESS DATA
     """
-    model = EmbeddingCacheModel()
+    model = EmbeddingCacheModel(revision)
     for number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -264,6 +322,14 @@ def run_transactions(lines, out):
             kind, fields = words[0], [int(word, 16) for word in words[1:]]
             if kind == "register" and len(fields) == 2:
                 model.write_register(*fields)
+            elif kind == "read" and len(fields) == 1:
+                out.write(f"read {fields[0]:04x} {model.read_register(fields[0]):08x}\n")
+            elif kind == "miss" and not fields:
+                model.miss()
+            elif kind == "fill" and not fields:
+                model.row_fill()
+            elif kind == "reset" and not fields:
+                model.core_reset()
             elif kind == "codebook" and len(fields) == 1:
                 model.codebook_write(fields[0])
             elif kind == "row" and len(fields) == 3:
@@ -281,13 +347,15 @@ def run_transactions(lines, out):
 def main():
     parser = argparse.ArgumentParser(description="Expected pooled output of embedding_cache for a transaction list.")
     parser.add_argument("transactions", nargs="?", help="transaction file (default: standard input)")
+    parser.add_argument("--revision", type=int, choices=sorted(ID_VALUES), default=REVISION,
+                        help=f"design revision (default: {REVISION})")
     arguments = parser.parse_args()
     try:
         if arguments.transactions:
             with open(arguments.transactions) as source:
-                run_transactions(source, sys.stdout)
+                run_transactions(source, sys.stdout, arguments.revision)
         else:
-            run_transactions(sys.stdin, sys.stdout)
+            run_transactions(sys.stdin, sys.stdout, arguments.revision)
     except ModelError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1

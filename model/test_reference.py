@@ -7,6 +7,7 @@ import pytest
 import reference
 from reference import (
     EmbeddingCacheModel,
+    MissLevel,
     ModelError,
     bf16_to_fp32,
     codebook_write_data,
@@ -236,3 +237,104 @@ def test_transaction_file():
 def test_transaction_file_rejects_bad_line():
     with pytest.raises(ModelError):
         reference.run_transactions(["lookup 3 55"], io.StringIO())
+
+
+# REVISIONS AND MISS_LEVEL
+MASK_ALL = 0xFFFFFFFF
+
+
+def test_revisions_tell_apart_by_id():
+    assert EmbeddingCacheModel().read_register(0x0000) == 0x454D4302
+    assert EmbeddingCacheModel(revision=1).read_register(0x0000) == 0x454D4301
+    with pytest.raises(ModelError):
+        EmbeddingCacheModel(revision=3)
+
+
+def test_revision_1_leaves_0x0038_unmapped():
+    model = EmbeddingCacheModel(revision=1)
+    model.miss()
+    model.miss()
+    model.write_register(0x0038, MASK_ALL)
+    assert model.read_register(0x0038) == 0
+
+
+def test_level_counts_taken_entries():
+    model = EmbeddingCacheModel()
+    for _ in range(3):
+        model.miss()
+    model.row_fill()
+    assert model.read_register(0x0038) == (3 << 8) | 2
+    model.row_fill()
+    model.row_fill()
+    assert model.read_register(0x0038) == 3 << 8
+
+
+def test_level_write_sets_peak_to_live():
+    model = EmbeddingCacheModel()
+    for _ in range(5):
+        model.miss()
+    model.row_fill()
+    model.row_fill()
+    model.write_register(0x0038, MASK_ALL)
+    assert model.read_register(0x0038) == (3 << 8) | 3
+    model.miss()
+    assert model.read_register(0x0038) == (4 << 8) | 4
+    # aliases and neighbours of the register leave it alone
+    for address in (0x1038, 0x003A, 0x003C):
+        model.row_fill()
+        model.write_register(address, 0)
+    assert model.read_register(0x0038) == (4 << 8) | 1
+
+
+def test_level_write_in_the_edge_of_a_step():
+    level = MissLevel()
+    for _ in range(4):
+        level.edge(taken=1)
+    level.edge(released=1)
+    level.edge(taken=1, written=True)
+    assert (level.live, level.peak) == (4, 4)
+    level.edge(taken=1)
+    level.edge(taken=1)
+    level.edge(released=1, written=True)
+    assert (level.live, level.peak) == (5, 5)
+    level.edge(taken=1, released=1)
+    assert (level.live, level.peak) == (5, 5)
+
+
+def test_level_holds_sixteen_entries():
+    model = EmbeddingCacheModel()
+    for _ in range(16):
+        model.miss()
+    assert model.read_register(0x0038) == 0x1010
+    with pytest.raises(ModelError):
+        model.miss()
+    empty = EmbeddingCacheModel()
+    with pytest.raises(ModelError):
+        empty.row_fill()
+
+
+def test_core_reset_clears_level_and_registers():
+    model = loaded_model()
+    model.load_row(3, 0x10, 0)
+    model.lookup(3, 0x10, 1, 1)
+    for _ in range(6):
+        model.miss()
+    model.core_reset()
+    assert model.read_register(0x0038) == 0
+    assert model.read_register(0x0004) == 0
+    assert model.read_register(0x0020) == 0
+    assert model.read_register(0x0000) == 0x454D4302
+    model.miss()
+    assert model.read_register(0x0038) == 0x0101
+
+
+def test_transaction_file_level():
+    text = ["miss", "miss", "miss", "fill", "read 38", "register 38 0", "read 38", "reset", "read 38", "read 0"]
+    out = io.StringIO()
+    reference.run_transactions(text, out)
+    assert out.getvalue().splitlines() == ["read 0038 00000302", "read 0038 00000202", "read 0038 00000000",
+                                           "read 0000 454d4302"]
+    out = io.StringIO()
+    reference.run_transactions(text, out, revision=1)
+    assert out.getvalue().splitlines() == ["read 0038 00000000", "read 0038 00000000", "read 0038 00000000",
+                                           "read 0000 454d4301"]
