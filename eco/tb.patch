@@ -12,7 +12,7 @@
    localparam int SUBVECTORS = 16;
 --- /dev/null
 +++ b/tb/embedding_cache_level_cases.svh
-@@ -0,0 +1,480 @@
+@@ -0,0 +1,487 @@
 +  // MISS-MERGE LEVEL
 +  real cfg_rise_last = 0.0;
 +  real cfg_rise_before = 0.0;
@@ -219,9 +219,9 @@
 +  endtask
 +
 +  // AN ACCESS AT A STEP OF LIVE
-+  // The step is at edge S = E - step_offset for an access at E. An allocation is the miss of a
-+  // lookup transferred at S-4, and a release is the fill of the oldest held request transferred
-+  // at S-6.
++  // The step is at edge S = E - step_offset for an access at E, so a negative offset puts it after
++  // E. An allocation is the miss of a lookup transferred at S-4, and a release is the fill of the
++  // oldest held request transferred at S-6.
 +  task automatic access_at_step(input bit write, input bit by_fill, input int step_offset, input string what,
 +                                output logic [31:0] value);
 +    int access_edge;
@@ -427,6 +427,13 @@
 +    check_level("after the write at the release edge", value);
 +    if (value[12:8] != value[4:0])
 +      fail($sformatf("MISS_LEVEL %s after a write at the edge of a release, peak must equal the lowered live",
++                     level_text(value)));
++
++    // WRITE ONE EDGE BEFORE A RELEASE
++    access_at_step(1'b1, 1'b1, -1, "write one edge before a release", value);
++    check_level("after the write one edge before a release", value);
++    if (value[12:8] != value[4:0] + 5'd1)
++      fail($sformatf("MISS_LEVEL %s after a write one edge before a release, peak must keep the live of the write's edge",
 +                     level_text(value)));
 +
 +    // READS AROUND STEPS
