@@ -12,7 +12,7 @@
    localparam int SUBVECTORS = 16;
 --- /dev/null
 +++ b/tb/embedding_cache_level_cases.svh
-@@ -0,0 +1,487 @@
+@@ -0,0 +1,489 @@
 +  // MISS-MERGE LEVEL
 +  real cfg_rise_last = 0.0;
 +  real cfg_rise_before = 0.0;
@@ -38,7 +38,9 @@
 +    real sample_time;
 +    real margin;
 +    int  ahead;
-+    clk_step = int'(period_ns * 1000.0) / 1000.0;
++    int  clk_ps;
++    clk_ps = int'(period_ns * 1000.0);
++    clk_step = clk_ps / 1000.0;
 +    forever begin
 +      @(posedge cfg_clk);
 +      #0.013;
