@@ -222,8 +222,8 @@
 +
 +  // AN ACCESS AT A STEP OF LIVE
 +  // The step is at edge S = E - step_offset for an access at E, so a negative offset puts it after
-+  // E. An allocation is the miss of a lookup transferred at S-4, and a release is the fill of the
-+  // oldest held request transferred at S-6.
++  // E. An allocation is the miss of a lookup transferred LEVEL_TAKE_EDGES before S, and a release
++  // is the fill of the oldest held request transferred LEVEL_RELEASE_EDGES before S.
 +  task automatic access_at_step(input bit write, input bit by_fill, input int step_offset, input string what,
 +                                output logic [31:0] value);
 +    int access_edge;
@@ -243,11 +243,11 @@
 +    planned_serial = serial;
 +    releases_before = level_releases;
 +    if (by_fill) begin
-+      planned_transfer = step_edge - 6;
++      planned_transfer = step_edge - LEVEL_RELEASE_EDGES;
 +      fill_not_before = planned_transfer - 1;
 +      fill_hold = 1'b0;
 +    end else begin
-+      planned_transfer = step_edge - 4;
++      planned_transfer = step_edge - LEVEL_TAKE_EDGES;
 +      push_one(fresh_row(), planned_transfer - 1);
 +    end
 +    if (planned_transfer - 1 <= cycle)
@@ -504,13 +504,15 @@
 +  endtask
 --- a/tb/embedding_cache_tb.sv
 +++ b/tb/embedding_cache_tb.sv
-@@ -240,6 +240,24 @@
+@@ -240,6 +240,26 @@
    int bags_pooled = 0;
    int lookup_history [0:15];
  
 +  // MODEL: MISS-MERGE LEVEL
 +  // Entries taken by certain misses and released by claiming fills, as live and peak stand after
 +  // each edge. A miss the model could not predict leaves the level unsure until the next reset.
++  localparam int LEVEL_TAKE_EDGES = 5;     // live steps at edge 5 after the lookup that misses
++  localparam int LEVEL_RELEASE_EDGES = 7;  // and at F+7 after a fill that claims a request
 +  typedef struct packed {
 +    logic       known;
 +    logic [7:0] live;
@@ -529,7 +531,7 @@
    // TRAFFIC KNOBS
    bit         lookups_enabled = 1'b1;
    int         lookup_gap_per_256 = 0;
-@@ -402,6 +420,7 @@
+@@ -402,6 +422,7 @@
      for (int i = 0; i < 16; i++)
        lookup_history[i] = 0;
      rmw_clear();
@@ -537,11 +539,11 @@
    endfunction
  
    function automatic void accept_lookup(input lookup_item_t item);
-@@ -470,12 +489,15 @@
+@@ -470,12 +491,15 @@
          entry.epoch = 16'(epoch);
          entry.requested = 1'b0;
          entries.push_back(entry);
-+        level_step(cycle + 4, 1);
++        level_step(cycle + LEVEL_TAKE_EDGES, 1);
 +        level_allocations++;
        end
      end else if (live_entry(key)) begin
@@ -553,18 +555,18 @@
      end
      candidates.push_back(candidate);
    endfunction
-@@ -522,6 +544,10 @@
+@@ -522,6 +546,10 @@
        entry.epoch = candidates[found].epoch;
        entry.requested = 1'b1;
        entries.push_back(entry);
-+      if (accepted_edge[int'(candidates[found].serial)] + 4 > cycle)
-+        level_step(accepted_edge[int'(candidates[found].serial)] + 4, 1);
++      if (accepted_edge[int'(candidates[found].serial)] + LEVEL_TAKE_EDGES > cycle)
++        level_step(accepted_edge[int'(candidates[found].serial)] + LEVEL_TAKE_EDGES, 1);
 +      else
 +        level_live++;
      end
      candidates[found].matched = 1'b1;
      request.key = key;
-@@ -583,6 +609,45 @@
+@@ -583,6 +611,45 @@
      codebook_known[write.slot][s][write.code] = 1'b1;
    endfunction
  
@@ -610,7 +612,7 @@
    // SCOREBOARD
    function automatic logic [63:0] pool_subvector(input int subvector, input logic [31:0] choice);
      logic [31:0] sum;
-@@ -914,6 +979,7 @@
+@@ -914,6 +981,7 @@
        if (core_release_edges > 3)
          core_in_reset = 1'b0;
      end
@@ -618,16 +620,16 @@
      reset_state_judged = (!rst_n && core_low_edges >= 4) || (core_reset_acted && rst_n && core_release_edges <= 3);
      ready_low_judged = (!rst_n && core_low_edges >= 4) || (core_reset_acted && rst_n && core_release_edges <= SWEEP_CYCLES);
      if (core_reset_acted)
-@@ -986,6 +1052,8 @@
+@@ -986,6 +1054,8 @@
              if (rst_n && noc_requests.size() > 0) begin
                claimed_fills.push_back(cycle);
                rmw_fill_claimed(noc_requests[0].key);
-+              level_step(cycle + 6, -1);
++              level_step(cycle + LEVEL_RELEASE_EDGES, -1);
 +              level_releases++;
              end
              accept_row_fill();
            end
-@@ -1477,6 +1545,7 @@
+@@ -1477,6 +1547,7 @@
      expect_register(ADDR_MERGE_COUNT, 32'hFFFF_FFFF, 32'd0, "MERGE_COUNT after reset");
      expect_register(ADDR_REPLAY_COUNT, 32'hFFFF_FFFF, 32'd0, "REPLAY_COUNT after reset");
      expect_register(ADDR_NONRESIDENT_COUNT, 32'hFFFF_FFFF, 32'd0, "NONRESIDENT_COUNT after reset");
@@ -635,7 +637,7 @@
      expect_register(ADDR_STATUS, 32'hFFFF_FFFD, 32'd0, "STATUS after reset");
    endtask
  
-@@ -1556,6 +1625,7 @@
+@@ -1556,6 +1627,7 @@
  
    `include "embedding_cache_tests.svh"
    `include "embedding_cache_model_cases.svh"
@@ -643,7 +645,7 @@
  
    // MAIN
    initial begin
-@@ -1571,6 +1641,7 @@
+@@ -1571,6 +1643,7 @@
        "random": run_random();
        "model_cases": run_model_cases();
        "fill_window": run_fill_window();
