@@ -196,7 +196,10 @@ class Design:
             name, pin = self.driver[current]
             master, connections = self.netlist.cells[name]
             names, code = self.compiled(master, pin)
-            missing = [connections[n] for n in names if connections.get(n) not in self.values]
+            unconnected = [n for n in names if n not in connections]
+            if unconnected:
+                fail(f"{master} {name} has no net on {', '.join(unconnected)}")
+            missing = [connections[n] for n in names if connections[n] not in self.values]
             if missing:
                 stack.extend(missing)
                 continue

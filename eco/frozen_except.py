@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--removed", required=True, help="eco_removed.txt of the ECO run")
     parser.add_argument("--cones", required=True, help="cones.rpt of the cone patch")
     parser.add_argument("--config", required=True, help="configuration whose except list is rewritten")
+    parser.add_argument("--check", action="store_true", help="only compare the list with the ECO's, and fail on a difference")
     args = parser.parse_args()
 
     removed = [line.split()[0] for line in Path(args.removed).read_text().splitlines() if line.strip()]
@@ -36,6 +37,12 @@ def main():
     new_text, count = re.subn(r"^except = \[.*?^\]|^except = \[\]", block, text, count=1, flags=re.S | re.M)
     if count != 1:
         sys.exit(f"frozen except: no except list in {config}")
+    if args.check:
+        if new_text != text:
+            sys.exit(f"frozen except: the except list of {config} is not the ECO's ({len(removed)} removed cells, "
+                     f"{len(flops)} new flops); run make eco-except")
+        print(f"frozen except: {config} lists the ECO's {len(removed)} removed cells and {len(flops)} new flops")
+        return
     config.write_text(new_text)
     print(f"frozen except: {len(removed)} removed cells and {len(flops)} new flops in {config}")
 

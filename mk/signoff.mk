@@ -72,7 +72,7 @@ vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/codebook_partition/layout/final.v
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
-own-checks: vt-share checks
+own-checks: vt-share checks $(if $(filter 1.2,$(RELEASE)),check-eco-except)
 
 # README PICTURES
 # A picture of each routed level for the README and the documents, drawn from the final layouts.

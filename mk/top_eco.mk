@@ -85,7 +85,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_PATCH) $(ECO_START_SPEF)/SS.spef eco/eco.tcl $
 	    flow/embedding_cache/settings.tcl $(FLOW_SDC_embedding_cache) constraints/environment.sdc $(ECO_PATCH) \
 	    $(ECO_START)/6_final.def $(FLOW_BLOCK_LEF_embedding_cache) $(FLOW_BLOCK_LIB_embedding_cache)
 
-$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.rpt: $(ECO_RESULTS)/6_final.odb ;
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.rpt: $(ECO_RESULTS)/6_final.odb ;
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/scripts/stream_gds.py $(FLOW_BLOCK_GDS_embedding_cache)
 	$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(ECO_RESULTS)/6_final.def \
@@ -124,3 +124,15 @@ eco-picture: $(ECO_RESULTS)/6_final.odb
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -gui -threads $(or $(FLOW_THREADS),4) -no_splash -exit eco/picture.tcl > $(ECO_RESULTS)/logs/picture.log 2>&1
 	@grep '^picture' $(ECO_RESULTS)/logs/picture.log
+
+# FROZEN EXCEPTIONS
+# The configuration's except list is the ECO's own list of removed cells and new flops. make
+# eco-except writes it, and the own check fails when the committed list differs.
+ECO_EXCEPT_ARGS = --removed $(ECO_RESULTS)/eco_removed.txt --cones $(ECO_DIR)/cones.rpt --config signoff/embedding_cache_eco.toml
+
+.PHONY: eco-except check-eco-except
+eco-except: $(ECO_RESULTS)/6_final.odb
+	python3 eco/frozen_except.py $(ECO_EXCEPT_ARGS)
+
+check-eco-except: $(ECO_RESULTS)/6_final.odb
+	python3 eco/frozen_except.py $(ECO_EXCEPT_ARGS) --check
