@@ -184,3 +184,124 @@ SRAM Liberty is typical only.
      - ``pool_gather`` writes start and the pooled output's load as ``pool_ready``'s choice
        between two terms of registers alone.
      - the bench's eleven runs, the sign-off setup figure of the top (ec-22)
+
+Revision 2 review
+-----------------
+
+Revision 2 (release 1.2) adds ``MISS_LEVEL`` and the new ``ID`` as an ECO on release 1.1's routed
+top. The change ("Embedding cache interface", subsection Miss-merge level, and "Embedding cache
+specification", section Miss-merge level), the RTL patch and the ECO ("Revision 2 as a functional
+ECO") were read by a reviewer with no part in them, against the customer's request and the ECO's
+first build outputs, before the revision's bench existed and while the ECO's first sign-off run
+was going. R2-1 to R2-14 are its findings. The last column gives what now covers each, with the
+run that shows it. The ``miss_level`` bench runs are the revision's twelfth run,
+``+test=miss_level``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 49
+
+   * - id
+     - finding
+     - severity
+     - covered by
+   * - R2-1
+     - No bench patch existed, so the bench, the reference model and the unknown-output check
+       still expected the old ``ID``, 0x0038 was still listed unmapped, and nothing tested the
+       new logic.
+     - must fix
+     - ``eco/tb.patch``: the new ``ID``, 0x0038 mapped (0x003A, 0x003C and 0x1038 added to the
+       unmapped list), ``MISS_LEVEL`` in the reset-value check, and ``+test=miss_level``
+       against the bench's own occupancy model. The reference model has revision 2 and its
+       tests. The unknown-output check takes the revision's ``ID`` and fails on the old one.
+       All twelve runs pass on the RTL and in sign-off's gate-level runs (eco-01).
+   * - R2-2
+     - The edge table and the outcomes of a write that meets an allocation or a fill were
+       specified but untested.
+     - must fix
+     - ``+test=miss_level`` aligns register accesses to known ``clk`` edges and checks a write
+       at an allocation's step edge, at a release's step edge and one edge before a release,
+       reads at a step edge and one edge after it, 16 entries live, stale entries across an
+       invalidate-all, a stray fill, writes to 0x003A, 0x003C and 0x1038, and ``rst_n`` in
+       traffic with the first access after it. Eight hand-made mutants of the new logic (write
+       ignored, live one edge early or late, peak compared before the step, write taking the
+       old live, partial address decode, peak not reset, write clearing peak) each fail it.
+   * - R2-3
+     - "Outstanding" reads two ways. The customer asks for the entries that hold an outstanding
+       miss request, and the interface elsewhere counts a request as outstanding from its
+       transfer on the miss link, while ``live`` counts each entry from the miss that takes it
+       until the fill releases it.
+     - must fix
+     - The subsection states that ``live`` counts entries in use whether or not their request
+       has been transferred, the occupancy that the driver sizes its lookups from. The reading
+       is an interpretation of the request and stands as an open item in the README until the
+       customer confirms it.
+   * - R2-4
+     - The population count had little setup margin after routing: +10.0 ps on
+       ``live_count[3]`` in the flow's extraction, and the script judged the patch only before
+       routing.
+     - must fix
+     - Sign-off's own extraction reads ``live_count[3]`` at +25.3 ps and the block at +21.0 ps
+       at SS, over the 15 ps goal (eco-01). The two extractors differ (runs/extraction-1.2.rst),
+       so the routed patch is judged by sign-off, and the script's post-route figure is only
+       reported.
+   * - R2-5
+     - The repair buffered start nets that gained new pins, and start loads moved behind the
+       new buffers (``load_slew15362`` on ``u_config_port.address[1]``), contrary to "only the
+       new logic".
+     - should fix
+     - The ECO note now says so. Sign-off's endpoint lists of release 1.1 and of the ECO are
+       compared endpoint by endpoint in eco-01.
+   * - R2-6
+     - The 15 new flops hang on one leaf, which grows from 34 to 49 sinks, and [frozen] does
+       not judge latency or slew.
+     - should fix
+     - Sign-off's clock checks on the ECO (eco-01) and flat timing of the ECO's top with the
+       partitions (insertion and skew over every flop and macro pin).
+   * - R2-7
+     - [frozen] sees little of the rewiring, and the except list was written by hand from the
+       ECO's outputs.
+     - should fix
+     - ``make eco-except`` writes the list from the ECO's own lists, and the own check
+       ``check-eco-except`` fails when the committed list differs (seen to fail on a list with
+       one name removed). A goal holds ``cells_resized`` at 0. The removed cells' fan-out was
+       traced by the review to the ten changed ``read_data`` inputs alone.
+   * - R2-8
+     - Nothing tied the ECO's start to release 1.1 as signed off.
+     - should fix
+     - ``eco/start.sha256`` holds the checksums of release 1.1's top DEF, netlist and chain
+       report and of the partition's DEF, from its clean-checkout runs. make checks them before
+       the cone patch and stops on a difference (seen to fail on an edited sum).
+   * - R2-9
+     - Scan chain 0 grows from 856 to 871 top flops (2,342 bits with partition 0's chain). The
+       new length is even, so ``scan_out[0]`` no longer delivers its bits inverted.
+     - should fix
+     - The scan shift check on the ECO's final netlist passes at the new length (eco-01), and
+       "Integration notes", section Scan, gives release 1.2's chains.
+   * - R2-10
+     - The ECO note's figures named no run, and the make changes it described were not
+       committed.
+     - should fix
+     - Run record eco-01, and the note's figures name it.
+   * - R2-11
+     - The write decode reaches ``miss_peak`` only behind the write qualifier in this netlist,
+       which keeps a changing ``cfg_clk`` address from glitching the peak. Nothing holds that
+       structure.
+     - note
+     - Not covered. Sign-off's crossings check judges the qualified scheme's structure, not
+       glitches. Listed as a weakness in the README.
+   * - R2-12
+     - Release 1.2 is not a metal-only change: the new cells sit in the base layers.
+     - note
+     - Stated in the ECO note and in "Integration notes".
+   * - R2-13
+     - ``live`` is not the headroom that ``lookup_ready`` uses, and "RO/W" was defined nowhere.
+     - note
+     - The interface defines RO/W. The relation to ``lookup_ready`` is stated in the
+       subsection.
+   * - R2-14
+     - The changed-register detection is a pre-filter, and the proof is sign-off's.
+     - note
+     - Sign-off's equivalence and RTL checks pass on the ECO (eco-01). The cone patch flags a
+       deliberately altered unchanged register (``slot0_table[1]``, two inputs of its gate
+       swapped: 11 changed registers) and stops on a removed one (eco-01).

@@ -247,7 +247,10 @@ write's edge W. A write at the edge at which an allocation raises ``live`` there
 ``peak`` equal to the raised value, and a write at the edge at which a fill lowers it leaves
 ``peak`` equal to the lowered value. A read performed at edge E returns both fields as they stood
 after edge E-1. The data of a write is ignored. Invalidate-all leaves ``live`` unchanged, since
-stale entries stay in use until their fills return.
+stale entries stay in use until their fills return. ``live`` is not the headroom that
+``lookup_ready`` uses: that reserves an entry for every lookup in flight, hits included, so
+``lookup_ready`` can be low while ``live`` is below 16. A ``MISS_LEVEL`` write abandoned by
+``cfg_rst_n`` may or may not have set ``peak``, as for any write (section Resets).
 
 Partition ports
 ---------------
