@@ -28,3 +28,18 @@ embedding_cache,setup_slack_ns,0.019424
 embedding_cache,synth_cells,15565
 embedding_cache,timed_endpoints,30728
 embedding_cache,wire_length_um,473424
+embedding_cache_eco,bench_hit_latency_cycles,8
+embedding_cache_eco,bench_rows_per_kcycle,498
+embedding_cache_eco,cell_area_um2,4134.63
+embedding_cache_eco,core_area_um2,94768
+embedding_cache_eco,die_area_um2,96187.5
+embedding_cache_eco,excepted_endpoints,416
+embedding_cache_eco,exceptions,14
+embedding_cache_eco,hold_slack_ns,0.006455
+embedding_cache_eco,max_delays_ns,10.909
+embedding_cache_eco,period_ns,0.909
+embedding_cache_eco,power_mw,138.476
+embedding_cache_eco,setup_slack_ns,0.020951
+embedding_cache_eco,synth_cells,15590
+embedding_cache_eco,timed_endpoints,30788
+embedding_cache_eco,wire_length_um,477965
