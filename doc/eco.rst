@@ -79,11 +79,12 @@ Before the cone patch make checks the start against ``eco/start.sha256``: the DE
 scan-chain report of release 1.1's top and the partition's DEF, as release 1.1's clean-checkout
 runs built them. A rebuild that differs stops the ECO.
 
-The first trials placed the population count between the miss merge and the register port, and
-the count's full-adder chain missed setup by 520 to 670 ps before repair and kept only 11 to
-22 ps after it. Registering the count beside the miss merge (revision 2's ``live_count``), the
-targets by fan-in and the clock leaf from the data cone brought the patch's endpoints to
-+33.6 ps of setup and +23.4 ps of hold before routing. After routing the flow's extraction
+The first trials, which were not signed off (run record eco-01), placed the population count
+between the miss merge and the register port, and the count's full-adder chain missed setup by
+520 to 670 ps before repair and kept only 11 to 22 ps after it. Registering the count beside
+the miss merge (revision 2's ``live_count``), the targets by fan-in and the clock leaf from the
+data cone brought the patch's endpoints to +33.6 ps of setup and +23.4 ps of hold before routing
+(eco-01). After routing the flow's extraction
 reads ``live_count[3]`` at +10.0 ps, and sign-off's at +25.3 ps (run eco-01). The script does not
 judge the routed patch: sign-off does, on its own extraction, and the two extractors differ
 (runs/extraction-1.2.rst).

@@ -7,11 +7,27 @@ chip sees only the top. Its ports, link rules and registers are given in "Embedd
 interface" (the register map is in its section Registers), and the design in "Embedding cache
 specification".
 
-The figures below are those of the release candidates, run cp-11 for the partition and run
-ec-28 for the top, with the RTL frozen at commit bdd6ee6. Flat timing is the timing of both levels
-together on the sign-off outputs of those two runs. Where a figure comes from a timing session
-of ours on the same outputs, the text says so. Figures that are still those of release 1.0 name
-its runs, cp-04 and ec-12.
+The figures below are those of release 1.2: run cp-11 for the partition and run eco-01 for the
+top, which is revision 2 taken by an ECO into ec-28, release 1.1's top. Flat timing is the timing
+of both levels together on the sign-off outputs of cp-11 and eco-01. Where a figure comes from a
+timing session of ours on the same outputs, the text says so. Figures that are still those of an
+earlier release name its runs.
+
+Release 1.2: revision 2 by ECO
+------------------------------
+
+Revision 2 adds the register ``MISS_LEVEL`` (0x0038) and changes ``ID`` to 0x454D4302, so a
+driver tells the revisions apart by ``ID``. Ports, pins, outline, clocks, port budgets, rate and
+latency are those of release 1.1, and the partition is cp-11 unchanged. "Revision 2 as a
+functional ECO" describes the change. For integration:
+
+* The ECO adds 215 cells, 15 of them flops, and removes 51, and moves and resizes no cell of
+  release 1.1. The new cells sit in the base layers, so release 1.2 is not a metal-only change:
+  a die whose base layers were made for release 1.1 cannot take it.
+* Scan chain 0 has 15 more flops (section Scan), and its bits now leave ``scan_out[0]`` true.
+  Test patterns for release 1.1 do not fit release 1.2 and must be generated again.
+* The 15 new flops share the clock leaf of the miss merge's ``entry_live`` flops, which now has
+  49 sinks. Insertion and skew over the hierarchy are those of release 1.1 (section Clocks).
 
 Release 1.1: SRAM clock gates and power
 ---------------------------------------
@@ -96,14 +112,16 @@ cfg_clk  M5    (220.188, 0)       5 ns      small tree in the south of the colum
 ``scan_en`` at 1.
 
 Neighbouring tiles balance their port registers to the insertion of ``clk``. Flat timing on
-cp-11 and ec-28 gives these late arrivals from the ``clk`` pin, over all 18,687 flop and macro
+cp-11 and eco-01 gives these late arrivals from the ``clk`` pin, over all 18,702 flop and macro
 clock pins of both levels (clock gates are not sinks), under the committed ``func`` constraints.
+Release 1.1 (ec-28, 18,687 pins) differed only at FF, by 0.1 ps in the latest arrival and the
+last column.
 
 ======= ============ ============ ========= ==================================
 corner  earliest     latest       skew      earliest early to latest late
 ======= ============ ============ ========= ==================================
 SS      319.4 ps     380.9 ps     61.5 ps   107.1 ps
-FF      194.5 ps     230.9 ps     36.4 ps   64.3 ps
+FF      194.5 ps     231.0 ps     36.4 ps   64.4 ps
 ======= ============ ============ ========= ==================================
 
 At SS the earliest sink is the clock pin of bank 12's SRAM in ``u_partition_3`` and the latest a
@@ -114,7 +132,8 @@ trunk both ways, which the timing checks remove as common-path pessimism.
 
 ``cfg_clk`` reaches 60 flops, those of the register port and of its reset synchronizer, which
 form scan chain 8. Its figures come from our timing session in OpenSTA 3.1.0 on ec-28's sign-off
-netlist and parasitics with the committed ``func`` constraints, one corner a session.
+netlist and parasitics with the committed ``func`` constraints, one corner a session. The ECO did
+not touch the ``cfg_clk`` tree, and this session was not repeated on eco-01.
 
 ======= ====================== ======================
 corner  late arrival           early arrival
@@ -166,7 +185,9 @@ partition, mean           cp-11    198.3            142.3            111.8
 partition, reference      cp-11    181.6 / 215.1    130.0 / 154.7    102.0 / 121.5
 ========================= ======== ================ ================ ================
 
-Arrivals are in ps, and reference rows give the early and the late arrival. The top's port
+Arrivals are in ps, and reference rows give the early and the late arrival. eco-01's sign-off
+gives the top's ``clk`` means as 327.2, 241.7 and 192.7 ps and the ``cfg_clk`` means as 67.6,
+48.7 and 38.4 ps, within 0.1 ps of ec-28's. Its reference arrivals were not read again. The top's port
 registers lie within 20.6 ps of the ``clk`` mean at SS and 0.4 ps of the ``cfg_clk`` mean
 (ec-28). The partition's ports have 40% of the period each way (363.6 ps in ``func``, 4 ns in
 ``shift``), which matters only when a partition is timed alone.
@@ -186,7 +207,7 @@ The supply pins are the top's M9 straps: 84 of ``VDD`` and 85 of ``VSS``, each 1
 x 5.68 um (ec-28).
 
 ======== ========================================================================================
-layer    top grid (ec-12)
+layer    top grid (unchanged since ec-12, as in eco-01)
 ======== ========================================================================================
 M1, M2   rails, 0.018 um at 0.54 um
 M5, M6   straps of 0.12 um and 0.288 um at 5.4 um, over the column, the pin strip and the channels
@@ -201,19 +222,21 @@ The drop was signed off with the supply taken from an assumed bump array, one bu
 every 50 um, with 16 um pads. ``VDD`` bumps are at (25 + 50i, 25 + 50j) um and ``VSS`` bumps at
 (50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 ``VDD`` and 32 ``VSS``
 bumps on the die. Each feeds the M9 straps of its net under its pad at eight points 2 um apart,
-992 points for ``VDD`` and 864 for ``VSS`` (ec-12).
+992 points for ``VDD`` and 864 for ``VSS`` (eco-01, as in ec-12).
 
 ================================= ======== ===================== ===================== =======
 drop                              run      VDD                   VSS                   limit
 ================================= ======== ===================== ===================== =======
-partition, from its M6 pins       cp-04    0.46% (3.2 mV)        0.45% (3.2 mV)        1%
-top, from the bumps               ec-12    1.75% (12.3 mV)       1.04% (7.3 mV)        2%
+partition, from its M6 pins       cp-11    0.33% (2.28 mV)       0.34% (2.36 mV)       1%
+top, from the bumps               eco-01   0.68% (4.79 mV)       0.50% (3.48 mV)       2%
 ================================= ======== ===================== ===================== =======
 
-The drops are static, of a 0.7 V supply, with the workload's power at TT: 328.9 mW for the block
-(ec-12), of which 73.1 mW is each partition (cp-04). The worst ``VDD`` point is in
-``u_partition_2`` and the worst ``VSS`` point in ``u_partition_1``. The two levels add to 2.21%
-against 3%.
+The drops are static, of a 0.7 V supply, with the workload's power at TT: 138.5 mW for the block
+(eco-01), of which 28.3 mW is each partition (cp-11). The worst ``VDD`` point of the top is in
+``u_partition_2`` at (354.9, 166.5) um and its worst ``VSS`` point at the leaf buffer
+``clkbuf_leaf_81_clk`` (238.6, 214.4) um. The partition's worst points of both nets are at its
+leaf buffer ``clkbuf_leaf_2_clk``. The two levels add to 1.02% against 3%. In release 1.0 they
+were 1.75% and 0.46% (ec-12 and cp-04), at 328.9 mW.
 
 The top's drop depends on where the bumps fall, and the plan fixed only their pitch. A chip whose
 bumps lie elsewhere over the block should rerun the top's IR check with the chip's bump points.
@@ -277,13 +300,13 @@ Scan
 ----
 
 Both levels have full scan with mux-D flops, and the macros are not on the chains. The flow
-stitches the chains after the first global placement. The lengths below are from the flow's
-stitching reports of the layouts of ec-12 and cp-04.
+stitches the chains after the first global placement, and the ECO stitched its 15 new flops into
+chain 0. The lengths below are from the chain reports of eco-01 and cp-11.
 
 ===== ======= ========= ==================== =============== ===== ============== ===============
 chain clock   top flops continues into       partition flops total scan-in        scan-out
 ===== ======= ========= ==================== =============== ===== ============== ===============
-0     clk     856       partition 0, chain 0 1,471           2,327 ``scan_in[0]`` ``scan_out[0]``
+0     clk     871       partition 0, chain 0 1,471           2,342 ``scan_in[0]`` ``scan_out[0]``
 1     clk     856       partition 0, chain 1 1,472           2,328 ``scan_in[1]`` ``scan_out[1]``
 2     clk     856       partition 1, chain 0 1,471           2,327 ``scan_in[2]`` ``scan_out[2]``
 3     clk     856       partition 1, chain 1 1,472           2,328 ``scan_in[3]`` ``scan_out[3]``
@@ -301,8 +324,8 @@ partition's chain ``c`` leaves at its ``scan_out[c]``, which the top connects to
 and none ends on the first stage of a synchronizer.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. Each scan flop passes its bit on from
-QN, so the bit is inverted once a flop, and chains 0, 2, 4 and 5 (odd lengths) deliver their bits
-inverted at ``scan_out``.
+QN, so the bit is inverted once a flop, and chains 2, 4 and 5 (odd lengths) deliver their bits
+inverted at ``scan_out``. In release 1.1 chain 0 (2,327 stages) did too.
 
 Figures that are estimates
 --------------------------

@@ -408,6 +408,16 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,115.6
      - 57.9%
+   * - eco-01
+     - top
+     - release 1.2: revision 2 by a functional ECO on ec-28; whole sign-off, every check and goal passed
+     - +21.0 (sign-off SS)
+     - 0
+     - +6.5 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,134.6
+     - 58.0%
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
 Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-28) give the flow's own figures where no
@@ -417,6 +427,12 @@ ec-23 to ec-27 ran sign-off's slack check alone (``--only slack``) into folders 
 extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
 
-Verification runs outside the flow have records of their own. ``verification-m3.rst`` covers the
+``eco-NN.rst`` record the functional ECOs on a routed release. ``extraction-1.2.rst`` finds why
+the flow's and sign-off's extraction read the west channel's clock nets apart, and
+``readback-1.2.rst`` the cause of the read-back's far-endpoint differences and its comparison
+over every endpoint.
+
+Verification runs outside the flow have records of their own. ``mutants-1.2.rst`` reads the
+top's release 1.1 survivors 99 and 106 and proves them equivalent. ``verification-m3.rst`` covers the
 proofs of the four mutant survivors and the bench's assertion on hits in a fill's tag
 read-modify-write window (R9).
