@@ -49,8 +49,8 @@ those of release 1.0. For integration:
 * Power at TT on the locked workload is 28.3 mW for each partition in cp-11 (73.1 in cp-04), of
   which 16.0 mW is the specification's allowance of 1.0 mW a bank and 5.0 mW the banks' Liberty
   power (49.5 in cp-04, 47.4 of it clock energy). The block takes 138.4 mW in ec-28 (328.9 in
-  ec-12). The drops of both levels follow these figures, and section Supply still gives those of
-  release 1.0.
+  ec-12). The drops of both levels follow these figures (section Supply, at
+  release 1.2).
 
 Outline and pins
 ----------------

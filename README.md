@@ -19,6 +19,13 @@ of cells in global placement. The partition after routing (run cp-11), with its 
 along the north and south edges and its pins on the east edge, is in
 [doc/images/codebook_partition.png](doc/images/codebook_partition.png).
 
+![Cells of the release 1.2 ECO](doc/images/eco.png)
+
+Release 1.2 is release 1.1's top after a functional ECO (run eco-01, drawn by `make
+eco-picture`). Its 215 new cells are highlighted: the count of live miss-merge entries and the
+new registers by the tag RAM, the read multiplexer by the register port, and repair buffers
+between them. [doc/images/eco_detail.png](doc/images/eco_detail.png) is the box around them.
+
 ## Releases
 
 | release | commit | state | partition | top and block | flat timing |
@@ -33,44 +40,75 @@ ec-28 in [runs/](runs/index.rst), and [runs/signoff.csv](runs/signoff.csv) holds
 
 ## Targets and results
 
-Release 1.1's figures (cp-11 and ec-28, reproduced by the clean-checkout release run), with
-release 1.0's beside them.
+Release 1.2's figures (cp-11 and eco-01), with those of releases 1.1 and 1.0 beside them. The
+partition is the same in 1.1 and 1.2.
 
-| target | specification or goal | release 1.1 | release 1.0 |
-|---|---|---|---|
-| power at TT on the locked workload | partition 32 mW, block 160 mW (release 1.1 goals) | partition 28.3 mW, block 138.4 mW | 73.1 and 328.9 mW |
-| cell area | partition 3,220, top 4,150 um2 (release 1.1 goals) | 3,192.4 and 4,115.6 um2 | 3,156.3 and 4,373.9 um2 |
-| setup at SS | >= 0; +15 ps (release 1.1 goal) | partition +43.9 ps, top +19.4 ps, flat +16.4 ps | +24.5, +63.3, +23.6 ps |
-| hold at FF | >= 0; +5 ps (release 1.1 goal) | partition +5.3 ps, top +6.6 ps, flat +5.3 ps | +11.5, +10.3, +10.3 ps |
-| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 | 0.498 |
-| hit latency to the last accumulator write | <= 9 cycles | 8 | 8 |
-| clock insertion, pin to every flop and macro | <= 600 ps | 319.4 to 380.9 ps at SS | 326.5 to 369.5 ps |
-| skew across the hierarchy | <= 100 ps | 61.5 ps at SS | 43.0 ps |
-| SLVT share of cells | <= 28% | partition 11.4%, top 10.1% | 8.2% and 8.9% |
-| static IR drop | 1% partition, 2% top | 0.34% and 0.68% | 0.46% and 1.75% |
-| die outline | at most 17,440 and 96,490 um2 | 17,402 and 96,188 um2 | 17,356 and 96,008 um2 |
-| cells, synthesis | about 112,000 | 21,740 and 15,565, 102,525 in all | 21,227 and 15,705, 100,613 |
-| DRC and LVS | no class beyond a stock block's | both levels clean on the sampled windows | clean |
+| target | specification or goal | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|
+| power at TT on the locked workload | partition 32 mW, block 160 mW (release goals) | partition 28.3 mW, block 138.5 mW | 28.3 and 138.4 mW | 73.1 and 328.9 mW |
+| cell area | partition 3,220, top 4,150 um2 (release goals) | 3,192.4 and 4,134.6 um2 | 3,192.4 and 4,115.6 um2 | 3,156.3 and 4,373.9 um2 |
+| setup at SS | >= 0; +15 ps (release goal) | partition +43.9 ps, top +21.0 ps, flat +16.2 ps | +43.9, +19.4, +16.4 ps | +24.5, +63.3, +23.6 ps |
+| hold at FF | >= 0; +5 ps (release goal) | partition +5.3 ps, top +6.5 ps, flat +5.3 ps | +5.3, +6.6, +5.3 ps | +11.5, +10.3, +10.3 ps |
+| start cells moved or resized by the ECO | as few as the change allows (release 1.2 goal) | 0 and 0 (215 added, 51 removed) | | |
+| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 | 0.498 | 0.498 |
+| hit latency to the last accumulator write | <= 9 cycles | 8 | 8 | 8 |
+| clock insertion, pin to every flop and macro | <= 600 ps | 319.4 to 380.9 ps at SS | 319.4 to 380.9 ps | 326.5 to 369.5 ps |
+| skew across the hierarchy | <= 100 ps | 61.5 ps at SS | 61.5 ps | 43.0 ps |
+| SLVT share of cells | <= 28% | partition 11.4%, top 10.0% | 11.4% and 10.1% | 8.2% and 8.9% |
+| static IR drop | 1% partition, 2% top | 0.34% and 0.68% | 0.34% and 0.68% | 0.46% and 1.75% |
+| die outline | at most 17,440 and 96,490 um2 | 17,402 and 96,188 um2 | 17,402 and 96,188 um2 | 17,356 and 96,008 um2 |
+| cells, synthesis | about 112,000 | 21,740 and 15,590, 102,550 in all | 21,740 and 15,565, 102,525 | 21,227 and 15,705, 100,613 |
+| DRC and LVS | no class beyond a stock block's | both levels clean on the sampled windows and the further seeds | clean on the sampled windows | clean |
 
 ## State
 
-Closed in release 1.1: a clock gate in front of each of the 69 SRAMs (RTL frozen at bdd6ee6), the
-tree hanging each gate beside its SRAM at the flops' level, the partition H balanced to the
-partition's own insertion, the tree's non-default rule on every net, hold repaired to its margin
-alone, margins sized from measured correlations, the release 1.1 goals in each level's own
-configuration, flat timing in sign-off's timer with the gated registers timed in shift mode, the
-hand-off read-back endpoint by endpoint. [signoff/pending](signoff/pending) is empty.
+Release 1.2 is revision 2: the register `MISS_LEVEL` (0x0038, the miss merge's live entries and
+their peak) and `ID` 0x454D4302, taken into release 1.1's routed top by a functional ECO
+([doc/eco.rst](doc/eco.rst)). rtl/, tb/, constraints/ and the flow stay at release 1.1, and eco/
+holds the revision's RTL and bench patches, the cone patch and the ECO's layout script. The ECO
+has its own sign-off configuration, [signoff/embedding_cache_eco.toml](signoff/embedding_cache_eco.toml),
+whose `[frozen]` table starts at release 1.1's routed top.
+
+Closed in release 1.2:
+
+- the change in the specification, the interface, the reference model and the bench patch, read
+  by a reviewer with no part in it ([doc/design_review.rst](doc/design_review.rst), R2-1 to
+  R2-14, with what covers each);
+- the ECO: 215 cells added, 51 removed, none of release 1.1's moved or resized, chain 0 at 871 top
+  flops, the start checked against release 1.1's checksums, timed on sign-off's extraction of
+  the start with no hold allowance on the lookup inputs;
+- the cause of the flow's and sign-off's disagreement on the west channel's clock nets, the
+  coupling capacitance's place on each wire segment ([runs/extraction-1.2.rst](runs/extraction-1.2.rst));
+  release 1.1's flow keeps its allowance, and the ECO needs none;
+- the hand-off read-back over every endpoint of every mode and corner, whose far-endpoint
+  differences were the comparison's own fault ([runs/readback-1.2.rst](runs/readback-1.2.rst));
+- the top's release 1.1 mutant survivors 99 and 106, both proved equivalent ([runs/mutants-1.2.rst](runs/mutants-1.2.rst));
+- the further DRC seeds on release 1.2's layouts, and the integration notes' supply, drop, scan
+  and clock figures at release 1.2.
+
+[signoff/pending](signoff/pending) is empty.
 
 Known weaknesses:
 
+- `live` counts the merge entries in use, whether or not their miss request has been
+  transferred. The request names "the merge entries that hold an outstanding miss request", and
+  the interface elsewhere calls a request outstanding from its transfer; the occupancy reading
+  stands until the customer confirms it (design review, R2-3).
+- The new write decode reaches `miss_peak` only behind the write qualifier in this netlist, which
+  keeps the changing `cfg_clk` address from glitching the peak; no check holds that structure
+  (R2-11).
+- The ECO's repair buffered start nets that gained new pins, and some start loads now sit behind
+  those buffers; 1,339 setup endpoints at SS lose more than 2 ps against release 1.1, the least
+  slack among them +25.3 ps (eco-01). The 15 new flops share one clock leaf, now 49 sinks.
+- The router's own post-route reading of the ECO's count path is +10.0 ps, where sign-off reads
+  +25.3 ps; the ECO judges the routed patch by sign-off alone (runs/extraction-1.2.rst).
 - The place-and-route tool's timer reads an output's `-max` budget from the reference register's
   early arrival with partial common-path credit, where sign-off's timer takes its late arrival.
   Read that way, flat timing gives the pooled outputs -12.7 ps at SS (`pool_data[159]`, ec-28).
   Flat timing runs in sign-off's timer (tools/README.rst), and the top's own sign-off passes them.
-- Hold at FF keeps little over the 5 ps goal: partition +5.3 ps, top +6.6 ps, flat +5.3 ps. The
-  top's ECO margins rest on one layout's measured correlation each (runs/ec-23.rst to ec-28.rst),
-  including the lookup inputs' allowance of 8 ps, where sign-off's extraction reads the long
-  west-channel nets 4 to 6 ps slower than the flow's.
+- Hold at FF keeps little over the 5 ps goal: partition +5.3 ps, top +6.5 ps, flat +5.3 ps.
+  Release 1.1's flow keeps the lookup inputs' hold allowance of 8 ps, since its extractor places
+  coupling along each wire and sign-off's at each segment's end (runs/extraction-1.2.rst).
 - The flow's final report and its tree and route stages still choose the port budgets' reference
   register before the extracted wires are read; only the top's ECO stage reads the constraints
   again on them.
@@ -79,23 +117,23 @@ Known weaknesses:
 - Timing and power through the SRAMs rest on typical-only Liberty and are estimates; the macros'
   clock power follows their gated clocks, and their leakage and the specification's allowance
   (1.0 and 2.5 mW a macro) stand.
-- The rule deck runs on a sample of each die's windows; release 1.1's layouts were checked only
-  on the sign-off runs' own samples, not on the further seeds of release 1.0 (runs/drc-samples.rst).
+- The rule deck runs on a sample of each die's windows; the further seeds leave about half of the
+  partition's windows and most of the top's unchecked (runs/drc-samples.rst).
 - The top's IR figure depends on the bump array's position (one bump a rail every 50 um, phase at
   the die's south-west corner).
-- Mutant survivors: partition 12 and 96 (proved equivalent by a reachability search in
-  runs/verification-m3.rst, still listed by the sign-off command); the top's mutation check
-  passed in ec-28 and in the release run, whose survivors were not read.
+- Mutant survivors: partition 12 and 96, and the top's 99 and 106, all in the partition RTL.
+  `make mutant-proofs` proves each one equivalent at the partition's ports (runs/verification-m3.rst
+  and runs/mutants-1.2.rst), 106 in two steps through a copy whose lanes ignore the data of
+  skipped arrivals. The proofs start from zero registers with `scan_en` at 0, and the sign-off
+  command still lists all four. The ECO's mutant draw put no mutant into the new logic; eight
+  hand-made mutants of it each fail the bench's `miss_level` test.
+- The read-back pairs an endpoint's paths of several path groups by slack order, since neither
+  list names the group; a fault that swapped two groups' slacks at one endpoint would not show.
 - The bench's R9 check is bounded to one-row resident lookups (runs/verification-m3.rst).
 - A register request in the two or three edges after `rst_n` falls can still be performed
   (stated in the interface).
 - Shift mode in a stock OpenSTA matches sign-off only without the kit clock gates' `when`
   conditions (doc/integration.rst), which also stand in front of every SRAM.
-- The drops, grid and scan figures in the integration notes' Supply and Scan sections are still
-  release 1.0's (ec-12); its outline, pin, clock and port-reference tables are release 1.1's.
-- `make signoff` and `--release` of release 1.1 ran from clean checkouts of 0a05f13 and 34d7d10;
-  7170651 changes only the read-back's Liberty handling, and `make handoff` ran at it in those
-  build folders.
 
 ## Building
 
@@ -107,9 +145,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | bench, coverage and mutants of both levels, the partition through placement and equivalence, its layout and views for the top's synthesis, early sign-off of both levels, floorplan targets, model tests |
-| `make signoff` | every level from synthesis through the ECO stage to GDS, the sign-off command on each, then flat timing and the project's own checks (`make -k` shows every failure) |
+| `make ci` | bench, coverage and mutants of both levels and of revision 2 (its patched RTL and bench), the partition through placement and equivalence, its layout and views for the top's synthesis, early sign-off of both levels, floorplan targets, model tests |
+| `make signoff` | release 1.2: both levels from synthesis to GDS, the revision-2 ECO on release 1.1's top, the sign-off command on the partition and the ECO's top, then flat timing and the project's own checks (`make -k` shows every failure) |
+| `make RELEASE=1.1 signoff` | release 1.1: the same, with release 1.1's top signed off in place of the ECO's (also for `release`, `handoff` and `checks`) |
 | `make release` | the sign-off command with the release bars on both levels, into `build/release/` |
+| `make eco`, `make eco-picture`, `make eco-except` | the revision-2 ECO to GDS and views under `build/eco/`; its picture; its `[frozen]` exception list written from the ECO's own lists |
 | `make handoff`, `make handoff-check` | the hand-off set of both levels under `build/handoff/` with a generated file list, and its SDC timed back against sign-off within 1 ps, worst slacks and every endpoint of each check (`HANDOFF_SOURCE_LEVEL` and `HANDOFF_RUN_LEVEL` take a level from another build folder and sign-off run) |
 | `make drc-sample DRC_LEVEL=... DRC_SEED=...` | the rule deck on another sample of a level's windows |
 | `make mutant-proofs` | the equivalence proofs and reachability searches of the mutant survivors (runs/verification-m3.rst) |
@@ -133,5 +173,7 @@ port delays. It is not committed. [doc/integration.rst](doc/integration.rst) des
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and hand-off scripts per level |
 | `signoff/` | sign-off configurations, the locked limits, the pending list and own sign-off scripts |
+| `eco/` | revision 2 as patches of the RTL and the bench, the cone patch, the ECO's layout script and picture |
+| `designs/` | the design descriptions of release 1.1 and of revision 2 |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `doc/`, `runs/` | specification, interface, review, integration and hand-off notes; run records |
