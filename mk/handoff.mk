@@ -90,13 +90,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # The partition's GDS and views must be those that the top's stages and sign-off run recorded.
 # Sign-off's reports and the stage stamps name each file by its path, matched here by its last
 # folders.
+# A level's files are named from its folder below the build folder, since an ECO's report also
+# names the start's files, which share their last folders (eco/embedding_cache against
+# embedding_cache).
+handoff_key = $(patsubst $(BUILD)/%,%,$(HANDOFF_SOURCE_$(1)))
 HANDOFF_PARTITION := $(HANDOFF_DIR)/codebook_partition/codebook_partition
 HANDOFF_VIEWS     := $(notdir $(HANDOFF_SOURCE_codebook_partition))/views/codebook_partition
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) flow/handoff_list.py
 	$(FLOW_PYTHON) flow/handoff_list.py --handoff $(HANDOFF_DIR) $(addprefix --level ,$(LEVELS)) \
 	    $(foreach level,$(LEVELS),--report $(call handoff_run,$(level))/report.json \
-	        --signed $(HANDOFF_DIR)/$(level)/$(level).gds=$(notdir $(HANDOFF_SOURCE_$(level)))/6_final.gds \
-	        --signed $(HANDOFF_SOURCE_$(level))/6_final.def \
+	        --signed $(HANDOFF_DIR)/$(level)/$(level).gds=$(call handoff_key,$(level))/6_final.gds \
+	        --signed $(HANDOFF_SOURCE_$(level))/6_final.def=$(call handoff_key,$(level))/6_final.def \
 	        $(foreach mode,$(HANDOFF_MODES),--signed constraints/$(mode)/$(level).sdc)) \
 	    --signed $(HANDOFF_PARTITION).lef=$(HANDOFF_VIEWS).lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),--signed $(HANDOFF_PARTITION)_$(corner).lib=$(HANDOFF_VIEWS)_$(corner).lib) \
