@@ -47,16 +47,21 @@ Hand-off set
 netlist, the SPEF that sign-off extracted, the abstract and Liberty at SS, TT and FF, and the SDC
 of each mode at each corner with every port delay resolved to a number. It writes a generated
 list of the files with their sizes, checksums and the commit, and checks that the SDC gives back
-sign-off's worst setup and hold within 1 ps. None of it is committed. The partition's abstract
+sign-off's worst setup and hold, and the slack of every endpoint of sign-off's lists, within
+1 ps. None of it is committed. The partition's abstract
 and Liberty are the files that the top was built and signed off with. "Integration notes" describes
 the set, the pins, the clocks, the budgets and the supply.
 
 Sign-off state
 --------------
 
-Release 1.0 is commit b79a666. From a clean checkout, ``make signoff`` and ``signoff run
---release`` gave SIGNOFF PASS on both levels: the partition with setup +24.5 ps at SS, hold
-+11.5 ps at FF and 0.46% of IR drop, the top with setup +63.3 ps, hold +10.3 ps and 1.75% of
-drop fed at the bumps. Flat timing over both levels gives +23.6 ps of setup at SS, +10.3 ps of
-hold at FF and 43.0 ps of clock skew. The hand-off set is that of runs cp-04 and ec-12, and the
-RTL is frozen at commit 01a0016.
+Release 1.2 is revision 2, taken by a functional ECO into release 1.1's top; its rate and
+latency are those of release 1.1 and 1.0 (498 rows per 1,000 cycles and 8 cycles in its sign-off
+reports). From a clean checkout of 7d96b87, ``make signoff`` and ``signoff run --release`` gave
+SIGNOFF PASS on the partition (cp-11: setup +43.9 ps at SS, hold +5.3 ps at FF, 0.34% of drop)
+and on the ECO's top (eco-01: setup +21.0 ps, hold +6.5 ps, 0.68% of drop fed at the bumps).
+Flat timing over both levels gives +16.2 ps of setup at SS, +5.3 ps of hold at FF and 61.5 ps of
+clock skew. ``make handoff`` at fd7e6bc read the set back at every endpoint within 1 ps.
+
+Release 1.0 was commit b79a666, with the partition at setup +24.5 ps and hold +11.5 ps, the top
+at +63.3 ps and +10.3 ps, and the hand-off set of runs cp-04 and ec-12.

@@ -404,13 +404,14 @@ Sign-off state
 level       run             result                                setup at SS  hold at FF
 =========== =============== ===================================== ============ ===========
 partition   cp-11           SIGNOFF PASS                          +43.9 ps     +5.3 ps
-top         ec-28           SIGNOFF PASS                          +19.4 ps     +6.6 ps
-flat        cp-11, ec-28    setup, hold, insertion and skew met   +16.4 ps     +5.3 ps
+top         eco-01          SIGNOFF PASS, ``[frozen]`` judged     +21.0 ps     +6.5 ps
+flat        cp-11, eco-01   setup, hold, insertion and skew met   +16.2 ps     +5.3 ps
 =========== =============== ===================================== ============ ===========
 
-Release 1.1 rebuilt both layouts from clean checkouts and gave SIGNOFF PASS on both levels
-under ``make signoff`` and with the release bars, and ``make handoff`` read every hand-off SDC
-back within 1 ps of sign-off, worst slacks and the 100 worst endpoints of each check (the run
-record of release 1.1). Release 1.0 (commit b79a666) did the same with worst slacks alone. Flat
-timing runs in OpenSTA, sign-off's timer. The state of sign-off and the rate of the
-design are also given in "Embedding cache hand-off note".
+Release 1.2 rebuilt both layouts and the ECO from a clean checkout of 7d96b87 and gave SIGNOFF
+PASS on the partition and on the ECO's top under ``make signoff`` and with the release bars, and
+``make handoff`` at fd7e6bc read every hand-off SDC back within 1 ps of sign-off at every endpoint
+of every mode and corner (the run record of release 1.2). Release 1.1 (7170651) compared worst
+slacks and the 100 worst endpoints, and release 1.0 (b79a666) worst slacks alone. Flat timing
+runs in OpenSTA, sign-off's timer. The state of sign-off and the rate of the design are also
+given in "Embedding cache hand-off note".

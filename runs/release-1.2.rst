@@ -10,8 +10,9 @@ ran the steps in order on 8 threads.
 step                                    time        result
 ======================================  ==========  ======================================
 ``make signoff``                        3,087 s     exit 0
-``make release`` (``--release``, both)  RELEASE_TIME     RELEASE_RESULT
-``make handoff``                        HANDOFF_TIME     HANDOFF_RESULT
+``make release`` (``--release``, both)  1,879 s     exit 0
+``make handoff`` at 7d96b87             20 s        exit 2, file list refused (see below)
+``make handoff`` at fd7e6bc             307 s       exit 0, read-back 12 of 12
 ======================================  ==========  ======================================
 
 ``make signoff`` built the partition and release 1.1's top, checked the start against
@@ -43,7 +44,7 @@ further rule-deck seeds run on eco-01's layout (runs/drc-samples.rst) are of thi
 ``make release``::
 
    SIGNOFF PASS codebook_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   RELEASE_TOP_LINE
+   SIGNOFF PASS embedding_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Figures against release 1.1
 ---------------------------
@@ -68,11 +69,36 @@ top drop, VDD                          0.68%            0.68%
 The hand-off read-back
 ----------------------
 
-HANDOFF_TEXT
+At 7d96b87 ``make handoff`` stopped at the file list::
+
+   handoff list:
+     build/eco/embedding_cache/6_final.def is not the build/embedding_cache/6_final.def that build/signoff/embedding_cache_eco/report.json records
+
+The list named each level's files by their last two folders, and the ECO's sign-off report also
+records its ``[frozen]`` start, release 1.1's DEF, under the same last folders. fd7e6bc names a
+level's files from its folder below the build folder (``eco/embedding_cache``). It changes only
+``mk/handoff.mk`` and documents against 7d96b87. The release folder was moved to fd7e6bc and
+``make handoff`` run again; it redid only the hand-off steps::
+
+   handoff list: 26 files, commit fd7e6bcc6951
+   embedding_cache func SS   setup 21.033 / 20.951 (+0.082)  hold 20.248 / 20.248 (+0.000)  setup 15394 endpoints, 15494 paths: largest difference 0.083
+   embedding_cache func FF   setup 188.030 / 187.999 (+0.031)  hold 6.450 / 6.455 (-0.005)  setup 15394 endpoints, 15494 paths: largest difference 0.032
+   codebook_partition func TT setup 196.218 / 196.328 (-0.110)  hold 10.702 / 10.702 (+0.000)  setup 7357 endpoints, 7357 paths: largest difference 0.111
+   12 passed, 0 failed
+
+Every endpoint of every mode and corner of both levels agrees with sign-off within 0.12 ps, one
+path for each path group that reaches it (runs/readback-1.2.rst gives the comparison). With the
+15 ``lookup_bag`` ``-min`` delays of ``embedding_cache_func_FF.sdc`` moved 3 ps early by hand, the
+check failed (exit 2, 336 s) while the worst slacks still agreed::
+
+   embedding_cache func FF   ... hold 15391 endpoints, 15391 paths: largest difference 3.006, 15 outside
+
+The file was then restored byte for byte, and ``make handoff-check`` passed again, 12 of 12
+in 310 s.
 
 CI
 --
 
 ``bash .ci/run`` ran by hand at 7d96b87 in a clean clone with an empty HOME, beside the release
 run, at four threads (``CI_THREADS=4``): 12 steps passed, 0 failed, in 1,645 s. The revision's
-bench step (``eco-bench``, with mutants and coverage) took 567 s of it. CI_EIGHT
+bench step (``eco-bench``, with mutants and coverage) took 567 s of it. CI_EIGHT_LINE
