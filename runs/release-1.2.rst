@@ -101,4 +101,6 @@ CI
 
 ``bash .ci/run`` ran by hand at 7d96b87 in a clean clone with an empty HOME, beside the release
 run, at four threads (``CI_THREADS=4``): 12 steps passed, 0 failed, in 1,645 s. The revision's
-bench step (``eco-bench``, with mutants and coverage) took 567 s of it. CI_EIGHT_LINE
+bench step (``eco-bench``, with mutants and coverage) took 567 s of it. At 122c6f7 it ran again at CI's own eight threads, beside the second
+release run: 12 of 12 passed in 1,186 s, of which ``eco-bench`` took 402 s, ``top-bench`` 347 s
+and ``partition-bench`` 170 s. That is 14 s inside the 20 minutes that CI allows.

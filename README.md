@@ -139,6 +139,9 @@ Known weaknesses:
   hand-made mutants of it each fail the bench's `miss_level` test.
 - The read-back pairs an endpoint's paths of several path groups by slack order, since neither
   list names the group; a fault that swapped two groups' slacks at one endpoint would not show.
+- CI now runs the revision's bench with mutants and coverage as well, and took 1,186 s of its
+  1,200 s by hand at eight threads (runs/release-1.2.rst), with a release run beside it; it has
+  little room left.
 - The bench's R9 check is bounded to one-row resident lookups (runs/verification-m3.rst).
 - A register request in the two or three edges after `rst_n` falls can still be performed
   (stated in the interface).
