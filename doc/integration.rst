@@ -408,9 +408,9 @@ top         eco-01          SIGNOFF PASS, ``[frozen]`` judged     +21.0 ps     +
 flat        cp-11, eco-01   setup, hold, insertion and skew met   +16.2 ps     +5.3 ps
 =========== =============== ===================================== ============ ===========
 
-Release 1.2 rebuilt both layouts and the ECO from a clean checkout of 7d96b87 and gave SIGNOFF
+Release 1.2 rebuilt both layouts and the ECO from clean checkouts of 7d96b87 and 122c6f7 and gave SIGNOFF
 PASS on the partition and on the ECO's top under ``make signoff`` and with the release bars, and
-``make handoff`` at fd7e6bc read every hand-off SDC back within 1 ps of sign-off at every endpoint
+``make handoff`` at 122c6f7 read every hand-off SDC back within 1 ps of sign-off at every endpoint
 of every mode and corner (the run record of release 1.2). Release 1.1 (7170651) compared worst
 slacks and the 100 worst endpoints, and release 1.0 (b79a666) worst slacks alone. Flat timing
 runs in OpenSTA, sign-off's timer. The state of sign-off and the rate of the design are also

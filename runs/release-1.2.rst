@@ -104,3 +104,30 @@ run, at four threads (``CI_THREADS=4``): 12 steps passed, 0 failed, in 1,645 s. 
 bench step (``eco-bench``, with mutants and coverage) took 567 s of it. At 122c6f7 it ran again at CI's own eight threads, beside the second
 release run: 12 of 12 passed in 1,186 s, of which ``eco-bench`` took 402 s, ``top-bench`` 347 s
 and ``partition-bench`` 170 s. That is 14 s inside the 20 minutes that CI allows.
+
+Run B: commit 122c6f7
+---------------------
+
+A second clean checkout, at 122c6f7, which holds the hand-off list's fix, ran the same steps on 8
+threads beside the CI run above:
+
+======================================  ==========  ======================================
+step                                    time        result
+======================================  ==========  ======================================
+``make signoff``                        2,753 s     exit 0
+``make release`` (``--release``, both)  1,555 s     exit 0
+``make handoff``                        250 s       exit 0, read-back 12 of 12
+======================================  ==========  ======================================
+
+::
+
+   SIGNOFF PASS codebook_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS embedding_cache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat func SS setup_ps 16.2 hold_ps 18.7
+   flat func FF setup_ps 185.5 hold_ps 5.3
+   SCAN PASS, SCAN PASS, XCHECK PASS; frozen except lists the ECO's 51 removed cells and 15 new flops
+   (--release) SIGNOFF PASS codebook_partition and embedding_cache_eco, as above
+   handoff list: 26 files, commit 122c6f7957e2
+   12 passed, 0 failed
+
+The ECO's DEF equals run A's and eco-01's byte for byte.

@@ -32,12 +32,12 @@ between them. [doc/images/eco_detail.png](doc/images/eco_detail.png) is the box 
 |---|---|---|---|---|---|
 | 1.0 | b79a666 | clean checkout: `make signoff` and `--release` SIGNOFF PASS on both levels, `make handoff` read back within 1 ps (worst slacks) | setup +24.5 ps, hold +11.5 ps, 73.1 mW, 3,156.3 um2 (cp-04) | setup +63.3 ps, hold +10.3 ps, 328.9 mW, 4,373.9 um2 (ec-12) | setup +23.6 ps, hold +10.3 ps, skew 43.0 ps (place-and-route tool's timer) |
 | 1.1 | 7170651 | clean checkouts: `make signoff` and `--release` SIGNOFF PASS on both levels (run A at 0a05f13, run B at 34d7d10, same layout and sign-off inputs), `make handoff` read back 12 of 12 sets at 7170651 in both runs' folders, the 100 worst endpoints of each check within 1 ps | setup +43.9 ps, hold +5.3 ps, 28.3 mW, 3,192.4 um2 (cp-11) | setup +19.4 ps, hold +6.6 ps, 138.4 mW, 4,115.6 um2 (ec-28) | setup +16.4 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer) |
-| 1.2 | fd7e6bc | clean checkout: `make signoff` and `--release` SIGNOFF PASS on the partition and on the ECO's top at 7d96b87, `[frozen]` judged (0 start cells moved or resized); `make handoff` at fd7e6bc read back 12 of 12 sets, every endpoint within 1 ps | as release 1.1 (cp-11) | setup +21.0 ps, hold +6.5 ps, 138.5 mW, 4,134.6 um2 (eco-01) | setup +16.2 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer) |
+| 1.2 | 122c6f7 | clean checkouts: `make signoff`, `--release` and `make handoff` at 122c6f7 (run B): SIGNOFF PASS on the partition and on the ECO's top, `[frozen]` judged (0 start cells moved or resized), read-back 12 of 12 sets at every endpoint within 1 ps; run A at 7d96b87 gave the same layout and verdicts | as release 1.1 (cp-11) | setup +21.0 ps, hold +6.5 ps, 138.5 mW, 4,134.6 um2 (eco-01) | setup +16.2 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer) |
 
 Release 1.2 is revision 2 (`MISS_LEVEL`, `ID` 0x454D4302) by a functional ECO on release 1.1's
 routed top. Its record is [runs/release-1.2.rst](runs/release-1.2.rst) and its ECO's is
-[runs/eco-01.rst](runs/eco-01.rst). fd7e6bc differs from 7d96b87 only in the hand-off list's
-naming of a level's files (`mk/handoff.mk`) and in documents.
+[runs/eco-01.rst](runs/eco-01.rst). Run A's hand-off list refused the ECO's files; fd7e6bc fixed
+their naming in `mk/handoff.mk`, and commits after 122c6f7 change documents only.
 
 Release 1.1 gates every SRAM's clock and keeps each hold margin once, where a measured
 correlation supports it. It stays buildable at this commit with `make RELEASE=1.1 signoff`
