@@ -32,6 +32,15 @@ foreach inst [$block getInsts] {
         dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
 }
+# Start nets are named only for the new-branch setting (ECO_ISOLATE_NEW_LOADS=1, see NEW BRANCHES
+# OF START NETS). The release build runs without it.
+set isolate_new_loads [expr {[info exists ::env(ECO_ISOLATE_NEW_LOADS)] && $::env(ECO_ISOLATE_NEW_LOADS)}]
+set start_nets [dict create]
+if {$isolate_new_loads} {
+    foreach net [$block getNets] {
+        dict set start_nets [$net getName] 1
+    }
+}
 set idle_cells [dict create]
 foreach inst [$block getInsts] {
     set drives 0
@@ -565,6 +574,85 @@ foreach inst $new_cells {
     }
 }
 
+# NEW BRANCHES OF START NETS
+# With the setting on, a start net that gained new loads and kept start loads drives the new
+# loads through one buffer of their own, placed by its driver. Repair below holds every start net
+# that has start loads, so it sizes and buffers only the new branch, and no start load ends up
+# behind a new buffer. A start net left with new loads alone is a new branch already.
+proc start_loads {net} {
+    global start_cells
+    set count 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            incr count
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $start_cells [[$iterm getInst] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set branches {}
+if {$isolate_new_loads} {
+    set branch_buffer BUFx2_ASAP7_75t_R
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || ![dict exists $start_nets [$net getName]] || [start_loads $net] == 0} {
+            continue
+        }
+        set driver ""
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && ![dict exists $start_cells [[$iterm getInst] getName]]} {
+                lappend new_loads $iterm
+            }
+        }
+        if {![llength $new_loads]} {
+            continue
+        }
+
+        # A buffer can't stand on a macro's or a port's pin, so behind those it takes the place of
+        # the new load nearest the driver.
+        if {$driver ne "" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
+            lassign [[$driver getInst] getLocation] x y
+        } else {
+            set origin [expr {$driver ne "" ? [lrange [$driver getAvgXY] 1 2] : [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2]}]
+            lassign $origin ox oy
+            set nearest ""
+            foreach load $new_loads {
+                lassign [[$load getInst] getLocation] lx ly
+                set gap [expr {abs($lx - $ox) + abs($ly - $oy)}]
+                if {$nearest eq "" || $gap < $nearest} {
+                    set nearest $gap
+                    set x $lx
+                    set y $ly
+                }
+            }
+        }
+
+        set index [llength $branches]
+        set buffer [odb::dbInst_create $block [$db findMaster $branch_buffer] eco_branch_$index]
+        set branch_net [odb::dbNet_create $block eco_branch_net_$index]
+        connect_pin $buffer A $net
+        connect_pin $buffer Y $branch_net
+        foreach load $new_loads {
+            connect_pin [$load getInst] [[$load getMTerm] getName] $branch_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        lappend branches $buffer
+        puts "eco: [$net getName] keeps [start_loads $net] start loads, [llength $new_loads] new loads behind eco_branch_$index"
+    }
+    detailed_placement
+    check_placement -verbose
+    puts "eco: [llength $branches] start nets branched for their new loads"
+}
+
 # PATCH TIMING
 # New nets carry placement estimates and the rest sign-off's extraction. The start's own paths
 # are sign-off's, so only the patch's endpoints are judged here: the changed and new registers'
@@ -611,7 +699,11 @@ puts [format "eco patch endpoints: worst setup %.1f ps, worst hold %.1f ps over 
 # every start cell and every net without a new pin is held.
 set held_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]]} {
+    set held [expr {![dict exists $touched_nets [$net getName]]}]
+    if {$isolate_new_loads && [dict exists $start_nets [$net getName]] && [start_loads $net]} {
+        set held 1
+    }
+    if {[$net getSigType] eq "SIGNAL" && $held} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }

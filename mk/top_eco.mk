@@ -66,35 +66,41 @@ $(ECO_PATCH): $(ECO_NETLIST) $(ECO_START_CHECK) eco/cone_patch.py
 	  --out $@ --report $(ECO_DIR)/cones.rpt
 
 # ECO LAYOUT
+# eco_layout RESULTS ISOLATE: ISOLATE 1 gives start nets' new loads a buffer of their own ahead of
+# repair ("The layout script" in the ECO note). Release 1.2 was built with it off.
 ECO_RESULTS := $(ECO_DIR)/embedding_cache
 ECO_THREADS ?= 8
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_PATCH) $(ECO_START_SPEF)/SS.spef eco/eco.tcl $(FLOW_COMMON) $(PNR_HOOKS) \
-    flow/embedding_cache/settings.tcl $(FLOW_SDC_embedding_cache) constraints/environment.sdc
-	@mkdir -p $(ECO_RESULTS)/logs
-	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(ECO_RESULTS) FLOW_THREADS=$(ECO_THREADS) FLOW_SDC=$(FLOW_SDC_embedding_cache) \
-	FLOW_TOOL_HOOKS="$(PNR_HOOKS)" FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_embedding_cache)" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_embedding_cache)" \
-	SDC_SCAN_EN_FREE=1 ECO_START_DB=$(ECO_START)/6_final.odb ECO_START_SPEF=$(ECO_START_SPEF) \
-	ECO_START_CHAINS=$(ECO_START)/scan_chains.rpt ECO_PATCH=$(ECO_PATCH) \
-	$(PNR) -threads $(ECO_THREADS) -no_splash -exit eco/eco.tcl > $(ECO_RESULTS)/logs/eco.log 2>&1 \
-	  || { grep -E '^eco|Error|ERROR' $(ECO_RESULTS)/logs/eco.log | tail -n 20; rm -f $@; exit 1; }
-	@grep -E '^eco' $(ECO_RESULTS)/logs/eco.log
-	@$(FLOW_PYTHON) flow/log_check.py $(ECO_RESULTS)/logs/eco.log || { rm -f $@; exit 1; }
+define eco_layout
+$(1)/6_final.odb: $$(ECO_PATCH) $$(ECO_START_SPEF)/SS.spef eco/eco.tcl $$(FLOW_COMMON) $$(PNR_HOOKS) \
+    flow/embedding_cache/settings.tcl $$(FLOW_SDC_embedding_cache) constraints/environment.sdc
+	@mkdir -p $(1)/logs
+	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(1) FLOW_THREADS=$$(ECO_THREADS) FLOW_SDC=$$(FLOW_SDC_embedding_cache) \
+	FLOW_TOOL_HOOKS="$$(PNR_HOOKS)" FLOW_BLOCK_LEF="$$(FLOW_BLOCK_LEF_embedding_cache)" FLOW_BLOCK_LIB="$$(FLOW_BLOCK_LIB_embedding_cache)" \
+	SDC_SCAN_EN_FREE=1 ECO_ISOLATE_NEW_LOADS=$(2) ECO_START_DB=$$(ECO_START)/6_final.odb ECO_START_SPEF=$$(ECO_START_SPEF) \
+	ECO_START_CHAINS=$$(ECO_START)/scan_chains.rpt ECO_PATCH=$$(ECO_PATCH) \
+	$$(PNR) -threads $$(ECO_THREADS) -no_splash -exit eco/eco.tcl > $(1)/logs/eco.log 2>&1 \
+	  || { grep -E '^eco|Error|ERROR' $(1)/logs/eco.log | tail -n 20; rm -f $$@; exit 1; }
+	@grep -E '^eco' $(1)/logs/eco.log
+	@$$(FLOW_PYTHON) flow/log_check.py $(1)/logs/eco.log || { rm -f $$@; exit 1; }
 	@# The stamp names the ECO's inputs, the partition's views among them, as a stage's stamp does.
-	$(FLOW_PYTHON) flow/stamp.py $(ECO_RESULTS)/6_final.stamp eco/eco.tcl $(FLOW_COMMON) $(PNR_HOOKS) \
-	    flow/embedding_cache/settings.tcl $(FLOW_SDC_embedding_cache) constraints/environment.sdc $(ECO_PATCH) \
-	    $(ECO_START)/6_final.def $(FLOW_BLOCK_LEF_embedding_cache) $(FLOW_BLOCK_LIB_embedding_cache)
+	$$(FLOW_PYTHON) flow/stamp.py $(1)/6_final.stamp eco/eco.tcl $$(FLOW_COMMON) $$(PNR_HOOKS) \
+	    flow/embedding_cache/settings.tcl $$(FLOW_SDC_embedding_cache) constraints/environment.sdc $$(ECO_PATCH) \
+	    $$(ECO_START)/6_final.def $$(FLOW_BLOCK_LEF_embedding_cache) $$(FLOW_BLOCK_LIB_embedding_cache)
 
-$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.rpt: $(ECO_RESULTS)/6_final.odb ;
+$(1)/6_final.def $(1)/scan_chains.rpt: $(1)/6_final.odb ;
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/scripts/stream_gds.py $(FLOW_BLOCK_GDS_embedding_cache)
-	$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(ECO_RESULTS)/6_final.def \
-	    --technology $(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(FLOW_CELL_LEF) $(FLOW_MACRO_LEF_embedding_cache) $(FLOW_BLOCK_LEF_embedding_cache)) \
-	    $(addprefix --gds ,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_embedding_cache)) \
-	    --allow-empty 'fakeram.*' --out $@ > $(ECO_RESULTS)/logs/gds.log 2>&1 \
-	    || { tail -5 $(ECO_RESULTS)/logs/gds.log; rm -f $@; exit 1; }
-	@tail -1 $(ECO_RESULTS)/logs/gds.log
+$(1)/6_final.gds: $(1)/6_final.odb flow/scripts/stream_gds.py $$(FLOW_BLOCK_GDS_embedding_cache)
+	$$(KLAYOUT_PYTHON) flow/scripts/stream_gds.py --def $(1)/6_final.def \
+	    --technology $$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    $$(addprefix --lef ,$$(FLOW_CELL_LEF) $$(FLOW_MACRO_LEF_embedding_cache) $$(FLOW_BLOCK_LEF_embedding_cache)) \
+	    $$(addprefix --gds ,$$(FLOW_CELL_GDS) $$(FLOW_BLOCK_GDS_embedding_cache)) \
+	    --allow-empty 'fakeram.*' --out $$@ > $(1)/logs/gds.log 2>&1 \
+	    || { tail -5 $(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(1)/logs/gds.log
+endef
+
+$(eval $(call eco_layout,$(ECO_RESULTS),0))
 
 ECO_VIEWS := $(ECO_RESULTS)/views/embedding_cache.lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(ECO_RESULTS)/views/embedding_cache_$(corner).lib)
 
@@ -112,6 +118,15 @@ $(ECO_VIEWS) &: $(ECO_RESULTS)/6_final.odb flow/scripts/views.tcl flow/scripts/l
 .PHONY: eco eco-layout eco-views
 eco-layout: $(ECO_RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)
+
+# TRIAL
+# The same ECO with new loads on a branch of their own, beside the release's layout.
+ECO_TRIAL_RESULTS := $(BUILD)/eco-trial/embedding_cache
+
+$(eval $(call eco_layout,$(ECO_TRIAL_RESULTS),1))
+
+.PHONY: eco-trial
+eco-trial: $(ECO_TRIAL_RESULTS)/6_final.gds
 
 # PICTURES
 # The ECO's cells highlighted on the top, and a closer view of the box around them.
