@@ -70,7 +70,7 @@ commands:
    pin held. The repair sizes and buffers new cells, and it may also buffer a start net that
    gained new loads. Such a buffer can then drive old loads as well (``load_slew15362`` on
    ``u_config_port.address[1]`` drives five old gates), so old paths through those nets change
-   and are judged again by sign-off.
+   and are judged again by sign-off. The setting below keeps those loads on their driver.
 9. Remove the wires of every net whose pins changed, route incrementally, check antennas, fill
    again, and write the database, netlist, SPEF and reports. make then streams the GDS and
    writes the abstract and the three timing views, one corner a session.
@@ -92,6 +92,22 @@ judge the routed patch: sign-off does, on its own extraction, and the two extrac
 The 15 new flops hang on one leaf, ``clknet_leaf_63_clk``, which grows from 34 to 49 sinks
 (release 1.1's largest leaf had 38). The tree is not rebuilt, so its latency and slew at that
 leaf are what sign-off's clock checks judge.
+
+New loads on a branch of their own
+----------------------------------
+
+``ECO_ISOLATE_NEW_LOADS=1`` keeps every start load on its own driver. After the loads of global
+signals have moved to their branches (step 4), each start net that gained new loads and still has
+start loads gets one ``BUFx2`` beside its driver, and its new loads move to that buffer's net.
+The repair of step 8 then holds every start net that has start loads, so it can size and buffer
+only the new branches. A start net left with new loads alone counts as a new branch. The new
+loads see one buffer delay more, which the patch's endpoints pay in setup before repair and gain
+in hold.
+
+Release 1.2 was built with the setting off, and ``make eco`` still builds it so. ``make
+eco-trial`` builds the ECO with it on into build/eco-trial/embedding_cache (run record eco-02).
+``eco/eco_compare.py`` compares such layouts with release 1.1, endpoint by endpoint from
+sign-off's lists and cell by cell from the DEFs.
 
 Sign-off of the ECO
 -------------------

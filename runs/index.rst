@@ -418,6 +418,16 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,134.6
      - 58.0%
+   * - eco-02
+     - top
+     - trial of eco-01 with new loads on a branch of their own; frozen and slack alone, both passed
+     - +18.2 (sign-off SS)
+     - 0
+     - +6.4 (sign-off FF)
+     - not read
+     - 0 router
+     - not measured
+     - 58.0% (flow)
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
 Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-28) give the flow's own figures where no
