@@ -64,6 +64,7 @@ figure                                     eco-01 (1.2)        eco-02 (trial)
 ========================================== =================== ===================
 setup at SS, worst                         +21.0 ps            +18.2 ps
 hold at FF, worst                          +6.5 ps             +6.4 ps
+setup at FF / hold at SS, worst            +188.0 / +20.2 ps   +188.2 / +20.2 ps
 new endpoints, setup at SS / hold at FF    +25.3 / +23.7 ps    +33.9 / +23.7 ps
 setup at SS, losing > 2 ps                 1,339, least +25.3  1,248, least +24.2
 setup at SS, losing > 25 ps                123                 49
