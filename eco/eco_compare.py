@@ -133,6 +133,7 @@ def timing_figures(base, run, mode, corner):
         figures[f"{name} endpoints in both"] = len(both)
         figures[f"{name} endpoints losing > 2 ps"] = len(losers)
         figures[f"{name} least slack of those, ps"] = round(min(slacks[side][end] for end in losers), 1) if losers else None
+        figures[f"{name} endpoints losing > 25 ps"] = sum(slacks[side][end] < base_slacks[side][end] - 25.0 for end in both)
         figures[f"{name} new endpoints"] = len(set(slacks[side]) - set(base_slacks[side]))
     return figures
 
