@@ -3,9 +3,10 @@
 CHECK_DIR     := $(BUILD)/checks
 CHECK_THREADS ?= 2
 
-.PHONY: checks check-scan check-scan-partition check-scan-top check-control-x
+.PHONY: checks check-scan check-scan-partition check-scan-top check-control-x check-crossing-glitch \
+    check-crossing-glitch-partition check-crossing-glitch-top check-crossing-glitch-fault
 
-checks: check-scan check-control-x
+checks: check-scan check-control-x check-crossing-glitch
 
 # SCAN SHIFT
 # Placed netlists with their stitched chains, cells modelled from the kit's Liberty. The top
@@ -39,3 +40,40 @@ check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2,$(RELEASE)),$(ECO_
 	  > $(CONTROL_X_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -v -e '^- ' -e '^$$' $(CONTROL_X_DIR)/sim.log | tail -n 6; \
 	  [ $$status -eq 0 ] && grep -v -e '^- ' -e '^$$' $(CONTROL_X_DIR)/sim.log | tail -n 1 | grep -qx 'XCHECK PASS'
+
+# QUALIFIED CROSSINGS FREE OF GLITCHES
+# Final netlists of both levels, cells from the kit's Liberty. While the receiving domain's
+# qualifier is inactive, no held bit may reach a data pin or clock-gate enable there. The
+# qualifier is the RTL's capture condition: perform (request seen and not yet acknowledged) in clk,
+# and the first cycle of the synchronized acknowledge in cfg_clk.
+GLITCH_TOP_NETLIST       ?= $(TOP_LAYOUT)/6_final.v
+GLITCH_PARTITION_NETLIST ?= $(BUILD)/codebook_partition/6_final.v
+GLITCH_BLOCK_LIB         ?= $(FLOW_BLOCK_LIB_embedding_cache)
+GLITCH_DIR               := $(CHECK_DIR)/crossing_glitch
+GLITCH_FAULT_NETLIST     := $(GLITCH_DIR)/fault/6_final.v
+GLITCH_QUALIFIERS := --qualifier 'clk:u_config_registers.u_request_sync.q=1,u_config_registers.acknowledge=0' \
+    --qualifier 'cfg_clk:u_config_port.u_acknowledge_sync.q=1,u_config_port.cfg_ack=0'
+GLITCH_CHECK = python3 tests/scripts/crossing_glitch.py --constant scan_en=0 $(addprefix --liberty ,$(ECO_LIBERTY))
+GLITCH_TOP_ARGS = --top embedding_cache --config signoff/$(TOP_CONFIG).toml $(GLITCH_QUALIFIERS) \
+    --liberty $(ECO_PLATFORM_LIB)/fakeram_256x128.lib --liberty $(GLITCH_BLOCK_LIB)
+
+check-crossing-glitch: check-crossing-glitch-partition check-crossing-glitch-top
+
+check-crossing-glitch-partition: $(GLITCH_PARTITION_NETLIST)
+	@$(GLITCH_CHECK) --liberty $(ECO_PLATFORM_LIB)/fakeram7_128x64.lib --netlist $(GLITCH_PARTITION_NETLIST) \
+	  --top codebook_partition --config signoff/codebook_partition.toml --out $(GLITCH_DIR)/codebook_partition
+
+check-crossing-glitch-top: $(GLITCH_TOP_NETLIST) $(GLITCH_BLOCK_LIB)
+	@$(GLITCH_CHECK) $(GLITCH_TOP_ARGS) --netlist $(GLITCH_TOP_NETLIST) --out $(GLITCH_DIR)/embedding_cache
+
+# The bad copy takes a slot's valid bit straight from its held write data bit, past perform. The
+# target passes only when the check fails on that path.
+check-crossing-glitch-fault: $(GLITCH_TOP_NETLIST) $(GLITCH_BLOCK_LIB)
+	python3 tests/scripts/crossing_glitch_fault.py --netlist $(GLITCH_TOP_NETLIST) \
+	  --register u_config_registers.slot0_valid --held 'u_config_port.write_data[31]' --out $(GLITCH_FAULT_NETLIST)
+	@$(GLITCH_CHECK) $(GLITCH_TOP_ARGS) --netlist $(GLITCH_FAULT_NETLIST) --out $(GLITCH_DIR)/fault \
+	  > $(GLITCH_DIR)/fault/check.log 2>&1; status=$$?; \
+	  grep -A5 '^PATH' $(GLITCH_DIR)/fault/check.log; grep '^GLITCH' $(GLITCH_DIR)/fault/check.log; \
+	  [ $$status -eq 1 ] && [ "$$(grep -c '^GLITCH FAIL' $(GLITCH_DIR)/fault/check.log)" -eq 1 ] \
+	  && grep -qF 'GLITCH FAIL: u_config_registers.slot0_valid.D sees u_config_port.write_data[31] with the qualifier inactive' \
+	    $(GLITCH_DIR)/fault/check.log

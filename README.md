@@ -168,7 +168,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 | `make mutant-proofs` | the equivalence proofs and reachability searches of the mutant survivors (runs/verification-m3.rst) |
 | `make synth-LEVEL`, `eco-LEVEL`, `final-LEVEL`, `gds-LEVEL`, `views` | one level's synthesis, layout to the ECO stage or the final database, GDS, and both levels' abstract and timing views |
 | `make ir-estimate`, `make flat-timing` | the top's drop fed at the bumps, from a stage's DEF, before a sign-off run; timing, clock insertion and skew over both levels flat, on the sign-off outputs |
-| `make bench`, `make checks` | the testbench on the RTL; scan shift and unknown-output checks on the netlists |
+| `make bench`, `make checks` | the testbench on the RTL; scan shift, unknown-output and crossing glitch checks on the netlists (`make check-crossing-glitch-fault` shows the glitch check failing on a bad copy of the top) |
 | `make model`, `make model-test`, `make model-rate` | the protocol models (outside CI), the reference model's tests, the rate table |
 
 `make handoff` collects the hand-off set under `build/handoff/`: GDS, netlist, sign-off's SPEF,
