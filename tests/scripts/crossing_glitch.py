@@ -573,12 +573,9 @@ class Design:
             tree = model.functions.get(source_pin) if model.kind == "logic" else None
             if tree is not None and len(variables(tree)) == 1:
                 name = variables(tree).pop()
-                for bit in (0, 1):
-                    if ternary(tree, lambda _: bit) not in (bit, 1 - bit):
-                        tree = None
-                if tree is not None:
-                    if ternary(tree, lambda _: 0) == 1:
-                        inverted = not inverted
+                low, high = ternary(tree, lambda _: 0), ternary(tree, lambda _: 1)
+                if low != high:
+                    inverted ^= low == 1
                     net = self.pins(source)[name]
                     continue
             stop(f"clock of {instance}.{pin} passes {source} ({model.name}), which is not a buffer, inverter or clock gate")
