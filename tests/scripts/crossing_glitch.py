@@ -26,7 +26,6 @@ KEPT_GROUPS = {"cell", "pin", "bus", "ff", "latch", "statetable", "test_cell"}
 
 
 def liberty_lines(handle):
-    """Logical lines: comments removed and continued lines joined."""
     pending = ""
     comment = False
     for line in handle:
@@ -59,7 +58,6 @@ def liberty_lines(handle):
 
 
 def read_liberty(paths):
-    """Cells with their pin attributes and sequential groups, from the kit's and the views' files."""
     cells = {}
     for path in paths:
         path = Path(path)
@@ -245,7 +243,6 @@ class ModelError(Exception):
 
 
 class Model:
-    """What the check needs of one library cell: its kind, pin directions and functions."""
 
     def __init__(self, name, cell):
         self.problem = None
@@ -582,7 +579,6 @@ class Design:
         stop(f"clock of {instance}.{pin} loops")
 
     def domains(self):
-        """Domain (clock port) of every register, clock gate and macro."""
         self.domain = {}
         self.inverted = {}
         for instance in self.netlist.cells:
@@ -610,7 +606,6 @@ class Design:
         return None, pins
 
     def source_nets(self, net):
-        """The source behind a net: a port, a constant, a register, gate or macro output."""
         if net.startswith("1'b"):
             return ("const", int(net[-1]))
         if net not in self.driver:
@@ -691,7 +686,6 @@ class Design:
         return mask
 
     def cone(self, nets):
-        """Combinational cells and sources behind the nets."""
         cells = set()
         sources = set()
         seen = set()
@@ -1096,7 +1090,6 @@ def main():
 
 
 def report_path(say, design, check, bits, x_bits, assignment, selectors, constants, qualifiers, qualifier_values, endpoints):
-    """One found path: the X values under the solver's assignment, traced back from the pin."""
     instance, pins, _, _, _ = check
     connections = design.pins(instance)
     x_nets = {net for net, (_, register) in selectors.items() if register in x_bits}
