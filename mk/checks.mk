@@ -13,26 +13,26 @@ checks: check-scan check-control-x check-crossing-glitch
 # runs with the partition's own netlist in each of its four instances.
 check-scan: check-scan-partition check-scan-top
 
-check-scan-partition: $(BUILD)/codebook_partition/3_place.v
+check-scan-partition: $(PARTITION_SCAN_NETLIST) $(PARTITION_LAYOUT)/scan_chains.rpt
 	VERILATE="$(VERILATE)" python3 tests/scripts/scan_shift.py --top codebook_partition \
-	  --netlist $(BUILD)/codebook_partition/3_place.v --chains $(BUILD)/codebook_partition/scan_chains.rpt \
+	  --netlist $(PARTITION_SCAN_NETLIST) --chains $(PARTITION_LAYOUT)/scan_chains.rpt \
 	  --out $(CHECK_DIR)/scan/codebook_partition
 
-check-scan-top: $(TOP_SCAN_NETLIST) $(BUILD)/codebook_partition/3_place.v
+check-scan-top: $(TOP_SCAN_NETLIST) $(TOP_LAYOUT)/scan_chains.rpt $(PARTITION_SCAN_NETLIST)
 	VERILATE="$(VERILATE)" python3 tests/scripts/scan_shift.py --top embedding_cache \
 	  --netlist $(TOP_SCAN_NETLIST) --chains $(TOP_LAYOUT)/scan_chains.rpt \
-	  --block codebook_partition --block-netlist $(BUILD)/codebook_partition/3_place.v \
-	  --block-chains $(BUILD)/codebook_partition/scan_chains.rpt --out $(CHECK_DIR)/scan/embedding_cache
+	  --block codebook_partition --block-netlist $(PARTITION_SCAN_NETLIST) \
+	  --block-chains $(PARTITION_LAYOUT)/scan_chains.rpt --out $(CHECK_DIR)/scan/embedding_cache
 
 # CONTROL OUTPUTS FROM AN ALL-X START
 # Four-state RTL of both levels. CONTROL_X_RTL can name another copy of the sources.
-CONTROL_X_RTL ?= $(if $(filter 1.2,$(RELEASE)),$(sort $(wildcard $(ECO_RTL_DIR)/common/*.sv $(ECO_RTL_DIR)/partition/*.sv $(ECO_RTL_DIR)/top/*.sv)),$(BENCH_RTL))
+CONTROL_X_RTL ?= $(if $(filter 1.2 1.3,$(RELEASE)),$(sort $(wildcard $(ECO_RTL_DIR)/common/*.sv $(ECO_RTL_DIR)/partition/*.sv $(ECO_RTL_DIR)/top/*.sv)),$(BENCH_RTL))
 CONTROL_X_DIR := $(CHECK_DIR)/control_x
-CONTROL_X_ID  ?= $(if $(filter 1.2,$(RELEASE)),32'h454D4302,32'h454D4301)
+CONTROL_X_ID  ?= $(if $(filter 1.2 1.3,$(RELEASE)),32'h454D4302,32'h454D4301)
 
 # The kit cells are built by the bench rules (mk/sim.mk), which make reads after this file, so
 # the prerequisite names their path.
-check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2,$(RELEASE)),$(ECO_SOURCES))
+check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2 1.3,$(RELEASE)),$(ECO_SOURCES))
 	mkdir -p $(CONTROL_X_DIR)
 	printf '%s\n' $(CONTROL_X_RTL) $(BENCH_CELLS) rtl/macros/fakeram_256x128.v rtl/macros/fakeram7_128x64.v \
 	  tests/scripts/control_x_check.sv > $(CONTROL_X_DIR)/files.f
@@ -47,8 +47,8 @@ check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2,$(RELEASE)),$(ECO_
 # qualifier is the RTL's capture condition: perform (request seen and not yet acknowledged) in clk,
 # and the first cycle of the synchronized acknowledge in cfg_clk.
 GLITCH_TOP_NETLIST       ?= $(TOP_LAYOUT)/6_final.v
-GLITCH_PARTITION_NETLIST ?= $(BUILD)/codebook_partition/6_final.v
-GLITCH_BLOCK_LIB         ?= $(FLOW_BLOCK_LIB_embedding_cache)
+GLITCH_PARTITION_NETLIST ?= $(PARTITION_LAYOUT)/6_final.v
+GLITCH_BLOCK_LIB         ?= $(if $(filter 1.3,$(RELEASE)),$(SPARE_BLOCK_LIB_embedding_cache),$(FLOW_BLOCK_LIB_embedding_cache))
 GLITCH_DIR               := $(CHECK_DIR)/crossing_glitch
 GLITCH_FAULT_NETLIST     := $(GLITCH_DIR)/fault/6_final.v
 GLITCH_QUALIFIERS := --qualifier 'clk:u_config_registers.u_request_sync.q=1,u_config_registers.acknowledge=0' \
@@ -61,7 +61,7 @@ check-crossing-glitch: check-crossing-glitch-partition check-crossing-glitch-top
 
 check-crossing-glitch-partition: $(GLITCH_PARTITION_NETLIST)
 	@$(GLITCH_CHECK) --liberty $(ECO_PLATFORM_LIB)/fakeram7_128x64.lib --netlist $(GLITCH_PARTITION_NETLIST) \
-	  --top codebook_partition --config signoff/codebook_partition.toml --out $(GLITCH_DIR)/codebook_partition
+	  --top codebook_partition --config signoff/$(PARTITION_CONFIG).toml --out $(GLITCH_DIR)/codebook_partition
 
 check-crossing-glitch-top: $(GLITCH_TOP_NETLIST) $(GLITCH_BLOCK_LIB)
 	@$(GLITCH_CHECK) $(GLITCH_TOP_ARGS) --netlist $(GLITCH_TOP_NETLIST) --out $(GLITCH_DIR)/embedding_cache

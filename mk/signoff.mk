@@ -8,9 +8,10 @@ FLAT_CORNERS    := SS FF
 
 .PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks \
     release release-codebook_partition release-embedding_cache release-embedding_cache_eco \
-    signoff-embedding_cache_eco drc-sample
+    signoff-embedding_cache_eco signoff-codebook_partition_spare signoff-embedding_cache_spare \
+    release-codebook_partition_spare release-embedding_cache_spare drc-sample
 
-signoff: signoff-codebook_partition signoff-$(TOP_CONFIG) flat-timing own-checks
+signoff: signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) flat-timing own-checks
 
 signoff-codebook_partition: gds-codebook_partition views-codebook_partition
 	signoff run signoff/codebook_partition.toml -j $(SIGNOFF_JOBS)
@@ -22,12 +23,19 @@ signoff-embedding_cache: signoff-codebook_partition gds-embedding_cache
 signoff-embedding_cache_eco: signoff-codebook_partition eco
 	signoff run signoff/embedding_cache_eco.toml -j $(SIGNOFF_JOBS)
 
+# Both levels with spares; the top after the partition's run, which its levels check reads.
+signoff-codebook_partition_spare: spares-codebook_partition
+	signoff run signoff/codebook_partition_spare.toml -j $(SIGNOFF_JOBS)
+
+signoff-embedding_cache_spare: signoff-codebook_partition_spare spares-embedding_cache
+	signoff run signoff/embedding_cache_spare.toml -j $(SIGNOFF_JOBS)
+
 # RELEASE
 # The release bars on the same layouts, each level in a folder of its own beside the sign-off
 # runs: mutants count by the design's own bench alone, and nothing may stand open.
 RELEASE_OUT := $(BUILD)/release
 
-release: release-codebook_partition release-$(TOP_CONFIG)
+release: release-$(PARTITION_CONFIG) release-$(TOP_CONFIG)
 
 release-codebook_partition: gds-codebook_partition views-codebook_partition
 	signoff run signoff/codebook_partition.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition
@@ -38,15 +46,22 @@ release-embedding_cache: release-codebook_partition gds-embedding_cache
 release-embedding_cache_eco: release-codebook_partition eco
 	signoff run signoff/embedding_cache_eco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_eco
 
+release-codebook_partition_spare: spares-codebook_partition
+	signoff run signoff/codebook_partition_spare.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition_spare
+
+release-embedding_cache_spare: release-codebook_partition_spare spares-embedding_cache
+	signoff run signoff/embedding_cache_spare.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_spare
+
 # RULE-DECK SAMPLES
 # Sign-off runs the rule deck on a sample of windows. Another seed draws others:
 # make drc-sample DRC_LEVEL=embedding_cache DRC_SEED=3
 DRC_LEVEL ?= embedding_cache
 DRC_SEED  ?= 2
 
-DRC_CONFIG = $(if $(filter embedding_cache,$(DRC_LEVEL)),$(TOP_CONFIG),$(DRC_LEVEL))
+DRC_CONFIG = $(if $(filter embedding_cache,$(DRC_LEVEL)),$(TOP_CONFIG),$(PARTITION_CONFIG))
+DRC_LAYOUT = $(if $(filter embedding_cache,$(DRC_LEVEL)),$(TOP_LAYOUT),$(PARTITION_LAYOUT))
 
-drc-sample: $(if $(filter embedding_cache_eco,$(DRC_CONFIG)),eco,gds-$(DRC_LEVEL))
+drc-sample: $(DRC_LAYOUT)/6_final.gds
 	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/drc/$(DRC_CONFIG).seed$(DRC_SEED)
 
@@ -58,7 +73,7 @@ flat-timing:
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/$(TOP_CONFIG) \
-	  FLAT_PARTITION=$(SIGNOFF_OUT)/codebook_partition FLAT_REPORT=$(BUILD)/flat/$$mode.$$corner \
+	  FLAT_PARTITION=$(SIGNOFF_OUT)/$(PARTITION_CONFIG) FLAT_REPORT=$(BUILD)/flat/$$mode.$$corner \
 	  $(SIGNOFF_TIMER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/flat_timing.tcl \
 	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -h '^flat \|Error\|error' $(BUILD)/flat/$$mode.$$corner.log | head -3; \
@@ -69,10 +84,10 @@ flat-timing:
 # What the sign-off command does not measure: the SLVT share, flat timing, scan shift and unknown
 # control outputs after reset.
 vt-share:
-	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/codebook_partition/layout/final.v
+	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(PARTITION_CONFIG)/layout/final.v
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
-own-checks: vt-share checks $(if $(filter 1.2,$(RELEASE)),check-eco-except)
+own-checks: vt-share checks $(if $(filter 1.2 1.3,$(RELEASE)),check-eco-except) $(if $(filter 1.3,$(RELEASE)),check-spares)
 
 # README PICTURES
 # A picture of each routed level for the README and the documents, drawn from the final layouts.

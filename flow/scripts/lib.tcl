@@ -80,10 +80,29 @@ proc read_constraints {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 }
 
+# Spare flops have their clocks tied low, so their clock pins alone may be unclocked.
 proc check_constraints {} {
-    if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-        error "constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+    sta::redirect_string_begin
+    set passed [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
+    set report [sta::redirect_string_end]
+    puts -nonewline $report
+    if {$passed} {
+        return
     }
+    set spare_clocks 0
+    foreach line [split $report \n] {
+        if {$line eq "" || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+            continue
+        }
+        if {![regexp {^\s+spare_[^/\s]+/CLK$} $line]} {
+            error "constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+        }
+        incr spare_clocks
+    }
+    if {$spare_clocks == 0} {
+        error "constraints: the setup check failed and listed no pin"
+    }
+    puts "constraints: $spare_clocks spare flops with tied clocks are unclocked"
 }
 
 # STAGES
