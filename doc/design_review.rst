@@ -232,10 +232,10 @@ run that shows it. The ``miss_level`` bench runs are the revision's twelfth run,
        transfer on the miss link, while ``live`` counts each entry from the miss that takes it
        until the fill releases it.
      - must fix
-     - The subsection states that ``live`` counts entries in use whether or not their request
-       has been transferred, the occupancy that the driver sizes its lookups from. The reading
-       is an interpretation of the request and stands as an open item in the README until the
-       customer confirms it.
+     - Closed at release 1.3. The customer confirmed the occupancy reading: ``live`` counts the
+       merge entries in use, from allocation until the fill releases them, whether or not their
+       request has been transferred. "Embedding cache specification", section "Miss-merge
+       level", and "Embedding cache interface", subsection "Miss-merge level", state it.
    * - R2-4
      - The population count had little setup margin after routing: +10.0 ps on
        ``live_count[3]`` in the flow's extraction, and the script judged the patch only before
@@ -288,8 +288,20 @@ run that shows it. The ``miss_level`` bench runs are the revision's twelfth run,
        which keeps a changing ``cfg_clk`` address from glitching the peak. Nothing holds that
        structure.
      - note
-     - Not covered. Sign-off's crossings check judges the qualified scheme's structure, not
-       glitches. Listed as a weakness in the README.
+     - Covered at release 1.3 by an own check on the final netlists of both levels (``make
+       check-crossing-glitch``, part of ``make checks``). Each receiving register's data pin and
+       each clock-gate enable is evaluated in three-valued logic with the held bits unknown, the
+       receiving domain's qualifier registers at every inactive combination, ``scan_en`` at 0 and
+       every other input free, and the solver must show that the pin is never unknown. The
+       qualifier is the RTL's capture condition: the synchronized request high with the
+       acknowledge still low in ``clk``, and the synchronized acknowledge high with ``cfg_ack``
+       still low in ``cfg_clk``. On release 1.2's top, the 22 ``cfg_clk`` bits left in the netlist
+       reach 66 ``clk`` registers, ``miss_peak`` among them, and the 32 ``read_data`` bits reach
+       the 32 ``cfg_rdata`` registers; all 98 are proved, and the same holds on release 1.3's top.
+       The partition has one clock domain. The check fails on a copy of the top whose
+       ``slot0_valid`` takes ``write_data[31]`` past the qualifier, and names that path
+       (``make check-crossing-glitch-fault``). It assumes the protocol, that held bits change only
+       while the receiving qualifier is inactive, which the bench checks.
    * - R2-12
      - Release 1.2 is not a metal-only change: the new cells sit in the base layers.
      - note

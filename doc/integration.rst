@@ -13,6 +13,23 @@ of both levels together on the sign-off outputs of cp-11 and eco-01. Where a fig
 timing session of ours on the same outputs, the text says so. Figures that are still those of an
 earlier release name its runs.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2 with spare groups in both levels, for metal-only fixes ("Spare
+cells" gives the plan, the inventory and the rules for using them). Function, ports, pins,
+outline, clocks, port budgets, registers and ``ID`` (0x454D4302) are those of release 1.2. For
+integration:
+
+* The base layers change: 506 spare and tie cells in the partition (22 groups) and 644 in the top
+  (28 groups) sit on sites that held fill. No cell of release 1.2 moved or changed master, and
+  the partition's abstract is the same, so the top's floorplan and the chip's are unaffected.
+  A die whose base layers were made for release 1.2 cannot take release 1.3; a die made for
+  release 1.3 can take a later fix that uses the spares in new metal masks alone.
+* The spare flops' clocks are tied, so the clock trees, insertion and skew are those of release
+  1.2. The spares are on no scan chain: chains and test patterns are those of release 1.2.
+* Every spare input is tied low and every output is open. The spares add leakage only.
+
 Release 1.2: revision 2 by ECO
 ------------------------------
 

@@ -227,7 +227,9 @@ Miss-merge level
 ``MISS_LEVEL.live`` is the number of miss-merge entries in use, 0 to 16. An entry is in use from
 the miss that takes it until the row fill that answers its miss request releases it, stale or
 not, and whether or not its request has yet been transferred on the miss link. Misses that join
-an entry take none. ``MISS_LEVEL.peak`` is the highest value that ``live`` has taken since
+an entry take none. This occupancy reading of "entries that hold an outstanding miss request"
+is the one that the customer intends for revision 2. ``MISS_LEVEL.peak`` is the highest value
+that ``live`` has taken since
 ``rst_n`` or since the last write to ``MISS_LEVEL``. Both fields step at fixed edges:
 
 =========================================== ==================================================

@@ -221,6 +221,11 @@ takes the larger of itself and the count, or the count alone at the edge of a wr
 live from the edge at which a miss takes it (edge 3 after the lookup's transfer) until the fill
 writer releases it at F+5, so ``live`` steps at edge 5 and at F+7.
 
+``live`` counts occupancy: the merge entries in use, from allocation until the fill releases
+them, whether or not their miss request has been transferred on the miss link. The request for
+revision 2 asks for the entries that hold an outstanding miss request, and the customer has
+confirmed that this occupancy reading is the one intended.
+
 The count is a 16-input population count into five bits. It is registered beside the miss
 merge because the flags and the register port lie far apart in the floorplan, and the count
 alone took most of the 909 ps period once its wires were placed. The two fields then load from

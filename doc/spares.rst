@@ -1,0 +1,131 @@
+Spare cells
+===========
+
+From release 1.3 both levels carry spare groups in their base layers, so that a late function fix
+can be made in new metal masks alone. The groups were put into the free sites of release 1.2's
+routed levels as a placement ECO: no cell of release 1.2 moved or changed master, and only the
+tie nets of the spares were routed. The partition with spares is the one that the top with spares
+holds. Run records: spares-cp-01 (partition) and spares-ec-01 (top).
+
+The group
+---------
+
+Every group holds the same 23 cells, all RVT (the lowest leakage that the flow allows) at the
+smallest drive that the flow allows. The mix follows revision 2's cone, whose 152 gates were 43
+inverters, 9 NAND2, 1 NOR2, 58 AND-OR and OR-AND gates of several kinds, 23 AND and OR gates and
+11 full adders, with 15 flops. A late fix of the control logic (a missing qualifier, a wrong
+compare, a counter or state bit) needs the same kinds on a smaller scale.
+
+=================== ===== ==========================================================================
+master              count reason
+=================== ===== ==========================================================================
+INVx1_ASAP7_75t_R   4     the commonest cell of the cone; an inverter also turns a spare NAND or NOR
+                          into AND or OR
+BUFx4_ASAP7_75t_R   2     drives a new net across a unit, or isolates a new load from a start net
+NAND2x1_ASAP7_75t_R 3     general logic, and the qualifier of a decode
+NOR2x1_ASAP7_75t_R  3     general logic
+AOI22x1_ASAP7_75t_R 2     a two-way select or an AND-OR term in one cell, as the cone's AO and OA
+                          gates
+OAI22x1_ASAP7_75t_R 2     the OR-AND form of the same
+XOR2x1_ASAP7_75t_R  1     compare and parity
+XNOR2x1_ASAP7_75t_R 1     equality compare of a tag or pointer bit
+FAx1_ASAP7_75t_R    1     a counter or an adder bit, as the cone's population count used
+SDFHx1_ASAP7_75t_R  2     a new state bit; the scan flop that every register of the design is built
+                          from, with an inverted output
+TIELOx1_ASAP7_75t_R 2     ties the group's inputs, about 25 each
+=================== ===== ==========================================================================
+
+A group is 2.86 um2. It serves one local fix of up to about 20 gates and two flops. A change of
+revision 2's size would need eight groups and is not a metal-only fix.
+
+Placement
+---------
+
+Groups are placed by ``flow/scripts/spare_plan.py`` from ``flow/spares.toml``, on release 1.2's
+final DEF of each level:
+
+* By the control units. The register of a unit that lies furthest from every spare flop gets a
+  group at the centre of the registers near it, until every register of the unit has a spare flop
+  within the cover distance (12 um in the partition, 13 um in the top). The units are the bank
+  arbiter, the return crossbar's select (the arbiter's grants and the result packer's control
+  registers, since the crossbar has no registers of its own) and the pooling lanes' control
+  registers in the partition, and the miss merge, the tag compare (``u_tag_pipeline``), the
+  lookup queue and the register port (``u_config_port`` and ``u_config_registers``) in the top.
+* Over the rest of the logic area, on a grid of 16 um (partition) and 22 um (top), wherever at
+  least 40 cells lie within a quarter pitch and no group is nearer than 0.7 pitch.
+* Each cell goes to the nearest free run of sites, fillers counting as free, outside the keep-out.
+  The keep-out is every macro with a 2 um halo (the flow's halo is 1 um), every placement
+  blockage (the pin channels of the RAM pairs, the top's routing channels between the partitions
+  and its west strip) and the partition's pin strip along its east edge (12 um). The placer then
+  legalises with every start cell locked; it moved no spare in either level.
+
+The spare area is about 2% of each level's cell area. At that share every control register has a
+spare flop within 12 um, and the rest of the logic area has a group on a grid of 16 um
+(partition) or 22 um (top). It costs no die area, since the sites held fill, and 0.4 points of
+core utilisation in the partition and 0.1 in the top. The figures below are measured on the final layouts
+by ``make check-spares`` (distances between cell origins):
+
+=================== ========= ============== ================ ================================
+level               groups    spare area     share of cells   largest distance to a spare flop
+=================== ========= ============== ================ ================================
+codebook_partition  22        62.87 um2      1.97%            11.3 um (lane control)
+embedding_cache     28        80.02 um2      1.94%            11.9 um (lookup queue)
+=================== ========= ============== ================ ================================
+
+================== ===================== ====== ============================================
+level              region                groups largest distance to a spare flop
+================== ===================== ====== ============================================
+codebook_partition bank arbiter          8      7.3 um over 80 registers
+codebook_partition crossbar select       1      9.8 um over 85 registers
+codebook_partition lane control          0      11.3 um over 52 registers, from nearby groups
+codebook_partition spread                13
+embedding_cache    miss merge            6      11.1 um over 684 registers
+embedding_cache    tag compare           9      11.1 um over 587 registers
+embedding_cache    lookup queue          3      11.9 um over 2,206 registers
+embedding_cache    register port         5      9.6 um over 323 registers
+embedding_cache    spread                5
+================== ===================== ====== ============================================
+
+The lane control registers are all within reach of groups placed for the arbiter and the grid,
+so none was placed for them alone.
+
+Connections
+-----------
+
+* Every input of a spare is tied low by one of the group's two tie cells. Outputs are open.
+* The spare flops' clock pins are tied low with the other inputs, so the clock tree is that of
+  release 1.2 and [frozen] keeps it. The cost falls on the later ECO: a spare flop that is put to
+  use must be joined to a clock leaf of its domain, which adds one sink (about 0.6 fF and the
+  wire to it) to that leaf and a few picoseconds to its arrival, and that ECO's [frozen] table
+  must except the new sink from ``clock_tree``. A leaf near the group is within a few microns,
+  since the tree reaches every register of the units.
+* The spare flops are on no scan chain. A flop that an ECO uses is not scanned unless the ECO
+  stitches it in, which changes the chain's length and the test patterns.
+* The timer sees the 44 spare flops of the partition and the 56 of the top as unclocked. The
+  flow's constraint check allows unclocked clock pins on ``spare_*`` cells alone.
+
+Names
+-----
+
+Spare cells are ``spare_G_KINDN`` (``spare_7_nand2``), tie cells ``spare_G_tieN`` and tie nets
+``spare_G_lowN``, with G the group's number. Every [frozen] table from release 1.3 on can name
+them all as ``spare_*``.
+
+Using the spares
+----------------
+
+A metal-only ECO on release 1.3:
+
+* starts from the routed database of the level and sign-off's extraction of it, and checks the
+  start against its checksums, as ``flow/spares.sha256`` does for release 1.2;
+* takes cells of the nearest group that has the kinds needed, moves each used input from its tie
+  net to the new net and connects the used outputs, and leaves every cell in place;
+* keeps at least two unused cells of a kind in a group where it can, so that a second fix finds
+  them;
+* routes only the nets whose pins changed (``global_route -start_incremental``, the wires of
+  those nets destroyed, ``-end_incremental``, then ``detailed_route``);
+* is signed off with ``base_layers`` in the [frozen] keep list, which then proves that no cell
+  and no fill changed, and with ``clock_tree`` excepted only for the sinks of spare flops put to
+  use;
+* lists an unused output of a used spare, or a tie net that lost all its loads, under [[allow]]
+  if sign-off asks for it, naming ``spare_*`` alone.
