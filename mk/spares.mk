@@ -52,7 +52,8 @@ $(SPARE_DIR)/$(1)/6_final.odb: $(SPARE_DIR)/$(1)/6_final.stamp
 	test $$$$status -eq 0 || { rm -f $$@; exit 1; }
 	@$(FLOW_PYTHON) flow/log_check.py $(SPARE_DIR)/$(1)/logs/spares.log || { rm -f $$@; exit 1; }
 
-$(SPARE_DIR)/$(1)/6_final.def $(SPARE_DIR)/$(1)/6_final.v: $(SPARE_DIR)/$(1)/6_final.odb ;
+$(SPARE_DIR)/$(1)/6_final.def: $(SPARE_DIR)/$(1)/6_final.odb ;
+$(if $(filter $(SPARE_DIR)/$(1),$(HANDOFF_SOURCE_$(1))),,$(SPARE_DIR)/$(1)/6_final.v: $(SPARE_DIR)/$(1)/6_final.odb ;)
 
 # The scan chains are those of the start: no spare is on a chain.
 $(SPARE_DIR)/$(1)/scan_chains.rpt: $(SPARE_DIR)/$(1)/6_final.odb
@@ -106,3 +107,21 @@ check-spares-fault: spares
 	  --level codebook_partition:$(SPARE_DIR)/codebook_partition/plan.tcl:$(SPARE_DIR)/fault/6_final.v:$(SPARE_DIR)/codebook_partition/6_final.def:$(SPARE_DIR)/codebook_partition/scan_chains.rpt \
 	  > $(SPARE_DIR)/fault/count.log 2>&1; status=$$?; grep '^FAIL' $(SPARE_DIR)/fault/count.log; \
 	  [ $$status -eq 1 ] && grep -q "^FAIL codebook_partition: spare_0_.* is on 'clk'" $(SPARE_DIR)/fault/count.log
+
+# PICTURES
+# Each level with its spare cells highlighted.
+SPARE_RESOLUTION_codebook_partition := 0.1
+SPARE_RESOLUTION_embedding_cache    := 0.25
+
+.PHONY: spare-pictures
+spare-pictures: $(foreach level,$(LEVELS),$(SPARE_DIR)/$(level)/6_final.odb)
+	mkdir -p doc/images
+	@for level in $(LEVELS); do \
+	  FLOW_LEVEL=$$level FLOW_RESULTS=$(SPARE_DIR)/$$level FLOW_THREADS=$(or $(FLOW_THREADS),4) \
+	  FLOW_DEF=$(SPARE_DIR)/$$level/6_final.def FLOW_IMAGE=doc/images/spares_$$level.png \
+	  FLOW_RESOLUTION=$$(if [ $$level = embedding_cache ]; then echo $(SPARE_RESOLUTION_embedding_cache); else echo $(SPARE_RESOLUTION_codebook_partition); fi) \
+	  FLOW_BLOCK_LEF="$(SPARE_BLOCK_LEF_embedding_cache)" QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -gui -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/spare_picture.tcl \
+	    > $(SPARE_DIR)/$$level/logs/picture.log 2>&1 || { tail -5 $(SPARE_DIR)/$$level/logs/picture.log; exit 1; }; \
+	  grep '^picture' $(SPARE_DIR)/$$level/logs/picture.log; \
+	done

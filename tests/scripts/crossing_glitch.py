@@ -568,6 +568,9 @@ class Design:
                 net = self.pins(source)[model.clock_pins[0]]
                 continue
             tree = model.functions.get(source_pin) if model.kind == "logic" else None
+            # A clock tied to a constant, as on a spare flop, never samples: a domain of its own.
+            if tree is not None and not variables(tree):
+                return "tied", inverted, path
             if tree is not None and len(variables(tree)) == 1:
                 name = variables(tree).pop()
                 low, high = ternary(tree, lambda _: 0), ternary(tree, lambda _: 1)
