@@ -13,6 +13,20 @@ codebook_partition,setup_slack_ns,0.043858
 codebook_partition,synth_cells,21740
 codebook_partition,timed_endpoints,14714
 codebook_partition,wire_length_um,231414
+codebook_partition_spare,bench_hit_latency_cycles,8
+codebook_partition_spare,bench_rows_per_kcycle,498
+codebook_partition_spare,cell_area_um2,3255.29
+codebook_partition_spare,core_area_um2,16817.9
+codebook_partition_spare,die_area_um2,17402.4
+codebook_partition_spare,excepted_endpoints,0
+codebook_partition_spare,exceptions,2
+codebook_partition_spare,hold_slack_ns,0.005312
+codebook_partition_spare,period_ns,0.909
+codebook_partition_spare,power_mw,28.3035
+codebook_partition_spare,setup_slack_ns,0.04352
+codebook_partition_spare,synth_cells,21740
+codebook_partition_spare,timed_endpoints,14714
+codebook_partition_spare,wire_length_um,231798
 embedding_cache,bench_hit_latency_cycles,8
 embedding_cache,bench_rows_per_kcycle,498
 embedding_cache,cell_area_um2,4115.63
@@ -43,3 +57,18 @@ embedding_cache_eco,setup_slack_ns,0.020951
 embedding_cache_eco,synth_cells,15590
 embedding_cache_eco,timed_endpoints,30788
 embedding_cache_eco,wire_length_um,477965
+embedding_cache_spare,bench_hit_latency_cycles,8
+embedding_cache_spare,bench_rows_per_kcycle,498
+embedding_cache_spare,cell_area_um2,4214.64
+embedding_cache_spare,core_area_um2,94768
+embedding_cache_spare,die_area_um2,96187.5
+embedding_cache_spare,excepted_endpoints,416
+embedding_cache_spare,exceptions,14
+embedding_cache_spare,hold_slack_ns,0.00648
+embedding_cache_spare,max_delays_ns,10.909
+embedding_cache_spare,period_ns,0.909
+embedding_cache_spare,power_mw,138.481
+embedding_cache_spare,setup_slack_ns,0.020951
+embedding_cache_spare,synth_cells,15590
+embedding_cache_spare,timed_endpoints,30788
+embedding_cache_spare,wire_length_um,478460
