@@ -33,8 +33,30 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def route_boxes(text):
+    """Boxes of a routed net's wire segments on the lower layers, where new pins crowd them."""
+    boxes = []
+    for statement in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+([^\n]*)", text):
+        layer, rest = statement
+        if layer not in ("M1", "M2"):
+            continue
+        points = []
+        last = None
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", rest):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            last = (x, y)
+            points.append(last)
+        if len(points) == 1:
+            points.append(points[0])
+        for first, second in zip(points, points[1:]):
+            boxes.append((min(first[0], second[0]), min(first[1], second[1]),
+                          max(first[0], second[0]), max(first[1], second[1])))
+    return boxes
+
+
 def read_def(path):
-    design = {"rows": [], "components": [], "blockages": []}
+    design = {"rows": [], "components": [], "blockages": [], "clock_wires": []}
     section = None
     pending = ""
     with open(path) as handle:
@@ -50,6 +72,17 @@ def read_def(path):
                                        "orient": words[5], "count": int(words[7]), "step": int(words[11])})
             elif line.startswith("COMPONENTS"):
                 section = "components"
+            elif line.startswith("NETS "):
+                section = "nets"
+                pending = ""
+            elif line.startswith("END NETS"):
+                section = None
+            elif section == "nets":
+                pending += line
+                if pending.rstrip().endswith(";"):
+                    if "+ USE CLOCK" in pending:
+                        design["clock_wires"] += route_boxes(pending)
+                    pending = ""
             elif line.startswith("BLOCKAGES"):
                 section = "blockages"
             elif line.startswith("END COMPONENTS") or line.startswith("END BLOCKAGES"):
@@ -87,6 +120,8 @@ class Rows:
         self.rows = sorted(design["rows"], key=lambda row: (row["y"], row["x"]))
         self.height = round(sizes["TAPCELL_ASAP7_75t_R"][1] * self.dbu)
         self.keep_out = keep_out
+        self.clock_keep_out = {}
+        self.bucket = 10 * self.dbu
         taken = {}
         by_y = {}
         for row in self.rows:
@@ -120,7 +155,24 @@ class Rows:
             self.free[key] = [gap for gap in gaps if gap[1] > gap[0]]
 
     def allowed(self, box):
-        return not any(overlaps(box, other) for other in self.keep_out)
+        if any(overlaps(box, other) for other in self.keep_out):
+            return False
+        for key in self.buckets_of(box):
+            if any(overlaps(box, other) for other in self.clock_keep_out.get(key, ())):
+                return False
+        return True
+
+    def buckets_of(self, box):
+        size = self.bucket
+        for bx in range(int(box[0] // size), int(box[2] // size) + 1):
+            for by in range(int(box[1] // size), int(box[3] // size) + 1):
+                yield bx, by
+
+    def add_clock_keep_out(self, boxes, clearance):
+        for box in boxes:
+            grown = (box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance)
+            for key in self.buckets_of(grown):
+                self.clock_keep_out.setdefault(key, []).append(grown)
 
     def place(self, width, x, y, reach):
         """Nearest free spot for a cell of this width to (x, y), or None."""
@@ -204,6 +256,11 @@ def main():
             fail(f"pin strip side {strip['side']}")
         keep_out.append(boxes[strip["side"]])
     rows = Rows(design, sizes, keep_out)
+    # Spares stay clear of the clock nets' lower-layer wires, so that routing their ties leaves
+    # the clock tree's wires as they are.
+    clearance = round(level.get("clock_clearance_um", 0.0) * dbu)
+    if clearance:
+        rows.add_clock_keep_out(design["clock_wires"], clearance)
 
     # control registers of each unit
     registers = [(name, x, y) for name, master, x, y, _ in design["components"] if master.startswith("SDFH")]
@@ -294,6 +351,8 @@ def main():
         report.write(f"spare area {spare_area:.2f} um2, {100 * spare_area / cell_area:.2f}% of {cell_area:.2f} um2 of standard cells in the start\n")
         report.write(f"keep-out: {macro_count} macros with a {level['halo_um']} um halo, {len(design['blockages'])} placement blockages"
                      f"{', the ' + strip['side'] + ' pin strip' if strip else ''}\n")
+        report.write(f"clock wires kept clear: {len(design['clock_wires'])} segments on M1 and M2, "
+                     f"{level.get('clock_clearance_um', 0.0)} um\n")
         report.write(f"largest distance from a group's flop to another of its cells: {spread:.1f} um\n")
         regions = {}
         for group in groups:
