@@ -21,8 +21,8 @@ cells" gives the plan, the inventory and the rules for using them). Function, po
 outline, clocks, port budgets, registers and ``ID`` (0x454D4302) are those of release 1.2. For
 integration:
 
-* The base layers change: 506 spare and tie cells in the partition (22 groups) and 644 in the top
-  (28 groups) sit on sites that held fill. No cell of release 1.2 moved or changed master, and
+* The base layers change: 506 spare and tie cells in the partition (22 groups) and 621 in the top
+  (27 groups) sit on sites that held fill. No cell of release 1.2 moved or changed master, and
   the partition's abstract is the same, so the top's floorplan and the chip's are unaffected.
   A die whose base layers were made for release 1.2 cannot take release 1.3; a die made for
   release 1.3 can take a later fix that uses the spares in new metal masks alone.

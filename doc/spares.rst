@@ -5,7 +5,8 @@ From release 1.3 both levels carry spare groups in their base layers, so that a 
 can be made in new metal masks alone. The groups were put into the free sites of release 1.2's
 routed levels as a placement ECO: no cell of release 1.2 moved or changed master, and only the
 tie nets of the spares were routed. The partition with spares is the one that the top with spares
-holds. Run records: spares-cp-01 (partition) and spares-ec-01 (top).
+holds. Run records: spares-cp-01 (partition) and spares-ec-02 (top; spares-ec-01 was its first
+try).
 
 The group
 ---------
@@ -58,9 +59,14 @@ final DEF of each level:
   blockage (the pin channels of the RAM pairs, the top's routing channels between the partitions
   and its west strip) and the partition's pin strip along its east edge (12 um). The placer then
   legalises with every start cell locked; it moved no spare in either level.
+* In the top, no spare comes within 0.1 um of a clock net's wire on M1 or M2. Without that
+  clearance (spares-ec-01) the router moved the wires of three gated clock leaves beside new
+  pins, and flat timing's port-budget reference pin moved with them, which cost the ``pool_ready``
+  input 2.1 ps. The clearance spreads a group's cells over up to 11 um in the top, against 4 um
+  in the partition, where no clock wire moved.
 
 The spare area is about 2% of each level's cell area. At that share every control register has a
-spare flop within 12 um, and the rest of the logic area has a group on a grid of 16 um
+spare flop within 13 um, and the rest of the logic area has a group on a grid of 16 um
 (partition) or 22 um (top). It costs no die area, since the sites held fill, and 0.4 points of
 core utilisation in the partition and 0.1 in the top. The figures below are measured on the final layouts
 by ``make check-spares`` (distances between cell origins):
@@ -69,7 +75,7 @@ by ``make check-spares`` (distances between cell origins):
 level               groups    spare area     share of cells   largest distance to a spare flop
 =================== ========= ============== ================ ================================
 codebook_partition  22        62.87 um2      1.97%            11.3 um (lane control)
-embedding_cache     28        80.02 um2      1.94%            11.9 um (lookup queue)
+embedding_cache     27        77.16 um2      1.87%            12.9 um (tag compare, lookup queue)
 =================== ========= ============== ================ ================================
 
 ================== ===================== ====== ============================================
@@ -79,10 +85,10 @@ codebook_partition bank arbiter          8      7.3 um over 80 registers
 codebook_partition crossbar select       1      9.8 um over 85 registers
 codebook_partition lane control          0      11.3 um over 52 registers, from nearby groups
 codebook_partition spread                13
-embedding_cache    miss merge            6      11.1 um over 684 registers
-embedding_cache    tag compare           9      11.1 um over 587 registers
-embedding_cache    lookup queue          3      11.9 um over 2,206 registers
-embedding_cache    register port         5      9.6 um over 323 registers
+embedding_cache    miss merge            6      11.2 um over 684 registers
+embedding_cache    tag compare           9      12.9 um over 587 registers
+embedding_cache    lookup queue          3      12.9 um over 2,206 registers
+embedding_cache    register port         4      10.8 um over 323 registers
 embedding_cache    spread                5
 ================== ===================== ====== ============================================
 
@@ -101,7 +107,7 @@ Connections
   since the tree reaches every register of the units.
 * The spare flops are on no scan chain. A flop that an ECO uses is not scanned unless the ECO
   stitches it in, which changes the chain's length and the test patterns.
-* The timer sees the 44 spare flops of the partition and the 56 of the top as unclocked. The
+* The timer sees the 44 spare flops of the partition and the 54 of the top as unclocked. The
   flow's constraint check allows unclocked clock pins on ``spare_*`` cells alone.
 
 Names

@@ -428,6 +428,36 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router
      - not measured
      - 58.0% (flow)
+   * - spares-cp-01
+     - partition
+     - release 1.3: 22 spare groups into cp-11; whole sign-off, every check and goal passed
+     - +43.5 (sign-off SS)
+     - 0
+     - +5.3 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 3,255.3
+     - 53.9%
+   * - spares-ec-01
+     - top
+     - 28 spare groups into eco-01; sign-off passed, flat setup +14.1 ps at SS missed its goal (clock leaves rerouted)
+     - +21.0 (sign-off SS)
+     - 0
+     - +6.5 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,214.6
+     - 58.4% (flow)
+   * - spares-ec-02
+     - top
+     - release 1.3: 27 spare groups into eco-01, clear of the clock wires; whole sign-off, every check and goal passed
+     - +21.0 (sign-off SS)
+     - 0
+     - +6.5 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,211.8
+     - 58.4% (flow)
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
 Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-28) give the flow's own figures where no
@@ -437,7 +467,8 @@ ec-23 to ec-27 ran sign-off's slack check alone (``--only slack``) into folders 
 extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
 
-``eco-NN.rst`` record the functional ECOs on a routed release. ``extraction-1.2.rst`` finds why
+``eco-NN.rst`` record the functional ECOs on a routed release, and ``spares-cp-NN.rst`` and
+``spares-ec-NN.rst`` the spare insertions of release 1.3. ``extraction-1.2.rst`` finds why
 the flow's and sign-off's extraction read the west channel's clock nets apart, and
 ``readback-1.2.rst`` the cause of the read-back's far-endpoint differences and its comparison
 over every endpoint.
