@@ -78,8 +78,26 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # An endpoint that a lost port delay leaves unconstrained would not show in the worst slacks.
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-    error "the hand-off constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+# Spare flops have their clocks tied low, so their clock pins alone may be unclocked.
+sta::redirect_string_begin
+set passed [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
+set setup_report [sta::redirect_string_end]
+puts -nonewline $setup_report
+if {!$passed} {
+    set spare_clocks 0
+    foreach line [split $setup_report \n] {
+        if {$line eq "" || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+            continue
+        }
+        if {![regexp {^\s+spare_[^/\s]+/CLK$} $line]} {
+            error "the hand-off constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+        }
+        incr spare_clocks
+    }
+    if {$spare_clocks == 0} {
+        error "the hand-off constraints failed the setup check and listed no pin"
+    }
+    puts "handoff: $spare_clocks spare flops with tied clocks are unclocked"
 }
 
 # FIGURES
