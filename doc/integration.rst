@@ -28,7 +28,10 @@ integration:
   release 1.3 can take a later fix that uses the spares in new metal masks alone.
 * The spare flops' clocks are tied, so the clock trees, insertion and skew are those of release
   1.2. The spares are on no scan chain: chains and test patterns are those of release 1.2.
-* Every spare input is tied low and every output is open. The spares add leakage only.
+* Every spare input is tied low and every output is open. The spares add leakage only: 0.06 uW
+  in the partition and 0.08 uW in the top at TT. Setup, hold, insertion, skew and drop of both
+  levels and of flat timing are within 0.4 ps and 0.01 points of release 1.2's
+  (runs/release-1.3.rst), so the tables below still hold.
 
 Release 1.2: revision 2 by ECO
 ------------------------------

@@ -26,6 +26,14 @@ eco-picture`). Its 215 new cells are highlighted: the count of live miss-merge e
 new registers by the tag RAM, the read multiplexer by the register port, and repair buffers
 between them. [doc/images/eco_detail.png](doc/images/eco_detail.png) is the box around them.
 
+![Spare cells of release 1.3](doc/images/spares_embedding_cache.png)
+
+Release 1.3 puts spare groups into the free sites of both levels of release 1.2 for metal-only
+fixes (run spares-ec-02, drawn by `make spare-pictures`): the top's 27 groups are highlighted, by
+the miss merge, the tag compare, the lookup queue and the register port in the central column.
+The partition's 22 groups (spares-cp-01) are in
+[doc/images/spares_codebook_partition.png](doc/images/spares_codebook_partition.png).
+
 ## Releases
 
 | release | commit | state | partition | top and block | flat timing |
@@ -33,6 +41,22 @@ between them. [doc/images/eco_detail.png](doc/images/eco_detail.png) is the box 
 | 1.0 | b79a666 | clean checkout: `make signoff` and `--release` SIGNOFF PASS on both levels, `make handoff` read back within 1 ps (worst slacks) | setup +24.5 ps, hold +11.5 ps, 73.1 mW, 3,156.3 um2 (cp-04) | setup +63.3 ps, hold +10.3 ps, 328.9 mW, 4,373.9 um2 (ec-12) | setup +23.6 ps, hold +10.3 ps, skew 43.0 ps (place-and-route tool's timer) |
 | 1.1 | 7170651 | clean checkouts: `make signoff` and `--release` SIGNOFF PASS on both levels (run A at 0a05f13, run B at 34d7d10, same layout and sign-off inputs), `make handoff` read back 12 of 12 sets at 7170651 in both runs' folders, the 100 worst endpoints of each check within 1 ps | setup +43.9 ps, hold +5.3 ps, 28.3 mW, 3,192.4 um2 (cp-11) | setup +19.4 ps, hold +6.6 ps, 138.4 mW, 4,115.6 um2 (ec-28) | setup +16.4 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer) |
 | 1.2 | 122c6f7 | clean checkouts: `make signoff`, `--release` and `make handoff` at 122c6f7 (run B): SIGNOFF PASS on the partition and on the ECO's top, `[frozen]` judged (0 start cells moved or resized), read-back 12 of 12 sets at every endpoint within 1 ps; run A at 7d96b87 gave the same layout and verdicts | as release 1.1 (cp-11) | setup +21.0 ps, hold +6.5 ps, 138.5 mW, 4,134.6 um2 (eco-01) | setup +16.2 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer) |
+| 1.3 | cc5685d | clean checkout at a03893d: `make signoff` and `--release` SIGNOFF PASS on both levels with spares, `[frozen]` judged (0 start cells moved or resized); `make handoff` at cc5685d read back 12 of 12 sets at every endpoint within 1 ps | setup +43.5 ps, hold +5.3 ps, 28.3 mW, 3,255.3 um2 (spares-cp-01) | setup +21.0 ps, hold +6.5 ps, 138.5 mW, 4,211.8 um2 (spares-ec-02) | setup +16.2 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer) |
+
+Release 1.3 is release 1.2 with 22 spare groups in the partition and 27 in the top, put into
+free sites as a placement ECO on each routed level: no cell of release 1.2 moved or changed
+master, and only the tie nets were routed ([doc/spares.rst](doc/spares.rst)). Its record is
+[runs/release-1.3.rst](runs/release-1.3.rst), and its runs are
+[runs/spares-cp-01.rst](runs/spares-cp-01.rst) and [runs/spares-ec-02.rst](runs/spares-ec-02.rst).
+The first hand-off run stopped on the spare flops' tied clocks in the read-back's constraints
+check; cc5685d allows those pins alone there, and commits after it change documents only.
+
+Release 1.2 and release 1.1 stay buildable at this commit with `make RELEASE=1.2 signoff` and
+`make RELEASE=1.1 signoff` (then `release` and `handoff` with the same setting). Neither was run
+end to end at this commit. Release 1.3's own run builds release 1.2's layouts of both levels from
+synthesis on the way, and its start check found them byte for byte equal to release 1.2's
+(`flow/spares.sha256`: DEF, netlist and chain report of each level); the sign-off runs of
+release 1.2's levels were not repeated at this commit.
 
 Release 1.2 is revision 2 (`MISS_LEVEL`, `ID` 0x454D4302) by a functional ECO on release 1.1's
 routed top. Its record is [runs/release-1.2.rst](runs/release-1.2.rst) and its ECO's is
@@ -40,9 +64,8 @@ routed top. Its record is [runs/release-1.2.rst](runs/release-1.2.rst) and its E
 their naming in `mk/handoff.mk`, and commits after 122c6f7 change documents only.
 
 Release 1.1 gates every SRAM's clock and keeps each hold margin once, where a measured
-correlation supports it. It stays buildable at this commit with `make RELEASE=1.1 signoff`
-(then `release` and `handoff` with the same setting), which builds the same layouts and signs
-off release 1.1's top in place of the ECO's, or from a checkout of 7170651. Its record is
+correlation supports it. `make RELEASE=1.1 signoff` builds the same layouts and signs off
+release 1.1's top in place of the ECO's; a checkout of 7170651 builds it too. Its record is
 [runs/release-1.1.rst](runs/release-1.1.rst), release 1.0's is
 [runs/release-1.0.rst](runs/release-1.0.rst), the trials are cp-05 to cp-11 and ec-13 to ec-28
 in [runs/](runs/index.rst), and [runs/signoff.csv](runs/signoff.csv) holds the figures of every
@@ -50,27 +73,52 @@ configuration.
 
 ## Targets and results
 
-Release 1.2's figures (cp-11 and eco-01), with those of releases 1.1 and 1.0 beside them. The
-partition is the same in 1.1 and 1.2.
+Release 1.3's figures (spares-cp-01 and spares-ec-02, flat timing from the release run), with
+those of releases 1.2, 1.1 and 1.0 beside them. The partition is the same in 1.1 and 1.2.
 
-| target | specification or goal | release 1.2 | release 1.1 | release 1.0 |
-|---|---|---|---|---|
-| power at TT on the locked workload | partition 32 mW, block 160 mW (release goals) | partition 28.3 mW, block 138.5 mW | 28.3 and 138.4 mW | 73.1 and 328.9 mW |
-| cell area | partition 3,220, top 4,150 um2 (release goals) | 3,192.4 and 4,134.6 um2 | 3,192.4 and 4,115.6 um2 | 3,156.3 and 4,373.9 um2 |
-| setup at SS | >= 0; +15 ps (release goal) | partition +43.9 ps, top +21.0 ps, flat +16.2 ps | +43.9, +19.4, +16.4 ps | +24.5, +63.3, +23.6 ps |
-| hold at FF | >= 0; +5 ps (release goal) | partition +5.3 ps, top +6.5 ps, flat +5.3 ps | +5.3, +6.6, +5.3 ps | +11.5, +10.3, +10.3 ps |
-| start cells moved or resized by the ECO | as few as the change allows (release 1.2 goal) | 0 and 0 (215 added, 51 removed) | | |
-| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 | 0.498 | 0.498 |
-| hit latency to the last accumulator write | <= 9 cycles | 8 | 8 | 8 |
-| clock insertion, pin to every flop and macro | <= 600 ps | 319.4 to 380.9 ps at SS | 319.4 to 380.9 ps | 326.5 to 369.5 ps |
-| skew across the hierarchy | <= 100 ps | 61.5 ps at SS | 61.5 ps | 43.0 ps |
-| SLVT share of cells | <= 28% | partition 11.4%, top 10.0% | 11.4% and 10.1% | 8.2% and 8.9% |
-| static IR drop | 1% partition, 2% top | 0.34% and 0.68% | 0.34% and 0.68% | 0.46% and 1.75% |
-| die outline | at most 17,440 and 96,490 um2 | 17,402 and 96,188 um2 | 17,402 and 96,188 um2 | 17,356 and 96,008 um2 |
-| cells, synthesis | about 112,000 | 21,740 and 15,590, 102,550 in all | 21,740 and 15,565, 102,525 | 21,227 and 15,705, 100,613 |
-| DRC and LVS | no class beyond a stock block's | both levels clean on the sampled windows and the further seeds | clean on the sampled windows | clean |
+| target | specification or goal | release 1.3 | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|---|
+| power at TT on the locked workload | partition 32 mW, block 160 mW (release goals) | 28.3 mW and 138.5 mW | partition 28.3 mW, block 138.5 mW | 28.3 and 138.4 mW | 73.1 and 328.9 mW |
+| cell area | partition 3,220, top 4,150 um2 (release goals) | 3,255.3 and 4,211.8 um2 (with 62.9 and 77.2 um2 of spares; goals 3,260 and 4,220) | 3,192.4 and 4,134.6 um2 | 3,192.4 and 4,115.6 um2 | 3,156.3 and 4,373.9 um2 |
+| setup at SS | >= 0; +15 ps (release goal) | partition +43.5 ps, top +21.0 ps, flat +16.2 ps | partition +43.9 ps, top +21.0 ps, flat +16.2 ps | +43.9, +19.4, +16.4 ps | +24.5, +63.3, +23.6 ps |
+| hold at FF | >= 0; +5 ps (release goal) | partition +5.3 ps, top +6.5 ps, flat +5.3 ps | partition +5.3 ps, top +6.5 ps, flat +5.3 ps | +5.3, +6.6, +5.3 ps | +11.5, +10.3, +10.3 ps |
+| start cells moved or resized by the ECO | as few as the change allows (release 1.2 goal) | 0 and 0 (506 and 621 spare and tie cells added) | 0 and 0 (215 added, 51 removed) | | |
+| sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 | 0.498 | 0.498 | 0.498 |
+| hit latency to the last accumulator write | <= 9 cycles | 8 | 8 | 8 | 8 |
+| clock insertion, pin to every flop and macro | <= 600 ps | 319.4 to 380.9 ps at SS | 319.4 to 380.9 ps at SS | 319.4 to 380.9 ps | 326.5 to 369.5 ps |
+| skew across the hierarchy | <= 100 ps | 61.5 ps at SS | 61.5 ps at SS | 61.5 ps | 43.0 ps |
+| partition 11.2%, top 9.8% share of cells | <= 28% | partition 11.2%, top 9.8% | partition 11.4%, top 10.0% | 11.4% and 10.1% | 8.2% and 8.9% |
+| static IR drop | 1% partition, 2% top | 0.34% and 0.68% | 0.34% and 0.68% | 0.34% and 0.68% | 0.46% and 1.75% |
+| die outline | at most 17,440 and 96,490 um2 | 17,402 and 96,188 um2 | 17,402 and 96,188 um2 | 17,402 and 96,188 um2 | 17,356 and 96,008 um2 |
+| cells, synthesis | about 112,000 | as release 1.2 | 21,740 and 15,590, 102,550 in all | 21,740 and 15,565, 102,525 | 21,227 and 15,705, 100,613 |
+| DRC and LVS | no class beyond a stock block's | both levels clean on the sampled windows | both levels clean on the sampled windows and the further seeds | clean on the sampled windows | clean |
 
 ## State
+
+Release 1.3 carries spare groups in both levels' base layers: each group holds 21 spare gates and
+flops of revision 2's cone kinds and two tie cells, every input tied low, every output open, the
+flops' clocks tied and on no scan chain, all named `spare_*` ([doc/spares.rst](doc/spares.rst),
+which also gives the rules for a metal-only ECO that uses them). The insertion is a stage of its
+own (`flow/scripts/spares.tcl`, `mk/spares.mk`) on release 1.2's routed levels, checked against
+their checksums, and each level has its own sign-off configuration
+([signoff/codebook_partition_spare.toml](signoff/codebook_partition_spare.toml),
+[signoff/embedding_cache_spare.toml](signoff/embedding_cache_spare.toml)) whose `[frozen]` table
+starts at release 1.2's level and excepts `spare_*`.
+
+Closed in release 1.3:
+
+- the spare plan and its figures measured on the layouts: 1.97% and 1.87% of the cell area, every
+  control register within 13 um of a spare flop, groups counted by master and region as an own
+  check (`make check-spares`, seen to fail on a spare input moved onto the clock);
+- R2-3: the customer confirmed the occupancy reading of `live`, now stated in the specification
+  and the interface;
+- R2-11: an own check proves on the final netlists that no held bit of a qualified crossing reaches
+  a register of the other domain while its qualifier is inactive (98 of 98 on the top; the
+  partition has one domain), and fails on a bad copy (`make check-crossing-glitch-fault`);
+- the ECO's repair: the ECO script can keep start loads on their drivers and isolate only the new
+  branch (`ECO_ISOLATE_NEW_LOADS`, `make eco-trial`); its trial on revision 2 left 1 start pin
+  behind a new buffer (46 in eco-01), and release 1.2's layout stays as released
+  ([runs/eco-02.rst](runs/eco-02.rst)).
 
 Release 1.2 is revision 2: the register `MISS_LEVEL` (0x0038, the miss merge's live entries and
 their peak) and `ID` 0x454D4302, taken into release 1.1's routed top by a functional ECO
@@ -100,16 +148,20 @@ Closed in release 1.2:
 
 Known weaknesses:
 
-- `live` counts the merge entries in use, whether or not their miss request has been
-  transferred. The request names "the merge entries that hold an outstanding miss request", and
-  the interface elsewhere calls a request outstanding from its transfer; the occupancy reading
-  stands until the customer confirms it (design review, R2-3).
-- The new write decode reaches `miss_peak` only behind the write qualifier in this netlist, which
-  keeps the changing `cfg_clk` address from glitching the peak; no check holds that structure
-  (R2-11).
-- The ECO's repair buffered start nets that gained new pins, and some start loads now sit behind
-  those buffers; 1,339 setup endpoints at SS lose more than 2 ps against release 1.1, the least
-  slack among them +25.3 ps (eco-01). The 15 new flops share one clock leaf, now 49 sinks.
+- The spare flops' clocks are tied: a fix that uses one must join it to a clock leaf, which adds
+  a sink to the tree and needs a `clock_tree` exception then. The spare flops are on no chain.
+- In the top the spares keep clear of the clock nets' M1 and M2 wires, which spreads a group over
+  up to 11 um. Without the clearance three gated clock leaves were rerouted and flat timing's
+  port-budget reference pin moved, 2.1 ps of setup on `pool_ready` (spares-ec-01): flat timing's
+  budgets follow the clock pin nearest the mean arrival and jump with small changes of the tree.
+- The crossing glitch check assumes the protocol, that held bits change only while the receiving
+  qualifier is inactive, which the bench checks; a register-port reset during a transfer is not
+  covered.
+- Releases 1.2 and 1.3 keep eco-01's layout, whose repair buffered start nets that gained new
+  pins; 1,339 setup endpoints at SS lose more than 2 ps against release 1.1, the least slack
+  among them +25.3 ps. The changed script's trial (eco-02) still loses more than 2 ps at 1,248,
+  most of it coupling from new and rerouted wires beside unchanged nets, which the script does not
+  address. The 15 new flops share one clock leaf, now 49 sinks.
 - The router's own post-route reading of the ECO's count path is +10.0 ps, where sign-off reads
   +25.3 ps; the ECO judges the routed patch by sign-off alone (runs/extraction-1.2.rst).
 - The place-and-route tool's timer reads an output's `-max` budget from the reference register's
@@ -139,9 +191,7 @@ Known weaknesses:
   hand-made mutants of it each fail the bench's `miss_level` test.
 - The read-back pairs an endpoint's paths of several path groups by slack order, since neither
   list names the group; a fault that swapped two groups' slacks at one endpoint would not show.
-- CI now runs the revision's bench with mutants and coverage as well, and took 1,186 s of its
-  1,200 s by hand at eight threads (runs/release-1.2.rst), with a release run beside it; it has
-  little room left.
+- CI's budget is 30 minutes at eight threads with no other run on the machine. CIMEAS
 - The bench's R9 check is bounded to one-row resident lookups (runs/verification-m3.rst).
 - A register request in the two or three edges after `rst_n` falls can still be performed
   (stated in the interface).
@@ -159,8 +209,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. Generated files go to `build/`.
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | bench, coverage and mutants of both levels and of revision 2 (its patched RTL and bench), the partition through placement and equivalence, its layout and views for the top's synthesis, early sign-off of both levels, floorplan targets, model tests |
-| `make signoff` | release 1.2: both levels from synthesis to GDS, the revision-2 ECO on release 1.1's top, the sign-off command on the partition and the ECO's top, then flat timing and the project's own checks (`make -k` shows every failure) |
-| `make RELEASE=1.1 signoff` | release 1.1: the same, with release 1.1's top signed off in place of the ECO's (also for `release`, `handoff` and `checks`) |
+| `make signoff` | release 1.3: both levels from synthesis to GDS, the revision-2 ECO on release 1.1's top, the spare groups in both levels, the sign-off command on both levels with spares, then flat timing and the project's own checks (scan shift, unknown outputs, crossing glitches, partition 11.2%, top 9.8% share, the ECO's exception list, the spare count); `make -k` shows every failure |
+| `make RELEASE=1.2 signoff`, `make RELEASE=1.1 signoff` | release 1.2 (the partition and the ECO's top without spares) or release 1.1 (release 1.1's top in place of the ECO's); also for `release`, `handoff` and `checks` |
+| `make spares`, `make check-spares`, `make spare-pictures` | the spare groups in both levels under `build/spare/`, with GDS and views; their count, connections and reach (`make check-spares-fault` shows it failing); pictures |
 | `make release` | the sign-off command with the release bars on both levels, into `build/release/` |
 | `make eco`, `make eco-picture`, `make eco-except` | the revision-2 ECO to GDS and views under `build/eco/`; its picture; its `[frozen]` exception list written from the ECO's own lists |
 | `make handoff`, `make handoff-check` | the hand-off set of both levels under `build/handoff/` with a generated file list, and its SDC timed back against sign-off within 1 ps, worst slacks and every endpoint of each check (`HANDOFF_SOURCE_LEVEL` and `HANDOFF_RUN_LEVEL` take a level from another build folder and sign-off run) |
@@ -184,7 +235,7 @@ port delays. It is not committed. [doc/integration.rst](doc/integration.rst) des
 | `tb/`, `tests/` | the top-level testbench, its cases and the project's own checks |
 | `model/` | reference model, rate model and protocol models |
 | `constraints/` | SDC by mode, arranged by clock and interface |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and hand-off scripts per level |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, final and hand-off scripts per level; the spare plan and its stage |
 | `signoff/` | sign-off configurations, the locked limits, the pending list and own sign-off scripts |
 | `eco/` | revision 2 as patches of the RTL and the bench, the cone patch, the ECO's layout script and picture |
 | `designs/` | the design descriptions of release 1.1 and of revision 2 |
