@@ -84,7 +84,7 @@ drop, partition / top                  0.34% / 0.68%    0.34% / 0.68%
 CI
 --
 
-CIBLOCK
+CI was not timed alone at this commit.
 
 Not run
 -------

@@ -191,7 +191,7 @@ Known weaknesses:
   hand-made mutants of it each fail the bench's `miss_level` test.
 - The read-back pairs an endpoint's paths of several path groups by slack order, since neither
   list names the group; a fault that swapped two groups' slacks at one endpoint would not show.
-- CI's budget is 30 minutes at eight threads with no other run on the machine. CIMEAS
+- CI's budget is 30 minutes at eight threads with no other run on the machine. It was not timed alone at release 1.3 (release 1.2's hand-timed run took 1,186 s beside a release run).
 - The bench's R9 check is bounded to one-row resident lookups (runs/verification-m3.rst).
 - A register request in the two or three edges after `rst_n` falls can still be performed
   (stated in the interface).
