@@ -12,9 +12,9 @@ The group
 ---------
 
 Every group holds the same 23 cells, all RVT (the lowest leakage that the flow allows) at the
-smallest drive that the flow allows. The mix follows revision 2's cone, whose 152 gates were 43
-inverters, 9 NAND2, 1 NOR2, 58 AND-OR and OR-AND gates of several kinds, 23 AND and OR gates and
-11 full adders, with 15 flops. A late fix of the control logic (a missing qualifier, a wrong
+smallest drive that the flow allows. The mix follows revision 2's cone, whose 152 gates were 45
+inverters, 9 NAND2, 1 NOR2, 54 AND-OR and OR-AND gates of several kinds, 32 AND and OR gates and
+11 full adders, with 15 flops (eco-01's cone patch). A late fix of the control logic (a missing qualifier, a wrong
 compare, a counter or state bit) needs the same kinds on a smaller scale.
 
 =================== ===== ==========================================================================
