@@ -84,7 +84,26 @@ drop, partition / top                  0.34% / 0.68%    0.34% / 0.68%
 CI
 --
 
-CI was not timed alone at this commit.
+``CI_THREADS=8 make ci`` in a clean checkout of cc5685d with an empty build folder and an empty
+``HOME``, with no other run on the machine: 12 of 12 steps passed in 922 s, against the budget of
+1,800 s. The package installation of ``.ci/run`` was not run or timed here.
+
+============================ ======= ======
+step                         time    result
+============================ ======= ======
+partition-bench              140 s   passed
+top-bench                    289 s   passed
+eco-sources                  1 s     passed
+eco-bench                    301 s   passed
+partition-synthesis          24 s    passed
+partition-placement          9 s     passed
+partition-equivalence        6 s     passed
+partition-floorplan-targets  3 s     passed
+partition-early              57 s    passed
+top-synthesis                57 s    passed
+top-early                    30 s    passed
+model-tests                  4 s     passed
+============================ ======= ======
 
 Not run
 -------

@@ -191,7 +191,9 @@ Known weaknesses:
   hand-made mutants of it each fail the bench's `miss_level` test.
 - The read-back pairs an endpoint's paths of several path groups by slack order, since neither
   list names the group; a fault that swapped two groups' slacks at one endpoint would not show.
-- CI's budget is 30 minutes at eight threads with no other run on the machine. It was not timed alone at release 1.3 (release 1.2's hand-timed run took 1,186 s beside a release run).
+- CI's budget is 30 minutes at eight threads with no other run on the machine. At cc5685d,
+  `make ci` by hand in a clean checkout took 922 s alone at eight threads, 12 of 12 steps
+  (runs/release-1.3.rst); the package step of `.ci/run` was not part of that time.
 - The bench's R9 check is bounded to one-row resident lookups (runs/verification-m3.rst).
 - A register request in the two or three edges after `rst_n` falls can still be performed
   (stated in the interface).
