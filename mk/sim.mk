@@ -16,7 +16,7 @@ BENCH_INC   = $(shell $(call BENCH_JSON_GET," ".join("-I" + i for i in d["bench"
 BENCH_CELLS := $(BENCH_DIR)/kit_cells.v
 BENCH_LIST  := $(BENCH_DIR)/bench.f
 BENCH_NAME  := $(BENCH_DIR)/design.txt
-BENCH_ECO    = $(if $(findstring $(ECO_DIR)/,$(BENCH_FILES)),$(ECO_SOURCES))
+BENCH_ECO    = $(if $(findstring $(ECO_DIR)/,$(BENCH_FILES)),$(ECO_SOURCES)) $(if $(findstring $(REV3_DIR)/,$(BENCH_FILES)),$(REV3_SOURCES))
 
 .PHONY: bench bench-build bench-sim bench-run bench-signoff bench-clean FORCE
 
