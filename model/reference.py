@@ -20,11 +20,13 @@ BEAT_DIMENSIONS = DIMENSIONS // BEATS
 # REGISTER MAP
 ADDRESS_ID = 0x0000
 ADDRESS_SLOT = (0x0004, 0x0008)
+ADDRESS_STATUS = 0x0010
 ADDRESS_LOOKUP_COUNT = 0x0020
 ADDRESS_NONRESIDENT_COUNT = 0x0034
 ADDRESS_MISS_LEVEL = 0x0038
-ID_VALUES = {1: 0x454D4301, 2: 0x454D4302}
-REVISION = 2
+STATUS_LOOKUP_STALL = 1 << 2
+ID_VALUES = {1: 0x454D4301, 2: 0x454D4302, 3: 0x454D4303}
+REVISION = 3
 ID_VALUE = ID_VALUES[REVISION]
 MASK_32 = 0xFFFFFFFF
 
@@ -193,13 +195,29 @@ class MissLevel:
         return (self.peak << 8) | self.live
 
 
+class StallFlag:
+    """STATUS.lookup_stall. One call of edge() is one clk edge, at which a stall wins over a clear."""
+
+    def __init__(self):
+        self.value = False
+
+    def edge(self, stalled=False, cleared=False):
+        self.value = stalled or (self.value and not cleared)
+
+    def reset(self):
+        self.value = False
+
+
 class EmbeddingCacheModel:
     """Transaction model of embedding_cache at its ports.
 
     The cache itself is transparent to the pooled output, so rows are kept by
     {table, row}. A lookup is served the last row loaded for its key. Misses
     and fills are given to the model only as the merge entries they take and
-    release, which revision 2 reports in MISS_LEVEL.
+    release, which revision 2 reports in MISS_LEVEL. A lookup held off is given
+    only as an edge at which it was offered with lookup_ready low, which
+    revision 3 reports in STATUS.lookup_stall. STATUS bits 0 and 1 are not
+    modelled and read 0.
     """
 
     def __init__(self, revision=REVISION):
@@ -210,6 +228,7 @@ class EmbeddingCacheModel:
         self.rows = {}
         self.bag_values = [[] for _ in range(DIMENSIONS)]
         self.miss_level = MissLevel()
+        self.stall_flag = StallFlag()
         self.core_reset()
 
     def core_reset(self):
@@ -219,6 +238,7 @@ class EmbeddingCacheModel:
         self.lookup_count = 0
         self.nonresident_count = 0
         self.miss_level.reset()
+        self.stall_flag.reset()
 
     # register port
     def write_register(self, address, data):
@@ -228,6 +248,11 @@ class EmbeddingCacheModel:
             self.slot_table[slot] = data & 0xF
         elif address == ADDRESS_MISS_LEVEL and self.revision >= 2:
             self.miss_level.edge(written=True)
+        elif address == ADDRESS_STATUS:
+            self.stall_flag.edge(cleared=self.clears_stall(data))
+
+    def clears_stall(self, status_data):
+        return self.revision >= 3 and bool(status_data & STATUS_LOOKUP_STALL)
 
     def read_register(self, address):
         if address == ADDRESS_ID:
@@ -241,6 +266,8 @@ class EmbeddingCacheModel:
             return self.nonresident_count & MASK_32
         if address == ADDRESS_MISS_LEVEL and self.revision >= 2:
             return self.miss_level.value()
+        if address == ADDRESS_STATUS and self.revision >= 3:
+            return STATUS_LOOKUP_STALL if self.stall_flag.value else 0
         return 0
 
     # miss and fill link
@@ -267,6 +294,11 @@ class EmbeddingCacheModel:
         return None
 
     # lookup port
+    def lookup_stall(self, status_write=None):
+        """An edge with lookup_valid high and lookup_ready low, and any STATUS write performed at it."""
+        cleared = status_write is not None and self.clears_stall(status_write)
+        self.stall_flag.edge(stalled=True, cleared=cleared)
+
     def lookup(self, table, row, bag, last):
         """Take one lookup and return the bag's four beats if it closes the bag."""
         self.lookup_count += 1
@@ -310,6 +342,8 @@ def run_transactions(lines, out, revision=REVISION):
       lookup TABLE ROW BAG LAST
       miss                       a miss that takes a merge entry
       fill                       a row fill that claims a request
+      stall [DATA]               a lookup offered while lookup_ready is low, with a
+                                 write of DATA to STATUS performed at the same edge
       reset                      rst_n
     Output lines: pool BAG BEAT DATA, read ADDRESS DATA
     """
@@ -328,6 +362,8 @@ def run_transactions(lines, out, revision=REVISION):
                 model.miss()
             elif kind == "fill" and not fields:
                 model.row_fill()
+            elif kind == "stall" and len(fields) <= 1:
+                model.lookup_stall(*fields)
             elif kind == "reset" and not fields:
                 model.core_reset()
             elif kind == "codebook" and len(fields) == 1:

@@ -9,6 +9,7 @@ from reference import (
     EmbeddingCacheModel,
     MissLevel,
     ModelError,
+    StallFlag,
     bf16_to_fp32,
     codebook_write_data,
     fp32_add,
@@ -244,10 +245,11 @@ MASK_ALL = 0xFFFFFFFF
 
 
 def test_revisions_tell_apart_by_id():
-    assert EmbeddingCacheModel().read_register(0x0000) == 0x454D4302
+    assert EmbeddingCacheModel().read_register(0x0000) == 0x454D4303
+    assert EmbeddingCacheModel(revision=2).read_register(0x0000) == 0x454D4302
     assert EmbeddingCacheModel(revision=1).read_register(0x0000) == 0x454D4301
     with pytest.raises(ModelError):
-        EmbeddingCacheModel(revision=3)
+        EmbeddingCacheModel(revision=4)
 
 
 def test_revision_1_leaves_0x0038_unmapped():
@@ -323,7 +325,7 @@ def test_core_reset_clears_level_and_registers():
     assert model.read_register(0x0038) == 0
     assert model.read_register(0x0004) == 0
     assert model.read_register(0x0020) == 0
-    assert model.read_register(0x0000) == 0x454D4302
+    assert model.read_register(0x0000) == 0x454D4303
     model.miss()
     assert model.read_register(0x0038) == 0x0101
 
@@ -333,8 +335,70 @@ def test_transaction_file_level():
     out = io.StringIO()
     reference.run_transactions(text, out)
     assert out.getvalue().splitlines() == ["read 0038 00000302", "read 0038 00000202", "read 0038 00000000",
-                                           "read 0000 454d4302"]
+                                           "read 0000 454d4303"]
     out = io.StringIO()
     reference.run_transactions(text, out, revision=1)
     assert out.getvalue().splitlines() == ["read 0038 00000000", "read 0038 00000000", "read 0038 00000000",
                                            "read 0000 454d4301"]
+
+
+# LOOKUP STALL
+def test_stall_sets_and_write_of_1_clears():
+    model = EmbeddingCacheModel()
+    assert model.read_register(0x0010) == 0
+    model.lookup_stall()
+    model.lookup_stall()
+    assert model.read_register(0x0010) == 0x4
+    # other bits, aliases and neighbours leave it set
+    for address, data in ((0x0010, 0x1), (0x0010, MASK_ALL ^ 0x4), (0x1010, 0x4), (0x0012, 0x4), (0x0014, 0x4)):
+        model.write_register(address, data)
+    assert model.read_register(0x0010) == 0x4
+    model.write_register(0x0010, 0x5)
+    assert model.read_register(0x0010) == 0
+    model.write_register(0x0010, 0x4)
+    assert model.read_register(0x0010) == 0
+
+
+def test_stall_wins_over_clear_in_one_edge():
+    flag = StallFlag()
+    flag.edge(stalled=True, cleared=True)
+    assert flag.value
+    flag.edge(cleared=True)
+    assert not flag.value
+    flag.edge()
+    assert not flag.value
+    model = EmbeddingCacheModel()
+    model.lookup_stall(status_write=0x4)
+    assert model.read_register(0x0010) == 0x4
+
+
+def test_core_reset_clears_stall_and_sweep_stall_sets_it():
+    model = EmbeddingCacheModel()
+    model.lookup_stall()
+    model.core_reset()
+    assert model.read_register(0x0010) == 0
+    # a lookup offered during the tag sweep after the reset
+    model.lookup_stall()
+    assert model.read_register(0x0010) == 0x4
+
+
+def test_older_revisions_read_status_bit_2_as_0():
+    for revision in (1, 2):
+        model = EmbeddingCacheModel(revision=revision)
+        model.lookup_stall()
+        model.lookup_stall(status_write=0x4)
+        assert model.read_register(0x0010) == 0
+
+
+def test_transaction_file_stall():
+    text = ["stall", "read 10", "register 10 1", "read 10", "register 10 4", "read 10",
+            "stall 4", "read 10", "stall", "reset", "read 10"]
+    out = io.StringIO()
+    reference.run_transactions(text, out)
+    assert out.getvalue().splitlines() == ["read 0010 00000004", "read 0010 00000004", "read 0010 00000000",
+                                           "read 0010 00000004", "read 0010 00000000"]
+    out = io.StringIO()
+    reference.run_transactions(text, out, revision=2)
+    assert out.getvalue().splitlines() == ["read 0010 00000000"] * 5
+    with pytest.raises(ModelError):
+        reference.run_transactions(["stall 4 4"], io.StringIO())
