@@ -92,6 +92,8 @@ lookup is used.
 
 A lookup in flight needs a free merge entry even when it will hit. The block never stalls a lookup
 it has accepted, and ``lookup_ready`` may be low in a cycle where one more lookup would fit.
+In revision 3 a lookup offered while ``lookup_ready`` is low sets ``STATUS.lookup_stall`` (section
+Lookup stall).
 
 Pooled output
 -------------
@@ -180,14 +182,16 @@ write, of any data, has the one effect that its row gives.
 ======= ================== ======= =========== ==============================================
 address name               access  reset       fields
 ======= ================== ======= =========== ==============================================
-0x0000  ID                 RO      0x454D4302  identification, revision 2 (0x454D4301 in
-                                               revision 1)
+0x0000  ID                 RO      0x454D4303  identification, revision 3 (0x454D4302 in
+                                               revision 2, 0x454D4301 in revision 1)
 0x0004  SLOT0              RW      0           [31] valid, [3:0] table
 0x0008  SLOT1              RW      0           [31] valid, [3:0] table
 0x000C  CONTROL            RW1S    0           [0] invalidate-all, write 1 to start, reads 1
                                                until the sweep it started ends
 0x0010  STATUS             RW1C/RO 0           [0] stray_fill (RW1C), [1] sweep_busy (RO), 1
-                                               during every tag sweep
+                                               during every tag sweep, [2] lookup_stall
+                                               (RW1C, revision 3; bit 2 reads 0 and ignores
+                                               writes in revisions 1 and 2)
 0x0020  LOOKUP_COUNT       RO      0           accepted lookups
 0x0024  HIT_COUNT          RO      0           lookups that hit
 0x0028  MISS_COUNT         RO      0           misses that sent a miss request
@@ -253,6 +257,38 @@ stale entries stay in use until their fills return. ``live`` is not the headroom
 ``lookup_ready`` uses: that reserves an entry for every lookup in flight, hits included, so
 ``lookup_ready`` can be low while ``live`` is below 16. A ``MISS_LEVEL`` write abandoned by
 ``cfg_rst_n`` may or may not have set ``peak``, as for any write (section Resets).
+
+Lookup stall
+~~~~~~~~~~~~
+
+``STATUS.lookup_stall`` (revision 3) records that a lookup was offered and held off. A stall is a
+rising ``clk`` edge at which ``lookup_valid`` is 1 and ``lookup_ready`` is 0, whatever holds
+``lookup_ready`` low (section Lookups) and whether or not the lookup is transferred later. A write
+of 1 to ``STATUS[2]`` clears the flag, and a write of 0 to that bit leaves it as it is, so
+``stray_fill`` and ``lookup_stall`` can be cleared apart.
+
+================================================ ==================================================
+event                                            ``lookup_stall``
+================================================ ==================================================
+stall at edge E                                  1 from edge E
+write of 1 to ``STATUS[2]`` performed at edge W  0 from edge W, unless there is a stall at edge W,
+                                                 which leaves it 1
+``rst_n``                                        cleared at the edge at which ``lookup_ready``
+                                                 falls (section Resets) and held at 0 while the
+                                                 core's reset is applied. A stall can set it again
+                                                 from the third rising ``clk`` edge after ``rst_n``
+                                                 is released, or the fourth when the first
+                                                 synchronizer stage misses the release.
+``cfg_rst_n``                                    no effect
+================================================ ==================================================
+
+A read performed at edge E returns the flag as it stood after edge E-1. A stall at edge E is
+therefore first returned by a read performed at edge E+1, and a read performed at edge E itself
+returns the flag as it stood before that stall. After a clearing write performed at edge W, a read
+performed at edge W+1 returns 0 unless there was a stall at edge W.
+
+The tag sweep that follows ``rst_n`` holds lookups off with ``lookup_ready`` at 0, so a lookup
+offered during that sweep sets the flag.
 
 Partition ports
 ---------------
