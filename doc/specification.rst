@@ -233,6 +233,26 @@ a register. No exception is needed. The three 5-bit registers are reset by the c
 synchronized ``rst_n``. The write data is not read, so ``cfg_wdata[4]`` to ``cfg_wdata[30]``
 stay unread.
 
+Lookup stall flag
+-----------------
+
+Revision 3 (release 1.4) adds the flag ``lookup_stall`` in ``STATUS[2]`` and changes ``ID`` to
+0x454D4303. The driver tells the revisions apart by ``ID``. Nothing else changes: ports, pins, the
+other registers, rate, latency, clocks and timing budgets stay as in revision 2, and the partition
+is untouched.
+
+``config_registers`` samples ``lookup_valid`` from the port and ``lookup_ready`` from its register
+in ``lookup_slice``, and keeps the flag beside ``stray_fill`` with the same clear, in which a set
+at the edge of the write wins. The flag reports ``lookup_ready`` as the sequencer sees it,
+whatever holds lookups off (fill gaps, tag sweeps, the admission counters or the code credits).
+Because the counters are conservative by one cycle, a stall can be flagged in a cycle in which one
+more lookup would have fit.
+
+The flag is reset by the core's synchronized ``rst_n``, like every register, and not by
+``cfg_rst_n``. The tag sweep after ``rst_n`` is not part of the reset. It holds lookups off, and
+the flag reports that as it does any other stall. The edges at which the flag changes and at which
+a read first returns it are given in "Embedding cache interface", section Lookup stall.
+
 Codebook writes
 ---------------
 
