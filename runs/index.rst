@@ -473,6 +473,9 @@ the flow's and sign-off's extraction read the west channel's clock nets apart, a
 ``readback-1.2.rst`` the cause of the read-back's far-endpoint differences and its comparison
 over every endpoint.
 
+``releases.rst`` lists every release with its commit, figures, closed items and weaknesses, and
+``release-1.N.rst`` record the release runs.
+
 Verification runs outside the flow have records of their own. ``mutants-1.2.rst`` reads the
 top's release 1.1 survivors 99 and 106 and proves them equivalent. ``verification-m3.rst`` covers the
 proofs of the four mutant survivors and the bench's assertion on hits in a fill's tag
