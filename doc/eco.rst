@@ -93,6 +93,15 @@ The 15 new flops hang on one leaf, ``clknet_leaf_63_clk``, which grows from 34 t
 (release 1.1's largest leaf had 38). The tree is not rebuilt, so its latency and slew at that
 leaf are what sign-off's clock checks judge.
 
+.. figure:: images/eco.png
+   :width: 100%
+   :alt: Cells of the release 1.2 ECO
+
+   Release 1.1's top after the functional ECO (run eco-01, drawn by ``make eco-picture``). Its 215
+   new cells are highlighted: the count of live miss-merge entries and the new registers by the
+   tag RAM, the read multiplexer by the register port, and repair buffers between them.
+   `The box around them <images/eco_detail.png>`__ is drawn at a larger scale.
+
 New loads on a branch of their own
 ----------------------------------
 

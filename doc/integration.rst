@@ -116,6 +116,13 @@ The partition's die is 170.96 x 101.79 um, and its abstract has 380 signal pins 
 of each supply. The abstract obstructs M1 to M6 over the whole die and agrees pin by pin, in layer
 and position, with the partition's final DEF (cp-11).
 
+.. figure:: images/codebook_partition.png
+   :width: 100%
+   :alt: Partition layout
+
+   The partition after routing (run cp-11, drawn by ``make readme-picture``), with its sixteen
+   banks along the north and south edges and its pins on the east edge.
+
 Clocks
 ------
 

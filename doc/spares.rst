@@ -65,6 +65,20 @@ final DEF of each level:
   input 2.1 ps. The clearance spreads a group's cells over up to 11 um in the top, against 4 um
   in the partition, where no clock wire moved.
 
+.. figure:: images/spares_embedding_cache.png
+   :width: 100%
+   :alt: Spare cells of release 1.3
+
+   The top of release 1.3 with its 27 spare groups highlighted (run spares-ec-02, drawn by ``make
+   spare-pictures``), by the miss merge, the tag compare, the lookup queue and the register port in
+   the central column.
+
+.. figure:: images/spares_codebook_partition.png
+   :width: 100%
+   :alt: Spare cells of the partition
+
+   The partition of release 1.3 with its 22 spare groups highlighted (run spares-cp-01).
+
 The spare area is about 2% of each level's cell area. At that share every control register has a
 spare flop within 13 um, and the rest of the logic area has a group on a grid of 16 um
 (partition) or 22 um (top). It costs no die area, since the sites held fill, and 0.4 points of
