@@ -78,26 +78,51 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # An endpoint that a lost port delay leaves unconstrained would not show in the worst slacks.
-# Spare flops have their clocks tied low, so their clock pins alone may be unclocked.
+# Spare flops have their clocks tied low. An idle one, every input on its group's tie nets, may
+# be unclocked. A spare flop that an ECO uses must be clocked, so it has no allowance even while
+# its clock pin is still tied.
+proc idle_spare_flop {name} {
+    if {![regexp {^spare_(\d+)_flop\d+$} $name -> group]} {
+        return 0
+    }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![regexp "^spare_${group}_low\\d+\$" [get_full_name $net]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 sta::redirect_string_begin
 set passed [check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]
 set setup_report [sta::redirect_string_end]
 puts -nonewline $setup_report
 if {!$passed} {
     set spare_clocks 0
+    set faults 0
     foreach line [split $setup_report \n] {
-        if {$line eq "" || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+        if {$line eq "" || [regexp {^Warning: There (are \d+|is 1) unclocked register/latch pins?\.$} $line]} {
             continue
         }
-        if {![regexp {^\s+spare_[^/\s]+/CLK$} $line]} {
-            error "the hand-off constraints leave endpoints unconstrained, registers unclocked or loops uncut"
+        if {[regexp {^\s+(spare_\d+_flop\d+)/CLK$} $line -> flop]} {
+            if {[idle_spare_flop $flop]} {
+                incr spare_clocks
+                continue
+            }
+            puts "handoff: $flop/CLK is unclocked, and $flop is in use"
+        } elseif {![string match Warning:* $line]} {
+            puts "handoff: not allowed: [string trim $line]"
         }
-        incr spare_clocks
+        incr faults
+    }
+    if {$faults} {
+        error "the hand-off constraints leave endpoints unconstrained, registers unclocked or loops uncut"
     }
     if {$spare_clocks == 0} {
         error "the hand-off constraints failed the setup check and listed no pin"
     }
-    puts "handoff: $spare_clocks spare flops with tied clocks are unclocked"
+    puts "handoff: $spare_clocks idle spare flops with tied clocks are unclocked"
 }
 
 # FIGURES
