@@ -6,7 +6,8 @@ CHECK_THREADS ?= 2
 .PHONY: checks check-scan check-scan-partition check-scan-top check-control-x check-crossing-glitch \
     check-crossing-glitch-partition check-crossing-glitch-top check-crossing-glitch-fault
 
-checks: check-scan check-control-x check-crossing-glitch
+# At release 1.3 the constraints checks are also seen to fail on unclocked registers.
+checks: check-scan check-control-x check-crossing-glitch $(if $(filter 1.3,$(RELEASE)),check-unclocked-fault)
 
 # SCAN SHIFT
 # Placed netlists with their stitched chains, cells modelled from the kit's Liberty. The top
