@@ -52,6 +52,29 @@ sign-off's worst setup and hold, and the slack of every endpoint of sign-off's l
 and Liberty are the files that the top was built and signed off with. "Integration notes" describes
 the set, the pins, the clocks, the budgets and the supply.
 
+Before it times a set, the read-back runs the timer's setup check for unconstrained endpoints,
+unclocked registers, combinational loops and generated clocks, and stops on every pin that the
+check lists. The one allowance is the clock pin of an idle spare flop, as "Spare cells" defines
+it in its section Connections. The flow's own constraints check has the same allowance.
+
+``make check-unclocked-fault`` (part of ``make checks`` at release 1.3) shows both checks failing
+on copies of release 1.3's top. The flow's check reads each copy's database, and the read-back
+reads its netlist at func and SS on sign-off's parasitics. Each check prints the line in the
+table after its own prefix:
+
+============= ===================================================== ====================================
+copy          change                                                line printed
+============= ===================================================== ====================================
+register      CLK of ``u_pool_gather.write_ptr[0]$_DFF_P_`` from     ``not allowed: u_pool_gather.write_ptr[0]$_DFF_P_/CLK``
+              its clk leaf onto the tie net ``spare_26_low1``
+spare         D of ``spare_26_flop0`` onto a data net, CLK tied      ``spare_26_flop0/CLK is unclocked, and spare_26_flop0 is in use``
+spare-clock   CLK of ``spare_26_flop0`` onto the same data net       as for spare
+clean         none                                                  ``54 idle spare flops with tied clocks are unclocked``, and it passes
+============= ===================================================== ====================================
+
+The first allowance of release 1.3 took every ``spare_*/CLK`` pin. It passed the spare-clock copy,
+and failed the spare copy only on the D pin, which the timer lists as an unconstrained endpoint.
+
 Sign-off state
 --------------
 

@@ -108,7 +108,10 @@ Connections
 * The spare flops are on no scan chain. A flop that an ECO uses is not scanned unless the ECO
   stitches it in, which changes the chain's length and the test patterns.
 * The timer sees the 44 spare flops of the partition and the 54 of the top as unclocked. The
-  flow's constraint check allows unclocked clock pins on ``spare_*`` cells alone.
+  constraints checks of the flow and of the hand-off read-back allow an unclocked clock pin only
+  on an idle spare flop, one whose inputs (CLK, D, SE and SI) are all on its group's tie nets. A
+  spare flop that an ECO uses must be clocked, so both checks fail on it while it is unclocked,
+  whichever of its inputs left the tie nets.
 
 Names
 -----
