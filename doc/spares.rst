@@ -139,16 +139,73 @@ Using the spares
 
 A metal-only ECO on release 1.3:
 
-* starts from the routed database of the level and sign-off's extraction of it, and checks the
-  start against its checksums, as ``flow/spares.sha256`` does for release 1.2;
+* starts from the routed database of the level and checks the start against its checksums, as
+  ``flow/spares.sha256`` does for release 1.2 (``eco/rev3/start.sha256`` for revision 3);
 * takes cells of the nearest group that has the kinds needed, moves each used input from its tie
   net to the new net and connects the used outputs, and leaves every cell in place;
 * keeps at least two unused cells of a kind in a group where it can, so that a second fix finds
-  them;
-* routes only the nets whose pins changed (``global_route -start_incremental``, the wires of
-  those nets destroyed, ``-end_incremental``, then ``detailed_route``);
+  them (a group holds only two AOI22, OAI22, BUFx4 and SDFH cells, so using one leaves one);
+* routes only the nets whose pins changed. An incremental route of those nets is not enough,
+  because the detailed router rips up neighbours to mend its own spacing errors (two in
+  revision 3's first trial). The changed nets are routed in a scratch session read from the DEF,
+  in which every other net is special and its wire is turned into fixed special shapes, and their
+  wiring is spliced into the patched DEF;
+* keeps the wire of a clock leaf that gains a sink, and routes only a branch from the leaf's
+  driver to the new sink. Routing the whole leaf again moved another sink's arrival by 6 ps and
+  took hold at a scan input of that leaf from +9.0 to +3.7 ps (flow's extraction);
+* stitches a used flop into the nearest chain, from a neighbouring chain flop's output, and
+  feeds the next flop's scan input from it;
 * is signed off with ``base_layers`` in the [frozen] keep list, which then proves that no cell
-  and no fill changed, and with ``clock_tree`` excepted only for the sinks of spare flops put to
-  use;
+  and no fill changed, and with ``clock_tree`` excepted, by full name, only for the spare flops
+  put on a clock;
 * lists an unused output of a used spare, or a tie net that lost all its loads, under [[allow]]
-  if sign-off asks for it, naming ``spare_*`` alone.
+  if sign-off asks for it, naming those cells alone (revision 3 needed none).
+
+Revision 3
+----------
+
+Revision 3 adds ``STATUS[2]`` ``lookup_stall`` and makes ``ID`` 0x454D4303 ("Embedding cache
+interface", Lookup stall). It is made in the top of release 1.3 from 12 spare cells in four
+groups (``eco/rev3/plan.tcl``). Every net named below except the ``rev3_*`` nets is already in
+release 1.3's netlist. Register outputs are QN, so a flop's D is its next state and its QN the
+inverse of its value.
+
+============== ========================== ================================================ =============================
+group          cells                      function                                         joins
+============== ========================== ================================================ =============================
+26 (spread)    SDFHx1, INVx1, AOI22x1,    flag, ``D = rst_n & (valid & ~ready |            ``net1402`` (lookup_valid),
+               NOR2x1, BUFx4              flag & ~clear)``; buffer for the long read line  ``_06735_`` (~lookup_ready),
+                                                                                           ``net2668`` (~rst_n)
+18 (register   NOR2x1 x2, NAND2x1, BUFx4  ``keep = ~(perform & write & STATUS selected &   ``_13340_`` (~perform),
+port)                                     write_data[2])``, buffered to group 26           ``_06814_``, ``_13335_``,
+                                                                                           ``_03552_``
+20 (register   OAI22x1, INVx1             ``read_data[2]`` loads ``flag`` when STATUS is    ``eco__13200_``,
+port)                                     read, into the existing OAI22 ``eco__21931_``     ``eco__13234_``
+6 (tag         INVx1, NAND2x1             ``read_data[0]`` loads 1 when ID is read, into    ``eco__13215_``, ``net15370``
+compare)                                  the existing OR2 ``eco__21915_``                  (~ID selected)
+============== ========================== ================================================ =============================
+
+The flag's flop is ``spare_26_flop0``, 0.7 um from ``clkbuf_leaf_39_clk``. Its clock is that
+leaf, whose sinks include lookup-slice registers, so its arrival lies in sign-off's window for
+registers on port paths. Its scan enable is the local ``net4030`` and it sits in chain 5 between
+``u_pool_gather.write_ptr[0]`` and ``u_pool_gather.g_partition[1].g_entry[0].data[134]``, so chain
+5 holds 856 flops. The lookup inputs reach group 26 from wires that pass within 15 um of it, and
+the clear and the read path cross the 114 um between groups 18, 20 and 26 once each, driven by a
+BUFx4. The ID bit reuses the decoded address net that revision 2's read multiplexer already has.
+
+Inventory after revision 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-spares`` counts the used cells on the final top (run meco-01):
+
+======== ===================== =============================================
+group    region                used
+======== ===================== =============================================
+6        tag_compare           INVx1, NAND2x1
+18       register_port         BUFx4, NAND2x1, NOR2x1 x2
+20       register_port         INVx1, OAI22x1
+26       spread                AOI22x1, BUFx4, INVx1, NOR2x1, SDFHx1
+======== ===================== =============================================
+
+The top keeps 608 idle spare cells of 621 (53 of 54 flops), and the partition all 506. Group 26
+keeps one SDFHx1, one AOI22x1 and one BUFx4, group 18 one NOR2x1 and one BUFx4.

@@ -9,7 +9,8 @@ FLAT_CORNERS    := SS FF
 .PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks \
     release release-codebook_partition release-embedding_cache release-embedding_cache_eco \
     signoff-embedding_cache_eco signoff-codebook_partition_spare signoff-embedding_cache_spare \
-    release-codebook_partition_spare release-embedding_cache_spare drc-sample
+    release-codebook_partition_spare release-embedding_cache_spare drc-sample \
+    signoff-embedding_cache_meco release-embedding_cache_meco
 
 signoff: signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) flat-timing own-checks
 
@@ -29,6 +30,10 @@ signoff-codebook_partition_spare: spares-codebook_partition
 
 signoff-embedding_cache_spare: signoff-codebook_partition_spare spares-embedding_cache
 	signoff run signoff/embedding_cache_spare.toml -j $(SIGNOFF_JOBS)
+
+# The top after revision 3's metal-only ECO, after the partition's run.
+signoff-embedding_cache_meco: signoff-codebook_partition_spare meco $(REV3_NETLIST)
+	signoff run signoff/embedding_cache_meco.toml -j $(SIGNOFF_JOBS)
 
 # RELEASE
 # The release bars on the same layouts, each level in a folder of its own beside the sign-off
@@ -51,6 +56,9 @@ release-codebook_partition_spare: spares-codebook_partition
 
 release-embedding_cache_spare: release-codebook_partition_spare spares-embedding_cache
 	signoff run signoff/embedding_cache_spare.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_spare
+
+release-embedding_cache_meco: release-codebook_partition_spare meco $(REV3_NETLIST)
+	signoff run signoff/embedding_cache_meco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_meco
 
 # RULE-DECK SAMPLES
 # Sign-off runs the rule deck on a sample of windows. Another seed draws others:
@@ -87,7 +95,8 @@ vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(PARTITION_CONFIG)/layout/final.v
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
-own-checks: vt-share checks $(if $(filter 1.2 1.3,$(RELEASE)),check-eco-except) $(if $(filter 1.3,$(RELEASE)),check-spares)
+own-checks: vt-share checks $(if $(filter 1.2 1.3 1.4,$(RELEASE)),check-eco-except) $(if $(filter 1.3 1.4,$(RELEASE)),check-spares) \
+    $(if $(filter 1.4,$(RELEASE)),check-meco)
 
 # README PICTURES
 # A picture of each routed level for the README and the documents, drawn from the final layouts.

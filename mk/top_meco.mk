@@ -114,3 +114,34 @@ $(MECO_VIEWS) &: $(MECO_RESULTS)/6_final.odb flow/scripts/views.tcl flow/scripts
 
 .PHONY: meco
 meco: $(MECO_RESULTS)/6_final.gds $(MECO_RESULTS)/scan_chains.rpt $(MECO_VIEWS)
+
+# OWN CHECKS
+# The configuration's except list against the spare flops that the ECO clocks, and the GDS
+# layers that differ from release 1.3's top: only metal and via masks may.
+MECO_METAL_LAYERS := M1,M2,M3,M4,M5,M6,M7,M8,M9,V1,V2,V3,V4,V5,V6,V7,V8,V9
+MECO_MASKS        := $(MECO_DIR)/masks.rpt
+MASK_DIFF = $(KLAYOUT_PYTHON) flow/scripts/mask_diff.py --top embedding_cache --technology $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+    --metal $(MECO_METAL_LAYERS)
+
+.PHONY: check-meco check-meco-fault meco-masks
+check-meco: meco-masks
+	python3 eco/rev3/meco_check.py --config signoff/embedding_cache_meco.toml --netlist $(MECO_RESULTS)/6_final.v
+
+meco-masks: $(MECO_RESULTS)/6_final.gds $(MECO_START)/6_final.gds
+	$(MASK_DIFF) --before $(MECO_START)/6_final.gds --after $(MECO_RESULTS)/6_final.gds --out $(MECO_MASKS)
+
+# Both checks are seen to fail: a configuration that excepts spare_*, and a copy of the GDS with
+# one cell instance moved by a placement site.
+check-meco-fault: $(MECO_RESULTS)/6_final.gds
+	@mkdir -p $(MECO_DIR)/fault
+	sed 's/^except = .*/except = ["spare_*"]/' signoff/embedding_cache_meco.toml > $(MECO_DIR)/fault/meco.toml
+	! python3 eco/rev3/meco_check.py --config $(MECO_DIR)/fault/meco.toml --netlist $(MECO_RESULTS)/6_final.v \
+	  > $(MECO_DIR)/fault/except.log 2>&1
+	grep -q "MECO FAIL: except names a pattern, spare_\*" $(MECO_DIR)/fault/except.log
+	$(KLAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(MECO_RESULTS)/6_final.gds'); \
+	  top = layout.cell('embedding_cache'); instance = next(i for i in top.each_inst() if '_ASAP7_75t_' in layout.cell(i.cell_index).name); \
+	  instance.transform(db.Trans(54, 0)); layout.write('$(MECO_DIR)/fault/moved.gds')"
+	! $(MASK_DIFF) --before $(MECO_RESULTS)/6_final.gds --after $(MECO_DIR)/fault/moved.gds --out $(MECO_DIR)/fault/masks.rpt \
+	  > $(MECO_DIR)/fault/masks.log 2>&1
+	cat $(MECO_DIR)/fault/masks.log
+	grep -q "MASKS FAIL: base layers changed" $(MECO_DIR)/fault/masks.log

@@ -85,7 +85,7 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--technology", required=True, help="KLayout technology with the GDS layer map")
-    parser.add_argument("--base", default="", help="comma-separated layers that must not change")
+    parser.add_argument("--metal", required=True, help="comma-separated layers that a metal-only change may touch")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -115,8 +115,8 @@ def main():
             report.write(f"{name(layer):<10} {layer[0]}/{layer[1]:<6} {count:>30}\n")
     print(f"masks: {len(rows)} layers differ: {', '.join(name(layer) for layer, _ in rows) or 'none'}")
     print(f"masks: {sum(instance_changes.values())} cell instances differ in the top cell")
-    base = [layer for layer in arguments.base.split(",") if layer]
-    broken = [name(layer) for layer, _ in rows if name(layer) in base]
+    metal = [layer for layer in arguments.metal.split(",") if layer]
+    broken = [name(layer) for layer, _ in rows if name(layer) not in metal]
     if broken:
         fail(f"base layers changed: {', '.join(broken)}")
 

@@ -117,8 +117,22 @@ def read_def(path):
     return places, masters
 
 
-def check_level(level, plan_path, netlist_path, def_path, chains_path, config, lefs):
+def read_used(path):
+    """Spare cells that a metal-only ECO's pin list puts to use."""
+    used = set()
+    for row in re.findall(r"^\s*\{(\S+)\s+(\S+)\s+(\S+)\}\s*$", open(path).read(), re.M):
+        if row[0].startswith("spare_"):
+            used.add(row[0])
+    if not used:
+        sys.exit(f"spare_count: {path} uses no spare")
+    return used
+
+
+def check_level(level, plan_path, netlist_path, def_path, chains_path, config, lefs, used_path=None):
     plan = read_plan(plan_path)
+    used = read_used(used_path) if used_path else set()
+    for name in sorted(used - set(plan)):
+        problem(f"{level}: used cell {name} is not a spare of the plan")
     group_masters = {entry["master"] for entry in config["group"]["cell"]} | {config["group"]["tie"]["master"]}
     pins = read_pins(lefs, group_masters)
     instances, nets = read_netlist(netlist_path)
@@ -139,15 +153,26 @@ def check_level(level, plan_path, netlist_path, def_path, chains_path, config, l
             problem(f"{level}: {name} is {master}, the plan says {plan[name]['master']}")
         if name not in places:
             problem(f"{level}: {name} is not placed in the DEF")
-        if name in chains:
+        if name in chains and name not in used:
             problem(f"{level}: {name} is on a scan chain")
     added = [name for name in def_masters if name.startswith("spare_")]
     if len(added) != len(spares):
         problem(f"{level}: the DEF holds {len(added)} spare cells, the netlist {len(spares)}")
 
     # connections: inputs on the group's tie net, outputs open, tie nets on spares alone
+    # a used cell: no input left on a tie net, every input and the output connected
+    for name in sorted(used & set(spares)):
+        master, connections = spares[name]
+        for pin, direction in pins.get(master, {}).items():
+            net = connections.get(pin, "")
+            if not net:
+                problem(f"{level}: used {name}/{pin} is open")
+            elif direction == "INPUT" and net.startswith("spare_") and "_low" in net:
+                problem(f"{level}: used {name}/{pin} is still on tie net {net}")
+            elif direction == "OUTPUT" and len(nets.get(net, [])) < 2:
+                problem(f"{level}: used {name}/{pin} drives nothing")
     for name, (master, connections) in sorted(spares.items()):
-        if name not in plan or master not in pins:
+        if name not in plan or master not in pins or name in used:
             continue
         for pin, direction in pins[master].items():
             net = connections.get(pin, "")
@@ -166,7 +191,7 @@ def check_level(level, plan_path, netlist_path, def_path, chains_path, config, l
         if not nets.get(value["tie"]):
             problem(f"{level}: tie net {value['tie']} is not in the netlist")
         for instance, pin in nets.get(value["tie"], []):
-            if not instance.startswith("spare_"):
+            if not instance.startswith("spare_") or instance in used:
                 problem(f"{level}: tie net {value['tie']} reaches {instance}/{pin}")
 
     # counts by region and master
@@ -186,7 +211,13 @@ def check_level(level, plan_path, netlist_path, def_path, chains_path, config, l
         for master, count in counts.items():
             table[regions[group]][master] += count
     region_groups = Counter(regions.values())
-    print(f"{level}: {len(groups)} groups, {len(spares)} spare cells")
+    print(f"{level}: {len(groups)} groups, {len(spares)} spare cells, {len(used)} in use")
+    if used:
+        by_group = defaultdict(list)
+        for name in sorted(used):
+            by_group[plan[name]["group"]].append(re.sub(r"_ASAP7_75t_.*", "", plan[name]["master"]))
+        for group in sorted(by_group):
+            print(f"  used in group {group} ({regions[group]}): {', '.join(sorted(by_group[group]))}")
     masters = sorted(expected)
     print(f"  {'region':16} {'groups':>6} " + " ".join(f"{re.sub(r'_ASAP7_75t_.*', '', master):>8}" for master in masters))
     for region in sorted(table):
@@ -204,7 +235,8 @@ def check_level(level, plan_path, netlist_path, def_path, chains_path, config, l
     print(f"  spare area {spare_area:.2f} um2, {100 * spare_area / other_area:.2f}% of the other {other_area:.2f} um2 of standard cells")
 
     # reach from the control units' registers to the nearest spare flop
-    flops = [places[name][:2] for name, value in plan.items() if value["kind"] == "flop" and name in places]
+    flops = [places[name][:2] for name, value in plan.items()
+             if value["kind"] == "flop" and name in places and name not in used]
     for unit in config["level"][level]["unit"]:
         registers = [places[name][:2] for name, master in def_masters.items() if master.startswith("SDFH")
                      and not name.startswith("spare_") and name in places
@@ -221,19 +253,19 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--level", action="append", required=True,
-                        help="NAME:PLAN:NETLIST:DEF:CHAINS")
+                        help="NAME:PLAN:NETLIST:DEF:CHAINS[:USED], USED a metal-only ECO's pin list")
     args = parser.parse_args()
     config = tomllib.load(open(args.config, "rb"))
     for entry in args.level:
         parts = entry.split(":")
-        if len(parts) != 5:
+        if len(parts) not in (5, 6):
             sys.exit(f"spare_count: --level {entry}")
-        check_level(*parts, config, args.lef)
+        check_level(*parts[:5], config, args.lef, parts[5] if len(parts) == 6 else None)
     for message in problems:
         print(f"FAIL {message}")
     if problems:
         sys.exit(f"spare_count: {len(problems)} problems")
-    print("spare_count: every group whole, tied and open, on no chain")
+    print("spare_count: every group whole, idle spares tied and open and on no chain, used spares fully connected")
 
 
 if __name__ == "__main__":
