@@ -165,7 +165,7 @@ Revision 3
 ----------
 
 Revision 3 adds ``STATUS[2]`` ``lookup_stall`` and makes ``ID`` 0x454D4303 ("Embedding cache
-interface", Lookup stall). It is made in the top of release 1.3 from 12 spare cells in four
+interface", Lookup stall). It is made in the top of release 1.3 from 13 spare cells in four
 groups (``eco/rev3/plan.tcl``). Every net named below except the ``rev3_*`` nets is already in
 release 1.3's netlist. Register outputs are QN, so a flop's D is its next state and its QN the
 inverse of its value.

@@ -145,3 +145,15 @@ check-meco-fault: $(MECO_RESULTS)/6_final.gds
 	  > $(MECO_DIR)/fault/masks.log 2>&1
 	cat $(MECO_DIR)/fault/masks.log
 	grep -q "MASKS FAIL: base layers changed" $(MECO_DIR)/fault/masks.log
+
+# PICTURE
+# The used spares (red) and the changed nets (yellow) in the central column, for the run record.
+.PHONY: meco-picture
+meco-picture: $(MECO_RESULTS)/6_final.odb
+	mkdir -p doc/images
+	FLOW_LEVEL=embedding_cache FLOW_RESULTS=$(MECO_RESULTS) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
+	FLOW_DEF=$(MECO_RESULTS)/6_final.def FLOW_IMAGE=doc/images/meco.png FLOW_RESOLUTION=0.12 MECO_AREA="150 0 240 160" \
+	MECO_PLAN=eco/rev3/plan.tcl MECO_TOUCHED=$(MECO_RESULTS)/meco_touched.txt FLOW_BLOCK_LEF="$(SPARE_BLOCK_LEF_embedding_cache)" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(or $(FLOW_THREADS),4) -no_splash -exit eco/rev3/picture.tcl \
+	  > $(MECO_RESULTS)/logs/picture.log 2>&1 || { tail -5 $(MECO_RESULTS)/logs/picture.log; exit 1; }
+	@grep '^picture' $(MECO_RESULTS)/logs/picture.log
