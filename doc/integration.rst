@@ -13,6 +13,30 @@ of both levels together on the sign-off outputs of cp-11 and eco-01. Where a fig
 timing session of ours on the same outputs, the text says so. Figures that are still those of an
 earlier release name its runs.
 
+Release 1.4: revision 3 by metal-only ECO
+-----------------------------------------
+
+Revision 3 adds ``STATUS[2]`` ``lookup_stall`` (RW1C) and changes ``ID`` to 0x454D4303 ("Embedding
+cache interface", Lookup stall). Ports, pins, outline, clocks, port budgets, rate, latency and the
+other registers are those of release 1.3, and the partition is spares-cp-01 unchanged. The top is
+release 1.3's (spares-ec-02) with 13 of its spare cells wired in new metal ("Spare cells",
+Revision 3). For integration:
+
+* Only metal and via masks change. The GDS of the top differs from release 1.3's on M1 to M7 and
+  V1 to V6 (``make meco-masks``, run meco-01), 13 masks. A die whose base layers were made for
+  release 1.3 takes release 1.4 with these masks. M8, M9, V7, V8 and every layer below M1 are
+  unchanged.
+* The stall flag is a spare flop on ``clknet_leaf_39_clk``, which now has 26 sinks. The leaf's
+  wire is kept and a branch reaches the new sink, so insertion and skew are those of release 1.3
+  within the figures in runs/release-1.4.rst.
+* Scan chain 5 has one more flop (856 in the top, 2,328 in all), so its bits now leave
+  ``scan_out[5]`` true (section Scan). Test patterns for release 1.3 do not fit release 1.4 and
+  must be generated again.
+* The flag samples ``lookup_valid`` and ``lookup_ready`` inside the block. ``lookup_valid`` gains
+  one load beside the lookup slice; its input budget is unchanged.
+* Spares left: the top keeps 608 of its 621 spare cells (53 of 54 flops), and the partition all
+  506.
+
 Release 1.3: spare cells
 ------------------------
 
@@ -327,8 +351,9 @@ Scan
 ----
 
 Both levels have full scan with mux-D flops, and the macros are not on the chains. The flow
-stitches the chains after the first global placement, and the ECO stitched its 15 new flops into
-chain 0. The lengths below are from the chain reports of eco-01 and cp-11.
+stitches the chains after the first global placement, the ECO of release 1.2 stitched its 15 new
+flops into chain 0, and the metal-only ECO of release 1.4 its one flop into chain 5. The lengths
+below are from the chain reports of meco-01 and cp-11.
 
 ===== ======= ========= ==================== =============== ===== ============== ===============
 chain clock   top flops continues into       partition flops total scan-in        scan-out
@@ -338,7 +363,7 @@ chain clock   top flops continues into       partition flops total scan-in      
 2     clk     856       partition 1, chain 0 1,471           2,327 ``scan_in[2]`` ``scan_out[2]``
 3     clk     856       partition 1, chain 1 1,472           2,328 ``scan_in[3]`` ``scan_out[3]``
 4     clk     856       partition 2, chain 0 1,471           2,327 ``scan_in[4]`` ``scan_out[4]``
-5     clk     855       partition 2, chain 1 1,472           2,327 ``scan_in[5]`` ``scan_out[5]``
+5     clk     856       partition 2, chain 1 1,472           2,328 ``scan_in[5]`` ``scan_out[5]``
 6     clk     855       partition 3, chain 0 1,471           2,326 ``scan_in[6]`` ``scan_out[6]``
 7     clk     856       partition 3, chain 1 1,472           2,328 ``scan_in[7]`` ``scan_out[7]``
 8     cfg_clk 60        none                 0               60    ``scan_in[8]`` ``scan_out[8]``
@@ -351,8 +376,9 @@ partition's chain ``c`` leaves at its ``scan_out[c]``, which the top connects to
 and none ends on the first stage of a synchronizer.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. Each scan flop passes its bit on from
-QN, so the bit is inverted once a flop, and chains 2, 4 and 5 (odd lengths) deliver their bits
-inverted at ``scan_out``. In release 1.1 chain 0 (2,327 stages) did too.
+QN, so the bit is inverted once a flop, and chains 2 and 4 (odd lengths) deliver their bits
+inverted at ``scan_out``. In release 1.1 chain 0 (2,327 stages) did too, and up to release 1.3
+chain 5 (2,327 stages).
 
 Figures that are estimates
 --------------------------
