@@ -9,7 +9,8 @@ REV3_SOURCES := $(REV3_DIR)/sources.stamp
 .PHONY: rev3-sources
 rev3-sources: $(REV3_SOURCES)
 
-$(REV3_SOURCES): $(ECO_SOURCES) eco/rev3/rtl.patch $(wildcard eco/rev3/tb.patch)
+# mk/top_eco.mk is read after this file, so its ECO_SOURCES is still empty here.
+$(REV3_SOURCES): $(BUILD)/eco/sources.stamp eco/rev3/rtl.patch $(wildcard eco/rev3/tb.patch)
 	rm -rf $(REV3_RTL_DIR) $(REV3_TB_DIR)
 	mkdir -p $(REV3_DIR)
 	cp -r $(ECO_RTL_DIR) $(REV3_RTL_DIR)
