@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=review_cache +seed=1",
-      "+test=review_ports +seed=1",
+      "+test=review_ports +seed=1 +then=lookup_stall",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=random +seed=1",
