@@ -22,7 +22,7 @@
      join
 --- /dev/null
 +++ b/tb/embedding_cache_stall_cases.svh
-@@ -0,0 +1,261 @@
+@@ -0,0 +1,265 @@
 +  // LOOKUP STALL
 +  int          stall_checks = 0;
 +  int          stall_sweep_from = -1;    // first edge of the current sweep that samples lookup_ready low
@@ -43,7 +43,9 @@
 +    logic [31:0] value;
 +    int exact_before;
 +    exact_before = stall_reads_exact;
++    stall_read_what = what;
 +    register_read(ADDR_STATUS, value);
++    stall_read_what = "";
 +    if (stall_reads_exact == exact_before)
 +      fail($sformatf("bench: the stall model leaves the flag open for the read %s", what));
 +    stall_check_word(value, expected, sweep, what);
@@ -96,8 +98,10 @@
 +    if (probe)
 +      stall_probe(access_edge + offset, access_edge + offset);
 +    stall_read_edge = access_edge;
++    stall_read_what = what;
 +    register_read(ADDR_STATUS, value);
 +    stall_read_edge = -1;
++    stall_read_what = "";
 +    may = stall_after(access_edge - 1);
 +    if (may != (expected ? 2'b10 : 2'b01))
 +      fail($sformatf("bench: the stall model holds %s after edge %0d for %s", stall_text(may), access_edge - 1, what));
@@ -296,7 +300,7 @@
  
    // RESET TRACKING
    int  reset_events = 0;
-@@ -650,6 +653,93 @@
+@@ -650,6 +653,94 @@
        level_record.delete(cycle - 4000);
    endfunction
  
@@ -309,6 +313,7 @@
 +  int         stall_clear_edges[$];
 +  bit         stall_clear_planned = 1'b0;
 +  int         stall_read_edge = -1;    // edge of a planned STATUS read
++  string      stall_read_what = "";
 +  int         stall_clears_open = 0;
 +  int         stall_clear_tail = -1;
 +  int         stall_low_run = 0;
@@ -383,14 +388,14 @@
 +    end
 +    stall_reads_exact++;
 +    if (value === 1'bx || value === 1'bz || !may[value])
-+      fail($sformatf("STATUS.lookup_stall reads %b, expected %s (read between edges %0d and %0d)", value, stall_text(may),
-+                     first, last));
++      fail($sformatf("STATUS.lookup_stall reads %b, expected %s (read between edges %0d and %0d%s)", value, stall_text(may),
++                     first, last, stall_read_what == "" ? "" : {", ", stall_read_what}));
 +  endfunction
 +
    // SCOREBOARD
    function automatic logic [63:0] pool_subvector(input int subvector, input logic [31:0] choice);
      logic [31:0] sum;
-@@ -982,6 +1072,7 @@
+@@ -982,6 +1073,7 @@
          core_in_reset = 1'b0;
      end
      level_edge();
@@ -398,7 +403,7 @@
      reset_state_judged = (!rst_n && core_low_edges >= 4) || (core_reset_acted && rst_n && core_release_edges <= 3);
      ready_low_judged = (!rst_n && core_low_edges >= 4) || (core_reset_acted && rst_n && core_release_edges <= SWEEP_CYCLES);
      if (core_reset_acted)
-@@ -1071,7 +1162,9 @@
+@@ -1071,7 +1163,9 @@
            fail("bench: fill transferred with nothing presented");
        endcase
      end
@@ -409,7 +414,7 @@
        offered_edge = cycle;
      if (lookup_transfer && lookup_queue.size() > 0) begin
        lookup_item_t item;
-@@ -1103,6 +1196,7 @@
+@@ -1103,6 +1197,7 @@
      held_rst_n = rst_n;
  
      // LOOKUP DRIVER
@@ -417,7 +422,7 @@
      if (lookups_enabled && lookup_queue.size() > 0 && int'(lookup_queue[0].not_before) <= cycle
          && int'(draw(256)) >= lookup_gap_per_256) begin
        lookup_valid <= 1'b1;
-@@ -1110,6 +1204,13 @@
+@@ -1110,6 +1205,13 @@
        lookup_row <= lookup_queue[0].row;
        lookup_bag <= lookup_queue[0].bag;
        lookup_last <= lookup_queue[0].last;
@@ -431,7 +436,7 @@
      end else begin
        lookup_valid <= 1'b0;
        lookup_table <= 4'(draw(16));
-@@ -1218,13 +1319,24 @@
+@@ -1218,13 +1320,24 @@
    bit cfg_busy = 1'b0;
    bit port_reserved = 1'b0;
  
@@ -456,7 +461,7 @@
      completed = 1'b0;
      read_data = 32'd0;
      while (cfg_busy)
-@@ -1244,12 +1356,17 @@
+@@ -1244,12 +1357,17 @@
      end
      cfg_addr = address;
      cfg_wdata = data;
@@ -474,7 +479,7 @@
          #0.05;
          cfg_req = 1'b0;
          cfg_busy = 1'b0;
-@@ -1260,6 +1377,7 @@
+@@ -1260,6 +1378,7 @@
        waited++;
        if (waited > 400) begin
          fail($sformatf("register access (write %0d) to 0x%04h: no cfg_ack after 400 cfg_clk cycles", write, address));
@@ -482,7 +487,7 @@
          cfg_busy = 1'b0;
          return;
        end
-@@ -1269,6 +1387,11 @@
+@@ -1269,6 +1388,11 @@
                       address, waited - 1));
      read_data = cfg_rdata;
      completed = 1'b1;
@@ -494,7 +499,7 @@
      #0.05;
      cfg_req = 1'b0;
      cfg_write = 1'(draw(2));
-@@ -1457,7 +1580,7 @@
+@@ -1457,7 +1581,7 @@
                       hit_certain, merge_certain));
      if (status[0] !== stray_flag_expected)
        fail($sformatf("%s: STATUS.stray_fill %b, expected %b", when, status[0], stray_flag_expected));
@@ -503,7 +508,7 @@
        fail($sformatf("%s: STATUS reads %08h with no sweep running", when, status));
      $display("%s: %0d lookups, %0d hits, %0d misses, %0d merges, %0d non-resident", when, lookups, hits, misses, merges,
               nonresident);
-@@ -1485,7 +1608,7 @@
+@@ -1485,7 +1609,7 @@
      wait_cycles(2);
      sweep_check = 1'b0;
      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL right after the invalidate write");
@@ -512,7 +517,7 @@
      if (twice) begin
        while (cycle < acknowledged + 150)
          @(negedge clk);
-@@ -1507,7 +1630,7 @@
+@@ -1507,7 +1631,7 @@
        fail($sformatf("the invalidate sweep ended %0d cycles after the write began, under %0d", cycle - started, SWEEP_CYCLES));
      $display("invalidate (written twice %0d): CONTROL read 0 again %0d cycles after the write was acknowledged", twice,
               cycle - acknowledged);
@@ -521,7 +526,7 @@
      if (twice && cycle > acknowledged + SWEEP_CYCLES + 124)
        fail($sformatf("a second invalidate write during the sweep kept CONTROL at 1 until %0d cycles after the first",
                       cycle - acknowledged));
-@@ -1548,7 +1671,7 @@
+@@ -1548,7 +1672,7 @@
      expect_register(ADDR_REPLAY_COUNT, 32'hFFFF_FFFF, 32'd0, "REPLAY_COUNT after reset");
      expect_register(ADDR_NONRESIDENT_COUNT, 32'hFFFF_FFFF, 32'd0, "NONRESIDENT_COUNT after reset");
      expect_register(ADDR_MISS_LEVEL, 32'hFFFF_FFFF, 32'd0, "MISS_LEVEL after reset");
@@ -530,7 +535,7 @@
    endtask
  
    // Resets change at least 30 ps away from every clock edge, so that no bench process samples
-@@ -1628,14 +1751,12 @@
+@@ -1628,14 +1752,12 @@
    `include "embedding_cache_tests.svh"
    `include "embedding_cache_model_cases.svh"
    `include "embedding_cache_level_cases.svh"
@@ -549,7 +554,7 @@
        "workload": run_workload();
        "review_cache": run_review_cache();
        "review_ports": run_review_ports();
-@@ -1644,9 +1765,23 @@
+@@ -1644,9 +1766,23 @@
        "model_cases": run_model_cases();
        "fill_window": run_fill_window();
        "miss_level": run_miss_level();
