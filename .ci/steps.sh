@@ -53,6 +53,13 @@ step eco-sources make eco-sources
 step eco-bench signoff_step eco-bench signoff/embedding_cache_eco.toml -j $THREADS \
   --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_eco
 
+# Revision 3, patched onto revision 2's sources under build/rev3/, and hand-made mutants of its
+# new logic, which the sign-off draw does not reach
+step rev3-sources make rev3-sources
+step rev3-bench signoff_step rev3-bench signoff/embedding_cache_meco.toml -j $THREADS \
+  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_rev3
+step rev3-mutants make rev3-mutants BENCH_THREADS=$THREADS
+
 # PARTITION THROUGH PLACEMENT
 step partition-synthesis make synth-codebook_partition
 step partition-placement make place-codebook_partition
