@@ -458,6 +458,16 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,211.8
      - 58.4% (flow)
+   * - rev3-bench
+     - top
+     - revision 3's RTL only: bench, coverage and mutants passed, nine hand-made mutants killed
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
 Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-28) give the flow's own figures where no
@@ -476,4 +486,5 @@ over every endpoint.
 Verification runs outside the flow have records of their own. ``mutants-1.2.rst`` reads the
 top's release 1.1 survivors 99 and 106 and proves them equivalent. ``verification-m3.rst`` covers the
 proofs of the four mutant survivors and the bench's assertion on hits in a fill's tag
-read-modify-write window (R9).
+read-modify-write window (R9). ``rev3-bench.rst`` covers revision 3's bench, the hand-made
+mutants of its stall flag and its CI steps.
