@@ -96,7 +96,7 @@ vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
 own-checks: vt-share checks $(if $(filter 1.2 1.3 1.4,$(RELEASE)),check-eco-except) $(if $(filter 1.3 1.4,$(RELEASE)),check-spares) \
-    $(if $(filter 1.4,$(RELEASE)),check-meco)
+    $(if $(filter 1.4,$(RELEASE)),check-meco check-meco-fault)
 
 # README PICTURES
 # A picture of each routed level for the README and the documents, drawn from the final layouts.
