@@ -71,7 +71,7 @@ Sign-off
 ``signoff run signoff/embedding_cache_meco.toml`` on this layout (1,202 s at eight threads) passed
 every check but ``levels``, whose partition run in the same build folder had judged an earlier
 stream of the same partition. Without that run the power check left the partitions out (25.3 mW);
-POWER_LINE
+a run with the partition's own run beside it (``--only power,levels --record``) read 138.48 mW.
 From its report::
 
    frozen      ports, placement, base_layers, clock_tree, pins, pin_order, outline: 0 changes
@@ -93,7 +93,7 @@ figure                           spares-ec-02        meco-01
 ================================ =================== ===================
 setup at SS                      +21.0 ps            +19.2 ps
 hold at FF                       +6.5 ps             +6.3 ps
-power at TT                      138.48 mW           POWER_FIGURE
+power at TT                      138.48 mW           138.48 mW
 cell area                        4,211.8 um2         4,211.8 um2
 wire length                      478,613 um          478,925 um
 nets rerouted ([frozen])         150                 33

@@ -57,6 +57,21 @@ embedding_cache_eco,setup_slack_ns,0.020951
 embedding_cache_eco,synth_cells,15590
 embedding_cache_eco,timed_endpoints,30788
 embedding_cache_eco,wire_length_um,477965
+embedding_cache_meco,bench_hit_latency_cycles,8
+embedding_cache_meco,bench_rows_per_kcycle,498
+embedding_cache_meco,cell_area_um2,4211.78
+embedding_cache_meco,core_area_um2,94768
+embedding_cache_meco,die_area_um2,96187.5
+embedding_cache_meco,excepted_endpoints,420
+embedding_cache_meco,exceptions,14
+embedding_cache_meco,hold_slack_ns,0.006255
+embedding_cache_meco,max_delays_ns,10.909
+embedding_cache_meco,period_ns,0.909
+embedding_cache_meco,power_mw,138.484
+embedding_cache_meco,setup_slack_ns,0.019228
+embedding_cache_meco,synth_cells,15534
+embedding_cache_meco,timed_endpoints,30792
+embedding_cache_meco,wire_length_um,478925
 embedding_cache_spare,bench_hit_latency_cycles,8
 embedding_cache_spare,bench_rows_per_kcycle,498
 embedding_cache_spare,cell_area_um2,4214.64
