@@ -28,12 +28,15 @@ Revision 3). For integration:
   unchanged.
 * The stall flag is a spare flop on ``clknet_leaf_39_clk``, which now has 26 sinks. The leaf's
   wire is kept and a branch reaches the new sink, so insertion and skew are those of release 1.3
-  within the figures in runs/release-1.4.rst.
+  within the figures of the run record of release 1.4.
 * Scan chain 5 has one more flop (856 in the top, 2,328 in all), so its bits now leave
   ``scan_out[5]`` true (section Scan). Test patterns for release 1.3 do not fit release 1.4 and
   must be generated again.
 * The flag samples ``lookup_valid`` and ``lookup_ready`` inside the block. ``lookup_valid`` gains
-  one load beside the lookup slice; its input budget is unchanged.
+  one load beside the lookup slice. The budgets in the SDC are unchanged, but the flag is a new
+  port register (524 against 523), so sign-off chose another register near the mean clock arrival
+  as the budgets' reference, 1.7 ps later at SS. Every input path of ``clk`` is read 1.7 ps
+  tighter and every output path 1.7 ps looser than in release 1.3 (meco-01).
 * Spares left: the top keeps 608 of its 621 spare cells (53 of 54 flops), and the partition all
   506.
 

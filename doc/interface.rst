@@ -273,9 +273,10 @@ event                                            ``lookup_stall``
 stall at edge E                                  1 from edge E
 write of 1 to ``STATUS[2]`` performed at edge W  0 from edge W, unless there is a stall at edge W,
                                                  which leaves it 1
-``rst_n``                                        cleared at the edge at which ``lookup_ready``
-                                                 falls (section Resets) and held at 0 while the
-                                                 core's reset is applied. A stall can set it again
+``rst_n``                                        cleared at the third rising ``clk`` edge after
+                                                 ``rst_n`` is asserted, or the fourth (section
+                                                 Resets), and held at 0 while the core's reset is
+                                                 applied. A stall can set it again
                                                  from the third rising ``clk`` edge after ``rst_n``
                                                  is released, or the fourth when the first
                                                  synchronizer stage misses the release.
@@ -285,7 +286,7 @@ write of 1 to ``STATUS[2]`` performed at edge W  0 from edge W, unless there is 
 A read performed at edge E returns the flag as it stood after edge E-1. A stall at edge E is
 therefore first returned by a read performed at edge E+1, and a read performed at edge E itself
 returns the flag as it stood before that stall. After a clearing write performed at edge W, a read
-performed at edge W+1 returns 0 unless there was a stall at edge W.
+performed at a later edge R returns 0 unless a stall was sampled at an edge from W to R-1.
 
 The tag sweep that follows ``rst_n`` holds lookups off with ``lookup_ready`` at 0, so a lookup
 offered during that sweep sets the flag.

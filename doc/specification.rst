@@ -239,7 +239,8 @@ Lookup stall flag
 Revision 3 (release 1.4) adds the flag ``lookup_stall`` in ``STATUS[2]`` and changes ``ID`` to
 0x454D4303. The driver tells the revisions apart by ``ID``. Nothing else changes: ports, pins, the
 other registers, rate, latency, clocks and timing budgets stay as in revision 2, and the partition
-is untouched.
+is untouched. In release 1.4 the flag's register joins scan chain 5, which grows by one flop, so
+test patterns are generated again ("Integration notes", section Scan).
 
 ``config_registers`` samples ``lookup_valid`` from the port and ``lookup_ready`` from its register
 in ``lookup_slice``, and keeps the flag beside ``stray_fill`` with the same clear, in which a set

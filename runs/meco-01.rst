@@ -102,10 +102,14 @@ port-register window, clk, SS    20.9 ps             20.9 ps (of 45.5)
 ================================ =================== ===================
 
 The worst setup path is now ``pool_ready`` to ``u_pool_gather.u_data_gate.u_icg/ENA`` (+19.2 ps;
-release 1.3's worst, ``pool_ready`` to ``pool_bag[7]``, read +21.0 ps). That clock gate is on
-``clknet_leaf_0_clk``, which the ECO did not touch; the 1.7 ps were not traced to a net, and the
-rerouted ``net1402`` (``lookup_valid``, 90 um along the west channel) is the likeliest neighbour.
-The goal of +19.0 ps holds with 0.2 ps to spare. The new paths have room: ``lookup_valid`` to the
+release 1.3's worst, ``pool_ready`` to ``pool_bag[7]``, read +21.0 ps). The loss is the budgets'
+reference, not a wire. The flag is a new register on a port path (524 against 523), and sign-off
+re-chose the register nearest the mean clock arrival: ``u_lookup_slice.slice_bag[4]`` with its clock
+at 348.9 ps in release 1.3, ``u_pool_gather.g_partition[3].g_entry[0].data[254]`` at 350.6 ps now, so
+every input's external delay starts 1.7 ps later (0.7589 against 0.7606 ns in the two setup
+reports at SS). The nets of that path and its capture leaf ``clknet_leaf_0_clk`` have the same total
+capacitance in both extractions to 0.01 fF and no coupling to the rerouted nets, as the review of
+revision 3 found (R3-3). The goal of +19.0 ps holds with 0.2 ps to spare. The new paths have room: ``lookup_valid`` to the
 flag +95.4 ps at SS, the clear from the register port +264.4 ps, ``read_data[0]`` +109.8 ps and
 ``read_data[2]`` +117.2 ps, and hold at the flag +62.3 ps at FF (flow's extraction).
 
