@@ -43,7 +43,8 @@ MECO_RESULTS := $(MECO_DIR)/embedding_cache
 MECO_START   := $(SPARE_DIR)/embedding_cache
 MECO_THREADS ?= 8
 
-$(MECO_DIR)/start.checked: eco/rev3/start.sha256 $(MECO_START)/6_final.odb $(SPARE_DIR)/codebook_partition/6_final.odb
+$(MECO_DIR)/start.checked: eco/rev3/start.sha256 $(addprefix $(MECO_START)/,6_final.def 6_final.v scan_chains.rpt) \
+    $(addprefix $(SPARE_DIR)/codebook_partition/,6_final.def 6_final.v) $(SPARE_VIEW_DEPS_embedding_cache)
 	@mkdir -p $(@D)
 	cd $(BUILD) && sha256sum --quiet --strict -c $(CURDIR)/eco/rev3/start.sha256 \
 	  || { echo "meco: the start is not release 1.3's"; exit 1; }
