@@ -22,7 +22,7 @@
      join
 --- /dev/null
 +++ b/tb/embedding_cache_stall_cases.svh
-@@ -0,0 +1,265 @@
+@@ -0,0 +1,281 @@
 +  // LOOKUP STALL
 +  int          stall_checks = 0;
 +  int          stall_sweep_from = -1;    // first edge of the current sweep that samples lookup_ready low
@@ -129,6 +129,7 @@
 +  // CASES
 +  // Set, clear and their edges against single probes in invalidate sweeps.
 +  task automatic case_stall_edges();
++    logic [15:0] aliases[$] = '{16'h1010, 16'h8010, 16'h0110, 16'h0090, 16'h0011, 16'h0012, 16'h0014, ADDR_ID};
 +    stall_sweep();
 +    expect_stall_flag(1'b0, 1, "before any stall");
 +    stall_read_planned(1'b1, 0, 1'b0, "read at the edge of a stall");
@@ -137,6 +138,12 @@
 +    expect_stall_flag(1'b1, -1, "after a write of 0 to bit 2");
 +    stall_write_planned(32'hFFFF_FFFB, 1'b0, 0, "write of every bit but bit 2");
 +    expect_stall_flag(1'b1, -1, "after a write of every bit but bit 2");
++
++    // WRITES TO ALIASES
++    // STATUS is decoded on all 16 address bits, and ID ignores writes.
++    foreach (aliases[i])
++      register_write(aliases[i], 32'hFFFF_FFFF);
++    expect_stall_flag(1'b1, -1, "after writes of all ones to aliases of STATUS and to ID");
 +    stall_write_planned(32'h0000_0004, 1'b0, 0, "clearing write");
 +    expect_stall_flag(1'b0, -1, "after the clearing write");
 +    stall_read_planned(1'b1, -1, 1'b1, "read one edge after a stall");
@@ -147,6 +154,15 @@
 +    stall_write_planned(32'hFFFF_FFFF, 1'b1, 1, "clearing write one edge before a stall");
 +    expect_stall_flag(1'b1, -1, "after a clearing write one edge before a stall");
 +    stall_sweep_end();
++
++    // CLEARED APART FROM STRAY_FILL
++    stray_pending = 1;
++    drain();
++    expect_stall_flag(1'b1, 0, "after a stray fill with the flag set");
++    stall_write_planned(32'h0000_0004, 1'b0, 0, "clearing write with stray_fill set");
++    expect_stall_flag(1'b0, 0, "after a write of 1 to bit 2 with stray_fill set");
++    stall_write_planned(32'h0000_0001, 1'b0, 0, "write of 1 to bit 0");
++    expect_stall_flag(1'b0, 0, "after a write of 1 to bit 0");
 +  endtask
 +
 +  // Hits alone leave lookup_ready high, so traffic after a clear leaves the flag at 0. Misses
