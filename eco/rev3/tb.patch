@@ -22,7 +22,7 @@
      join
 --- /dev/null
 +++ b/tb/embedding_cache_stall_cases.svh
-@@ -0,0 +1,281 @@
+@@ -0,0 +1,308 @@
 +  // LOOKUP STALL
 +  int          stall_checks = 0;
 +  int          stall_sweep_from = -1;    // first edge of the current sweep that samples lookup_ready low
@@ -255,9 +255,36 @@
 +    configure_slot(0, 1'b1, 4'd6);
 +  endtask
 +
++  // A single probe at the third edge that samples the release, the first edge at which the
++  // synchronized reset lets the flag go.
++  task automatic stall_release_probe();
++    int samples;
++    stall_write_planned(32'h0000_0004, 1'b0, 0, "clearing write before rst_n");
++    quiet_lookups();
++    drain();
++    samples = stall_samples;
++    fork
++      pulse_core_reset(CORE_RESET_CYCLES);
++      begin
++        wait (rst_n === 1'b0);
++        wait (rst_n === 1'b1);
++        stall_probe(cycle + 3, cycle + 3);
++      end
++    join
++    wait_cycles(4);
++    if (stall_samples != samples + 1)
++      fail($sformatf("bench: %0d stalls sampled around rst_n, expected the probe at the third edge alone",
++                     stall_samples - samples));
++    expect_stall_flag(1'b1, 1, "after a probe at the third edge that samples the release of rst_n");
++    wait_ready(SWEEP_CYCLES + 64);
++    drain();
++    configure_slot(0, 1'b1, 4'd6);
++  endtask
++
 +  task automatic case_stall_resets();
 +    stall_core_reset(1'b1, 40, "rst_n");
 +    stall_core_reset(1'b0, CORE_RESET_CYCLES, "a short rst_n");
++    stall_release_probe();
 +
 +    // cfg_rst_n alone keeps the flag, and a stall during it is caught.
 +    expect_stall_flag(1'b1, 0, "before cfg_rst_n");
@@ -322,8 +349,8 @@
  
 +  // MODEL: LOOKUP STALL
 +  // STATUS.lookup_stall as the set of values it may hold after each edge (bit 0 for 0, bit 1 for
-+  // 1). Both stay open at an edge where the reset synchronizer may take one edge more, and over a
-+  // clearing write whose edge is not planned, until the next stall or reset settles the flag.
++  // 1). Both stay open over a clearing write whose edge is not planned, until the next stall or
++  // reset settles the flag.
 +  logic [1:0] stall_may = 2'b11;
 +  logic [1:0] stall_record [int];
 +  int         stall_clear_edges[$];
@@ -332,7 +359,9 @@
 +  string      stall_read_what = "";
 +  int         stall_clears_open = 0;
 +  int         stall_clear_tail = -1;
-+  int         stall_low_run = 0;
++  bit         stall_stage = 1'b0;      // the core reset synchronizer, as the flag sees it
++  bit         stall_sync = 1'b0;
++  int         stall_sync_edges = 0;
 +  int         stall_samples = 0;
 +  int         stall_gap_samples = 0;   // stalls at F+2 or F+3 of a claimed row fill
 +  int         stall_reads_exact = 0;
@@ -342,8 +371,10 @@
 +    return may == 2'b01 ? "0" : (may == 2'b10 ? "1" : "0 or 1");
 +  endfunction
 +
-+  // The synchronized reset acts from the third edge that samples rst_n low, or the fourth, and
-+  // lets go at the third edge that samples it high, or the fourth.
++  // The bench moves rst_n at least 30 ps away from every clk edge, and the netlists run without
++  // delays, so the first synchronizer stage never misses it. The synchronized reset therefore
++  // acts exactly at the third edge that samples rst_n low and lets go at the third that samples
++  // it high.
 +  function automatic void stall_edge();
 +    logic [1:0] next;
 +    bit stall;
@@ -369,18 +400,14 @@
 +      if ($isunknown({lookup_valid, lookup_ready}))
 +        next |= 2'b10;
 +    end
-+    if (!rst_n) begin
-+      stall_low_run = core_low_edges;
-+      if (core_low_edges >= 4)
-+        next = 2'b01;
-+      else if (core_low_edges == 3)
-+        next |= 2'b01;
-+    end else if (core_release_edges <= 3) begin
-+      if (core_release_edges <= 2 && stall_low_run >= 4)
-+        next = 2'b01;
-+      else
-+        next |= 2'b01;
-+    end
++    if (stall_sync_edges < 2)
++      next |= 2'b01;
++    else if (!stall_sync)
++      next = 2'b01;
++    stall_sync = stall_stage;
++    stall_stage = rst_n === 1'b1;
++    if (stall_sync_edges < 2)
++      stall_sync_edges++;
 +    stall_may = next;
 +    stall_record[cycle] = next;
 +    if (stall_record.exists(cycle - 4000))
@@ -570,7 +597,7 @@
        "workload": run_workload();
        "review_cache": run_review_cache();
        "review_ports": run_review_ports();
-@@ -1644,9 +1766,23 @@
+@@ -1644,9 +1766,25 @@
        "model_cases": run_model_cases();
        "fill_window": run_fill_window();
        "miss_level": run_miss_level();
@@ -592,6 +619,8 @@
      rmw_report(test_name == "fill_window");
 +    $display("lookup stall: %0d stalls sampled, %0d STATUS reads checked exactly and %0d with the flag open", stall_samples,
 +             stall_reads_exact, stall_reads_open);
++    if (stall_reads_exact == 0)
++      fail($sformatf("bench: no STATUS read checked lookup_stall exactly (%0d left it open)", stall_reads_open));
      if (errors == 0) begin
        $display("bench: %0d cycles, %0d bags and %0d rows pooled", cycle, bags_pooled, rows_pooled);
        $display("BENCH PASS");
