@@ -119,14 +119,79 @@ rev3-mutants      94 s   ``make rev3-mutants``
 They add about 11.6 minutes at four threads to the 922 s that release 1.3's CI took at eight.
 The whole of CI was not run.
 
+Aliases, bits cleared apart and the release edge
+-------------------------------------------------
+
+Three mutants of ``config_registers`` passed every run of the bench above and ``lookup_stall``
+alone: the clear decoded on ``address[7:0]`` only, ``stray_fill`` also cleared by
+``write_data[2]``, and the flag's reset registered once more. The bench never wrote to an alias
+of STATUS while the flag was set, never wrote bit 2 while ``stray_fill`` was set, and left the
+third and fourth edges after a release of ``rst_n`` open. We added these steps to the test and
+the model:
+
+* With the flag at 1, writes of ``0xFFFFFFFF`` to 0x1010, 0x8010, 0x0110, 0x0090, 0x0011,
+  0x0012, 0x0014 and ID, then a read that expects 1.
+* A stray fill with the flag set (STATUS reads ``0x00000005``), a write of ``0x00000004``
+  (``0x00000001``, so ``stray_fill`` is kept), then a write of ``0x00000001`` (``0x00000000``).
+* The flag model steps the core reset's two synchronizer flops at every ``clk`` edge, so the
+  reset acts exactly at the third edge that samples ``rst_n`` low and lets go exactly at the
+  third that samples it high. This holds in simulation because the bench moves ``rst_n`` at least
+  30 ps away from every ``clk`` edge and sign-off's gate-level runs have no delays, so the first
+  stage never misses a change. The fourth edge that the interface allows is never taken here.
+* A new step of ``case_stall_resets`` clears the flag, pulses ``rst_n`` with lookups held back
+  and offers one probe at the third edge that samples the release. The following read must
+  return 1, and the step fails unless that probe is the only stall sampled around the reset.
+* A run fails when none of its STATUS reads checked the flag exactly. Every run makes at least
+  one such read today. On a model changed to leave every read open, 11 runs stopped with
+  ``bench: no STATUS read checked lookup_stall exactly (1 left it open)``, and the run with
+  ``lookup_stall`` stopped earlier on the case's own check of its reads.
+
+Each new mutant is now killed by ``lookup_stall`` alone and by the run that contains it:
+
+================================ ======================= ======================================
+mutant                           first bench, 12 runs    this bench, read of ``lookup_stall``
+                                 and ``lookup_stall``    alone that failed
+                                 alone
+================================ ======================= ======================================
+``rev3_clear_low_address``       every one passed        after writes of all ones to aliases
+                                                         of STATUS and to ID
+``rev3_stray_by_bit2``           every one passed        after a write of 1 to bit 2 with
+                                                         ``stray_fill`` set (reads 0, expected
+                                                         ``stray_fill`` 1)
+``rev3_late_reset``              every one passed        after a probe at the third edge that
+                                                         samples the release of ``rst_n``
+================================ ======================= ======================================
+
+Results, at four threads:
+
+=================================================== ==========================================
+run                                                 result
+=================================================== ==========================================
+``make bench`` (rev3 JSON), 12 runs                 12 BENCH PASS, 10 s with the build
+STATUS reads over the 12 runs                       73, every one checked exactly (68 before)
+``lookup_stall`` in its run                         25 STATUS reads checked by the case (20
+                                                    before), 32 in the run
+``make rev3-mutants``                               12 mutants, 0 survived, 137 s
+sign-off ``lock,design,bench,coverage``             4 passed, 287 s
+(``build/rev3_bench2``)
+lines, branches                                     99.716 % and 99.013 %, as before
+simulation of all runs                              2.73 s (limit 40 s)
+four-state simulator, ``lookup_stall`` alone and    BENCH PASS, 2 s each
+after ``review_ports``
+=================================================== ==========================================
+
+The sign-off draw of mutants (``--only mutants``) was not rerun, because the draw holds no
+mutant of the flag and the coverage did not move. Sign-off's gate-level runs were not made.
+
 Open points
 -----------
 
 * "Embedding cache interface" does not describe revision 3 yet. The tests follow the issue's
   wording and the edge rules of ``STATUS.stray_fill``. Where the interface's final text differs,
   the model must follow it.
-* The flag model trusts the reset synchronizer to take at most one edge more than in
-  simulation. Gate-level runs were not made, because revision 3 has no netlist yet.
+* The flag model now takes the reset synchronizer as exact, which rests on gate-level runs
+  having no delays. Sign-off's gate-level check of this bench on revision 3's netlists was not
+  run.
 * ``make rev3-sources`` failed in a fresh build folder, because its stamp named revision 2's
   stamp through a variable that was still empty where ``mk/meco.mk`` is read. It now names
   the file.
