@@ -31,10 +31,6 @@ signoff-codebook_partition_spare: spares-codebook_partition
 signoff-embedding_cache_spare: signoff-codebook_partition_spare spares-embedding_cache
 	signoff run signoff/embedding_cache_spare.toml -j $(SIGNOFF_JOBS)
 
-# The top after revision 3's metal-only ECO, after the partition's run.
-signoff-embedding_cache_meco: signoff-codebook_partition_spare meco $(REV3_NETLIST)
-	signoff run signoff/embedding_cache_meco.toml -j $(SIGNOFF_JOBS)
-
 # RELEASE
 # The release bars on the same layouts, each level in a folder of its own beside the sign-off
 # runs: mutants count by the design's own bench alone, and nothing may stand open.
@@ -56,9 +52,6 @@ release-codebook_partition_spare: spares-codebook_partition
 
 release-embedding_cache_spare: release-codebook_partition_spare spares-embedding_cache
 	signoff run signoff/embedding_cache_spare.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_spare
-
-release-embedding_cache_meco: release-codebook_partition_spare meco $(REV3_NETLIST)
-	signoff run signoff/embedding_cache_meco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_meco
 
 # RULE-DECK SAMPLES
 # Sign-off runs the rule deck on a sample of windows. Another seed draws others:

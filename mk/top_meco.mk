@@ -158,3 +158,13 @@ meco-picture: $(MECO_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(or $(FLOW_THREADS),4) -no_splash -exit eco/rev3/picture.tcl \
 	  > $(MECO_RESULTS)/logs/picture.log 2>&1 || { tail -5 $(MECO_RESULTS)/logs/picture.log; exit 1; }
 	@grep '^picture' $(MECO_RESULTS)/logs/picture.log
+
+# SIGN-OFF
+# The top after the metal-only ECO, after the partition's run, which its levels check reads. These
+# rules stand here because revision 3's netlist is named in this file, which make reads after
+# mk/signoff.mk.
+signoff-embedding_cache_meco: signoff-codebook_partition_spare meco $(REV3_NETLIST)
+	signoff run signoff/embedding_cache_meco.toml -j $(SIGNOFF_JOBS)
+
+release-embedding_cache_meco: release-codebook_partition_spare meco $(REV3_NETLIST)
+	signoff run signoff/embedding_cache_meco.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_meco
