@@ -317,3 +317,90 @@ run that shows it. The ``miss_level`` bench runs are the revision's twelfth run,
      - Sign-off's equivalence and RTL checks pass on the ECO (eco-01). The cone patch flags a
        deliberately altered unchanged register (``slot0_table[1]``, two inputs of its gate
        swapped: 11 changed registers) and stops on a removed one (eco-01).
+
+Revision 3 review
+-----------------
+
+Revision 3 (release 1.4) adds ``STATUS[2]`` ``lookup_stall`` and ``ID`` 0x454D4303 as a metal-only
+ECO on release 1.3's spares. The change ("Embedding cache interface", subsection Lookup stall, and
+"Embedding cache specification", section Lookup stall flag), the reference model, the bench patch
+and the ECO plan ("Spare cells", sections Using the spares and Revision 3, with the final netlist
+of meco-01) were read by a reviewer with no part in them. The reviewer evaluated the three
+next-state functions that the ECO touches (the flag, ``read_data[2]`` and ``read_data[0]``) over
+every address and every value of their other inputs, against revision 3's RTL, and found no
+difference; the same script fails on a copy that keeps revision 2's ``ID`` and on one that moves
+the clear to 0x000C. The taps, the clock leaf, the reset polarity, the scan enable and chain
+position, shift mode and the held cross-domain data were traced and found as planned. R3-1 to
+R3-9 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 49
+
+   * - id
+     - finding
+     - severity
+     - covered by
+   * - R3-1
+     - The bench never writes an address that aliases STATUS in its low bits, so an RTL that
+       decodes the clear on ``address[7:0]`` passes all twelve runs. The layout's clear uses the
+       full 16-bit decode.
+     - must fix
+     - With the flag at 1, the revision-3 test writes 0xFFFFFFFF to 0x1010, 0x8010, 0x0110,
+       0x0090, 0x0011, 0x0012, 0x0014 and 0x0000 and expects it still set. The hand-made
+       mutant ``rev3_clear_low_address`` passed every run before and now fails ``lookup_stall``
+       alone (``make rev3-mutants``, run record rev3-bench).
+   * - R3-2
+     - No test shows that a write of 1 to bit 2 leaves ``stray_fill`` set, so an RTL that clears
+       ``stray_fill`` on ``write_data[2]`` too passes.
+     - must fix
+     - A stray fill with the flag set reads 0x5, a write of 0x4 then reads 0x1 and a write of
+       0x1 reads 0. The mutant ``rev3_stray_by_bit2`` passed before and fails now (rev3-bench).
+   * - R3-3
+     - meco-01 blamed a rerouted wire for the 1.7 ps lost at the worst input path. The flag is a
+       new port register, so sign-off re-chose the register nearest the mean clock arrival, and
+       every ``clk`` input path is read 1.7 ps tighter. Setup keeps 0.2 ps over its goal.
+     - should fix
+     - meco-01 and "Integration notes" (Release 1.4) give the cause, with the reference registers
+       and the external-delay lines of both setup reports. The SPEF comparison shows no coupling
+       change on the path. The figure stands; no layout change was made for it.
+   * - R3-4
+     - The bench accepts either of two edges after a reset release, so a flag whose reset is
+       registered once more survives.
+     - should fix
+     - The bench's flag model follows the core reset's two synchronizer flops edge by edge, and
+       a lone lookup offered at the third edge after the release must set the flag. The mutant
+       ``rev3_late_reset`` fails now (rev3-bench). Sign-off's gate-level check runs the twelve
+       runs on revision 3's synthesized and final netlists with this model and passes, 24 of 24.
+   * - R3-5
+     - The interface's ``rst_n`` row named an edge at which ``lookup_ready`` falls, which does not
+       exist while it is already low, and the read after a clear described an access that the
+       handshake cannot make.
+     - note
+     - Both restated in edges: the third or fourth rising edge after ``rst_n`` is asserted, and a
+       read at a later edge R returns 0 unless a stall was sampled from W to R-1.
+   * - R3-6
+     - The specification's "nothing else changes" left out that chain 5 grows by one flop and its
+       output polarity flips.
+     - note
+     - The specification points to the integration notes' Scan section, which gives 856 and
+       2,328 flops and the new polarity.
+   * - R3-7
+     - Group 18 gives up two of its three NOR2 cells, against the rule of keeping two of a kind
+       where the group can; a NAND2 and an inverter would have served for one of them.
+     - note
+     - Listed as a weakness. The metal is not changed again for it. Group 18 keeps one NOR2,
+       and group 20, 15 um away, keeps its three.
+   * - R3-8
+     - Outside the revision-3 test, a STATUS read whose flag value the bench leaves open passes
+       silently, so a regression of the bench's flag model would go unseen.
+     - note
+     - A run fails when none of its STATUS reads checked the flag exactly, which was seen on a
+       copy of the bench that left every read open. All twelve runs check their 73 STATUS reads
+       exactly.
+   * - R3-9
+     - The reference model reads STATUS bits 0 and 1 as 0 and does not model ``lookup_ready``, so
+       nothing compares its STATUS with the block's during the tag sweep.
+     - note
+     - The model's limits are stated in its revision notes; the bench compares STATUS with its
+       own model at every read.
