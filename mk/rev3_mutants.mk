@@ -1,7 +1,7 @@
 # REVISION 3 MUTANTS
 # The sign-off draw holds no mutant of revision 3's logic, so tests/mutants/rev3_*.patch mutate
-# it by hand: the stall flag's set, clear, priority and reset, the STATUS read of bit 2 and the
-# ID. Each patch is applied to a copy of build/rev3/rtl, and every run of the revision-3 bench
+# it by hand: the stall flag's set, clear, address decode, priority and reset, the STATUS read of bit 2,
+# the ID and the separate clear of stray_fill. Each patch is applied to a copy of build/rev3/rtl, and every run of the revision-3 bench
 # runs on it, then the lookup_stall test alone. The target passes only if each mutant builds,
 # fails at least one run and fails lookup_stall alone. It lists the failing runs with the line
 # that ended each.

@@ -117,7 +117,8 @@ rev3-mutants      94 s   ``make rev3-mutants``
 ================= ====== ==============================================================
 
 They add about 11.6 minutes at four threads to the 922 s that release 1.3's CI took at eight.
-The whole of CI was not run.
+The whole of CI was not run for this record; release 1.4's record times every step at eight
+threads.
 
 Aliases, bits cleared apart and the release edge
 -------------------------------------------------
@@ -186,12 +187,9 @@ mutant of the flag and the coverage did not move. Sign-off's gate-level runs wer
 Open points
 -----------
 
-* "Embedding cache interface" does not describe revision 3 yet. The tests follow the issue's
-  wording and the edge rules of ``STATUS.stray_fill``. Where the interface's final text differs,
-  the model must follow it.
-* The flag model now takes the reset synchronizer as exact, which rests on gate-level runs
-  having no delays. Sign-off's gate-level check of this bench on revision 3's netlists was not
-  run.
-* ``make rev3-sources`` failed in a fresh build folder, because its stamp named revision 2's
-  stamp through a variable that was still empty where ``mk/meco.mk`` is read. It now names
-  the file.
+* "Embedding cache interface" now describes revision 3 (subsection Lookup stall), and the review
+  of revision 3 checked the bench's rules against it (R3 rows of the design review).
+* The flag model takes the reset synchronizer as exact, which rests on gate-level runs having no
+  delays. Sign-off's gate-level check of this bench on revision 3's synthesized and final
+  netlists passed, 24 of 24 (``--only lock,design,bench,gatesim``, 508 s at four threads, after
+  these additions).
