@@ -456,15 +456,18 @@ Two caveats apply:
 Sign-off state
 --------------
 
-=========== =============== ===================================== ============ ===========
-level       run             result                                setup at SS  hold at FF
-=========== =============== ===================================== ============ ===========
-partition   cp-11           SIGNOFF PASS                          +43.9 ps     +5.3 ps
-top         eco-01          SIGNOFF PASS, ``[frozen]`` judged     +21.0 ps     +6.5 ps
-flat        cp-11, eco-01   setup, hold, insertion and skew met   +16.2 ps     +5.3 ps
-=========== =============== ===================================== ============ ===========
+=========== ======================== ===================================== ============ ===========
+level       run                      result                                setup at SS  hold at FF
+=========== ======================== ===================================== ============ ===========
+partition   spares-cp-01             SIGNOFF PASS, ``[frozen]`` judged     +43.5 ps     +5.3 ps
+top         meco-01                  SIGNOFF PASS, ``[frozen]`` with       +19.2 ps     +6.3 ps
+                                     ``base_layers`` judged
+flat        spares-cp-01, meco-01    setup, hold, insertion and skew met   +15.6 ps     +5.3 ps
+=========== ======================== ===================================== ============ ===========
 
-Release 1.2 rebuilt both layouts and the ECO from clean checkouts of 7d96b87 and 122c6f7 and gave SIGNOFF
+Release 1.4 rebuilt every layout from a clean checkout of 4401900 and gave SIGNOFF PASS on the
+partition with spares and on the metal ECO's top under ``make signoff`` (the run record of
+release 1.4). Release 1.2 rebuilt both layouts and the ECO from clean checkouts of 7d96b87 and 122c6f7 and gave SIGNOFF
 PASS on the partition and on the ECO's top under ``make signoff`` and with the release bars, and
 ``make handoff`` at 122c6f7 read every hand-off SDC back within 1 ps of sign-off at every endpoint
 of every mode and corner (the run record of release 1.2). Release 1.1 (7170651) compared worst

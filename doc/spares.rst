@@ -170,20 +170,33 @@ groups (``eco/rev3/plan.tcl``). Every net named below except the ``rev3_*`` nets
 release 1.3's netlist. Register outputs are QN, so a flop's D is its next state and its QN the
 inverse of its value.
 
-============== ========================== ================================================ =============================
-group          cells                      function                                         joins
-============== ========================== ================================================ =============================
-26 (spread)    SDFHx1, INVx1, AOI22x1,    flag, ``D = rst_n & (valid & ~ready |            ``net1402`` (lookup_valid),
-               NOR2x1, BUFx4              flag & ~clear)``; buffer for the long read line  ``_06735_`` (~lookup_ready),
-                                                                                           ``net2668`` (~rst_n)
-18 (register   NOR2x1 x2, NAND2x1, BUFx4  ``keep = ~(perform & write & STATUS selected &   ``_13340_`` (~perform),
-port)                                     write_data[2])``, buffered to group 26           ``_06814_``, ``_13335_``,
-                                                                                           ``_03552_``
-20 (register   OAI22x1, INVx1             ``read_data[2]`` loads ``flag`` when STATUS is    ``eco__13200_``,
-port)                                     read, into the existing OAI22 ``eco__21931_``     ``eco__13234_``
-6 (tag         INVx1, NAND2x1             ``read_data[0]`` loads 1 when ID is read, into    ``eco__13215_``, ``net15370``
-compare)                                  the existing OR2 ``eco__21915_``                  (~ID selected)
-============== ========================== ================================================ =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - group
+     - cells
+     - function
+     - joins
+   * - 26 (spread)
+     - SDFHx1, INVx1, AOI22x1, NOR2x1, BUFx4
+     - the flag, whose next state is ``rst_n & (valid & ~ready | flag & keep)``, and a buffer for
+       the long read line
+     - ``net1402`` (lookup_valid), ``_06735_`` (~lookup_ready), ``net2668`` (~rst_n)
+   * - 18 (register port)
+     - NOR2x1 x2, NAND2x1, BUFx4
+     - ``keep``, which is 0 when a write with ``write_data[2]`` set to STATUS is performed,
+       buffered to group 26
+     - ``_13340_`` (~perform), ``_06814_``, ``_13335_``, ``_03552_``
+   * - 20 (register port)
+     - OAI22x1, INVx1
+     - ``read_data[2]`` loads the flag when STATUS is read, into the existing OAI22
+       ``eco__21931_``
+     - ``eco__13200_``, ``eco__13234_``
+   * - 6 (tag compare)
+     - INVx1, NAND2x1
+     - ``read_data[0]`` loads 1 when ID is read, into the existing OR2 ``eco__21915_``
+     - ``eco__13215_``, ``net15370`` (~ID selected)
 
 The flag's flop is ``spare_26_flop0``, 0.7 um from ``clkbuf_leaf_39_clk``. Its clock is that
 leaf, whose sinks include lookup-slice registers, so its arrival lies in sign-off's window for

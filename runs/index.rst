@@ -458,9 +458,19 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - 0 router, 0 judged deck markers
      - 4,211.8
      - 58.4% (flow)
+   * - meco-01
+     - top
+     - release 1.4: revision 3 in metal from 13 spares of spares-ec-02, 33 nets routed with every other wire held; whole sign-off, every check and goal passed
+     - +19.2 (sign-off SS)
+     - 0
+     - +6.3 (sign-off FF)
+     - not read
+     - 0 router, 0 judged deck markers
+     - 4,211.8
+     - 58.4% (flow)
    * - rev3-bench
      - top
-     - revision 3's RTL only: bench, coverage and mutants passed, nine hand-made mutants killed
+     - revision 3's RTL only: bench, coverage and mutants passed, twelve hand-made mutants killed
      - no layout
      - no layout
      - no layout
@@ -477,8 +487,9 @@ ec-23 to ec-27 ran sign-off's slack check alone (``--only slack``) into folders 
 extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
 
-``eco-NN.rst`` record the functional ECOs on a routed release, and ``spares-cp-NN.rst`` and
-``spares-ec-NN.rst`` the spare insertions of release 1.3. ``extraction-1.2.rst`` finds why
+``eco-NN.rst`` record the functional ECOs on a routed release, ``spares-cp-NN.rst`` and
+``spares-ec-NN.rst`` the spare insertions of release 1.3, and ``meco-NN.rst`` the metal-only
+ECOs on those spares. ``extraction-1.2.rst`` finds why
 the flow's and sign-off's extraction read the west channel's clock nets apart, and
 ``readback-1.2.rst`` the cause of the read-back's far-endpoint differences and its comparison
 over every endpoint.

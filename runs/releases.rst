@@ -47,10 +47,39 @@ timing is both levels timed together.
      - setup +43.5 ps, hold +5.3 ps, 28.3 mW, 3,255.3 um2 (spares-cp-01)
      - setup +21.0 ps, hold +6.5 ps, 138.5 mW, 4,211.8 um2 (spares-ec-02)
      - setup +16.2 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer)
+   * - 1.4
+     - @COMMIT@
+     - clean checkout at 4401900: @STATE@
+     - as release 1.3 (spares-cp-01)
+     - setup +19.2 ps, hold +6.3 ps, 138.5 mW, 4,211.8 um2 (meco-01)
+     - @FLAT@
 
 The records are `release 1.0 <release-1.0.rst>`__, `release 1.1 <release-1.1.rst>`__,
-`release 1.2 <release-1.2.rst>`__ and `release 1.3 <release-1.3.rst>`__.
+`release 1.2 <release-1.2.rst>`__, `release 1.3 <release-1.3.rst>`__ and
+`release 1.4 <release-1.4.rst>`__.
 `signoff.csv <signoff.csv>`__ holds the figures of every configuration.
+
+Release 1.4: revision 3 in metal
+--------------------------------
+
+Release 1.4 is release 1.3 with revision 3 (``STATUS.lookup_stall``, ``ID`` 0x454D4303) wired from
+13 spare cells of the top in new metal: 0 cells added, removed, moved or resized, ``[frozen]``
+with ``base_layers`` judged, and M1 to M7 and V1 to V6 changed (meco-01). The partition is
+release 1.3's. Its record is `release 1.4 <release-1.4.rst>`__.
+
+Closed in release 1.4:
+
+* revision 3 in the specification, the interface, the reference model and the bench patch, with
+  twelve hand-made mutants of the new logic, each killed by the revision-3 test alone
+  (`rev3-bench <rev3-bench.rst>`__)
+* the metal-only ECO: only the changed nets routed, every other wire held; the clock leaf kept
+  with a branch to the new flop; the flop in scan chain 5 (856 flops); the spare note's rules
+  corrected where they proved wrong
+* the changed masks listed by an own check, the spare count with the used cells, the except list
+  checked against the clocked spares, each seen to fail on a bad copy
+* the constraints checks of the flow and the read-back shown failing on an unclocked ordinary
+  register and on a used spare flop
+* the independent review of revision 3, R3-1 to R3-9 in the design review
 
 Figures by release
 ------------------
