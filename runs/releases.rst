@@ -84,14 +84,16 @@ Closed in release 1.4:
 Figures by release
 ------------------
 
-Release 1.3's figures come from spares-cp-01 and spares-ec-02, with flat timing from its release
-run. The partition is the same in releases 1.1 and 1.2.
+Release 1.4's figures come from spares-cp-01 and meco-01, and release 1.3's from spares-cp-01 and
+spares-ec-02, each with flat timing from its release run. The partition is the same in releases
+1.1 and 1.2, and in releases 1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - specification or goal
+     - release 1.4
      - release 1.3
      - release 1.2
      - release 1.1
@@ -99,29 +101,34 @@ run. The partition is the same in releases 1.1 and 1.2.
    * - power at TT on the locked workload
      - partition 32 mW, block 160 mW (release goals)
      - 28.3 mW and 138.5 mW
+     - 28.3 mW and 138.5 mW
      - partition 28.3 mW, block 138.5 mW
      - 28.3 and 138.4 mW
      - 73.1 and 328.9 mW
    * - cell area
      - partition 3,220, top 4,150 um2 (release goals)
+     - 3,255.3 and 4,211.8 um2 (no cell added by the metal ECO, goal 4,212)
      - 3,255.3 and 4,211.8 um2 (with 62.9 and 77.2 um2 of spares, goals 3,260 and 4,220)
      - 3,192.4 and 4,134.6 um2
      - 3,192.4 and 4,115.6 um2
      - 3,156.3 and 4,373.9 um2
    * - setup at SS
      - >= 0, +15 ps (release goal)
+     - partition +43.5 ps, top +19.2 ps (goal +19.0), flat +15.6 ps
      - partition +43.5 ps, top +21.0 ps, flat +16.2 ps
      - partition +43.9 ps, top +21.0 ps, flat +16.2 ps
      - +43.9, +19.4, +16.4 ps
      - +24.5, +63.3, +23.6 ps
    * - hold at FF
      - >= 0, +5 ps (release goal)
+     - partition +5.3 ps, top +6.3 ps, flat +5.3 ps
      - partition +5.3 ps, top +6.5 ps, flat +5.3 ps
      - partition +5.3 ps, top +6.5 ps, flat +5.3 ps
      - +5.3, +6.6, +5.3 ps
      - +11.5, +10.3, +10.3 ps
    * - start cells moved or resized by the ECO
      - as few as the change allows (release 1.2 goal)
+     - 0 and 0, and none added or removed (13 spares used)
      - 0 and 0 (506 and 621 spare and tie cells added)
      - 0 and 0 (215 added, 51 removed)
      -
@@ -132,8 +139,10 @@ run. The partition is the same in releases 1.1 and 1.2.
      - 0.498
      - 0.498
      - 0.498
+     - 0.498
    * - hit latency to the last accumulator write
      - <= 9 cycles
+     - 8
      - 8
      - 8
      - 8
@@ -142,16 +151,19 @@ run. The partition is the same in releases 1.1 and 1.2.
      - <= 600 ps
      - 319.4 to 380.9 ps at SS
      - 319.4 to 380.9 ps at SS
+     - 319.4 to 380.9 ps at SS
      - 319.4 to 380.9 ps
      - 326.5 to 369.5 ps
    * - skew across the hierarchy
      - <= 100 ps
      - 61.5 ps at SS
      - 61.5 ps at SS
+     - 61.5 ps at SS
      - 61.5 ps
      - 43.0 ps
    * - SLVT share of cells
      - <= 28%
+     - partition 11.2%, top 9.8%
      - partition 11.2%, top 9.8%
      - partition 11.4%, top 10.0%
      - 11.4% and 10.1%
@@ -161,21 +173,25 @@ run. The partition is the same in releases 1.1 and 1.2.
      - 0.34% and 0.68%
      - 0.34% and 0.68%
      - 0.34% and 0.68%
+     - 0.34% and 0.68%
      - 0.46% and 1.75%
    * - die outline
      - at most 17,440 and 96,490 um2
      - 17,402 and 96,188 um2
      - 17,402 and 96,188 um2
      - 17,402 and 96,188 um2
+     - 17,402 and 96,188 um2
      - 17,356 and 96,008 um2
    * - cells, synthesis
      - about 112,000
+     - 21,740 and 15,534
      - as release 1.2
      - 21,740 and 15,590, 102,550 in all
      - 21,740 and 15,565, 102,525
      - 21,227 and 15,705, 100,613
    * - DRC and LVS
      - no class beyond a stock block's
+     - both levels clean on the sampled windows, LVS clean
      - both levels clean on the sampled windows
      - both levels clean on the sampled windows and the further seeds
      - clean on the sampled windows
