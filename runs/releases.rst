@@ -48,11 +48,14 @@ timing is both levels timed together.
      - setup +21.0 ps, hold +6.5 ps, 138.5 mW, 4,211.8 um2 (spares-ec-02)
      - setup +16.2 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer)
    * - 1.4
-     - @COMMIT@
-     - clean checkout at 4401900: @STATE@
+     - 4401900
+     - clean checkout at 4401900: ``make signoff`` and ``--release`` SIGNOFF PASS on the
+       partition with spares and the metal ECO's top, ``[frozen]`` with ``base_layers`` judged (0
+       cells added, removed, moved or resized), ``make handoff`` read back 12 of 12 sets at every
+       endpoint within 1 ps
      - as release 1.3 (spares-cp-01)
      - setup +19.2 ps, hold +6.3 ps, 138.5 mW, 4,211.8 um2 (meco-01)
-     - @FLAT@
+     - setup +15.6 ps, hold +5.3 ps, skew 61.5 ps (sign-off's timer)
 
 The records are `release 1.0 <release-1.0.rst>`__, `release 1.1 <release-1.1.rst>`__,
 `release 1.2 <release-1.2.rst>`__, `release 1.3 <release-1.3.rst>`__ and
