@@ -7,7 +7,7 @@ CHECK_THREADS ?= 2
     check-crossing-glitch-partition check-crossing-glitch-top check-crossing-glitch-fault
 
 # From release 1.3 the constraints checks are also seen to fail on unclocked registers.
-checks: check-scan check-control-x check-crossing-glitch $(if $(filter 1.3 1.4,$(RELEASE)),check-unclocked-fault)
+checks: check-scan check-control-x check-crossing-glitch $(if $(filter 1.3 1.4 g1200,$(PART)),check-unclocked-fault)
 
 # SCAN SHIFT
 # Placed netlists with their stitched chains, cells modelled from the kit's Liberty. The top
@@ -27,18 +27,19 @@ check-scan-top: $(TOP_SCAN_NETLIST) $(TOP_LAYOUT)/scan_chains.rpt $(PARTITION_SC
 
 # CONTROL OUTPUTS FROM AN ALL-X START
 # Four-state RTL of both levels. CONTROL_X_RTL can name another copy of the sources.
-CONTROL_X_SOURCE = $(if $(filter 1.4,$(RELEASE)),$(REV3_RTL_DIR),$(ECO_RTL_DIR))
-CONTROL_X_RTL ?= $(if $(filter 1.2 1.3 1.4,$(RELEASE)),$(sort $(wildcard $(CONTROL_X_SOURCE)/common/*.sv $(CONTROL_X_SOURCE)/partition/*.sv $(CONTROL_X_SOURCE)/top/*.sv)),$(BENCH_RTL))
+CONTROL_X_SOURCE = $(if $(filter g1200,$(PART)),$(GRADE_RTL_DIR),$(if $(filter 1.4,$(PART)),$(REV3_RTL_DIR),$(ECO_RTL_DIR)))
+CONTROL_X_RTL ?= $(if $(filter 1.2 1.3 1.4 g1200,$(PART)),$(sort $(wildcard $(CONTROL_X_SOURCE)/common/*.sv $(CONTROL_X_SOURCE)/partition/*.sv $(CONTROL_X_SOURCE)/top/*.sv)),$(BENCH_RTL))
 CONTROL_X_DIR := $(CHECK_DIR)/control_x
-CONTROL_X_ID  ?= $(if $(filter 1.4,$(RELEASE)),32'h454D4303,$(if $(filter 1.2 1.3,$(RELEASE)),32'h454D4302,32'h454D4301))
+CONTROL_X_PERIOD = $(if $(filter g1200,$(PART)),0.833,0.909)
+CONTROL_X_ID  ?= $(if $(filter 1.4 g1200,$(PART)),32'h454D4303,$(if $(filter 1.2 1.3,$(PART)),32'h454D4302,32'h454D4301))
 
 # The kit cells are built by the bench rules (mk/sim.mk), which make reads after this file, so
 # the prerequisite names their path.
-check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2 1.3,$(RELEASE)),$(ECO_SOURCES)) $(if $(filter 1.4,$(RELEASE)),$(BUILD)/rev3/sources.stamp)
+check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2 1.3,$(PART)),$(ECO_SOURCES)) $(if $(filter 1.4,$(PART)),$(BUILD)/rev3/sources.stamp) $(if $(filter g1200,$(PART)),$(GRADE_DIR)/sources.stamp)
 	mkdir -p $(CONTROL_X_DIR)
 	printf '%s\n' $(CONTROL_X_RTL) $(BENCH_CELLS) rtl/macros/fakeram_256x128.v rtl/macros/fakeram7_128x64.v \
 	  tests/scripts/control_x_check.sv > $(CONTROL_X_DIR)/files.f
-	@timeout 600 $(SIM) -f $(CONTROL_X_DIR)/files.f --top control_x_check -G "ID_VALUE=$(CONTROL_X_ID)" --seed 1 --threads $(CHECK_THREADS) \
+	@timeout 600 $(SIM) -f $(CONTROL_X_DIR)/files.f --top control_x_check -G "ID_VALUE=$(CONTROL_X_ID)" -G "CLK_PERIOD_NS=$(CONTROL_X_PERIOD)" --seed 1 --threads $(CHECK_THREADS) \
 	  > $(CONTROL_X_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -v -e '^- ' -e '^$$' $(CONTROL_X_DIR)/sim.log | tail -n 6; \
 	  [ $$status -eq 0 ] && grep -v -e '^- ' -e '^$$' $(CONTROL_X_DIR)/sim.log | tail -n 1 | grep -qx 'XCHECK PASS'
@@ -50,7 +51,7 @@ check-control-x: $(BUILD)/bench/kit_cells.v $(if $(filter 1.2 1.3,$(RELEASE)),$(
 # and the first cycle of the synchronized acknowledge in cfg_clk.
 GLITCH_TOP_NETLIST       ?= $(TOP_LAYOUT)/6_final.v
 GLITCH_PARTITION_NETLIST ?= $(PARTITION_LAYOUT)/6_final.v
-GLITCH_BLOCK_LIB         ?= $(if $(filter 1.3 1.4,$(RELEASE)),$(SPARE_BLOCK_LIB_embedding_cache),$(FLOW_BLOCK_LIB_embedding_cache))
+GLITCH_BLOCK_LIB         ?= $(if $(filter 1.3 1.4,$(PART)),$(SPARE_BLOCK_LIB_embedding_cache),$(FLOW_BLOCK_LIB_embedding_cache))
 GLITCH_DIR               := $(CHECK_DIR)/crossing_glitch
 GLITCH_FAULT_NETLIST     := $(GLITCH_DIR)/fault/6_final.v
 GLITCH_QUALIFIERS := --qualifier 'clk:u_config_registers.u_request_sync.q=1,u_config_registers.acknowledge=0' \

@@ -7,7 +7,7 @@
 # when the unchanged copy passes and each other copy fails on the pin that it names.
 UNCLOCKED_DIR      := $(CHECK_DIR)/unclocked
 UNCLOCKED_REGISTER := u_pool_gather.write_ptr[0]$$_DFF_P_
-UNCLOCKED_SPARE    ?= $(if $(filter 1.4,$(RELEASE)),spare_26_flop1,spare_26_flop0)
+UNCLOCKED_SPARE    ?= $(if $(filter 1.4,$(PART)),spare_26_flop1,spare_26_flop0)
 UNCLOCKED_TIE      ?= spare_26_low1
 # D of the register above, which sits 1.35 um from spare_26_flop0 (release 1.4 uses that flop, so the
 # fault takes spare_26_flop1 of the same group)

@@ -15,6 +15,12 @@ FLOW_NETLIST_embedding_cache    ?= $(or $(SYNTH_NETLIST_embedding_cache),$(BUILD
 FLOW_SDC_codebook_partition ?= constraints/func/codebook_partition.sdc
 FLOW_SDC_embedding_cache    ?= constraints/func/embedding_cache.sdc
 
+# A build of another grade gives each level a folder of its own scripts (FLOW_LEVEL_DIR_<level>,
+# read by flow/scripts/lib.tcl in place of flow/<level>/), and the files that its stages read
+# besides (FLOW_LEVEL_FILES_<level>). Both are empty for the 1.1 GHz part.
+FLOW_LEVEL_DIR_codebook_partition ?=
+FLOW_LEVEL_DIR_embedding_cache    ?=
+
 FLOW_COMMON := flow/scripts/lib.tcl
 FLOW_INPUTS_floorplan := flow/scripts/floorplan.tcl flow/scripts/tap_check.tcl flow/scripts/scan_swap.tcl
 FLOW_INPUTS_place     := flow/scripts/place.tcl flow/scripts/scan_stitch.tcl
@@ -45,8 +51,8 @@ flow-force:
 
 # flow_stage LEVEL STAGE
 define flow_stage
-$(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp: flow-force $(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp)
-	@$(FLOW_PYTHON) flow/stamp.py $$@ $(FLOW_COMMON) $(PNR_HOOKS) $(FLOW_INPUTS_$(2)) $$(wildcard flow/$(1)/*.tcl) \
+$(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp: flow-force $(FLOW_NETLIST_$(1)) $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp) $(FLOW_STAGE_INPUTS_$(1)_$(2))
+	@$(FLOW_PYTHON) flow/stamp.py $$@ $(FLOW_COMMON) $(PNR_HOOKS) $(FLOW_INPUTS_$(2)) $$(sort $$(wildcard flow/$(1)/*.tcl $(FLOW_LEVEL_FILES_$(1)))) $(FLOW_STAGE_INPUTS_$(1)_$(2)) \
 	    $(FLOW_SDC_$(1)) constraints/environment.sdc $(FLOW_NETLIST_$(1)) \
 	    $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1)) \
 	    $(if $(FLOW_PREVIOUS_$(2)),$(BUILD)/$(1)/$(FLOW_DB_$(FLOW_PREVIOUS_$(2))).stamp)
@@ -56,6 +62,7 @@ $(BUILD)/$(1)/$(FLOW_DB_$(2)).odb: $(BUILD)/$(1)/$(FLOW_DB_$(2)).stamp | $(if $(
 	@start=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) \
 	FLOW_SDC=$(FLOW_SDC_$(1)) FLOW_THREADS=$(call flow_threads,$(1)) SDC_SCAN_EN_FREE=1 FLOW_TOOL_HOOKS="$(PNR_HOOKS)" \
+	FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR_$(1)) $(FLOW_STAGE_ENV_$(1)_$(2)) \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
 	$(PNR) -threads $(call flow_threads,$(1)) -no_splash -exit flow/scripts/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
 	status=$$$$?; \
@@ -93,7 +100,7 @@ $(call flow_views,$(1)) &: $(BUILD)/$(1)/$(FLOW_VIEW_STAGE_$(1)).odb flow/script
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@for corner in $(FLOW_VIEW_CORNERS); do \
 	    FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
-	    FLOW_SDC=$(FLOW_SDC_$(1)) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 \
+	    FLOW_SDC=$(FLOW_SDC_$(1)) SDC_TIMING_VIEW=1 SDC_SCAN_EN_FREE=1 FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR_$(1)) \
 	    FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
 	    FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE_$(1)) FLOW_CORNER=$$$$corner \
 	    $(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/views.tcl \
@@ -148,14 +155,14 @@ FLOW_RESOLUTION_embedding_cache    := 0.25
 define flow_level
 .PHONY: picture-$(1) picture-place-$(1) check-floorplan-$(1)
 picture-$(1): $(BUILD)/$(1)/6_final.odb
-	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) FLOW_DEF=$(BUILD)/$(1)/6_final.def \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) FLOW_DEF=$(BUILD)/$(1)/6_final.def FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR_$(1)) \
 	FLOW_IMAGE=$(BUILD)/$(1)/final.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 	@echo "picture: $(BUILD)/$(1)/final.png"
 
 picture-place-$(1): $(BUILD)/$(1)/3_place.odb
-	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) FLOW_DEF=$(BUILD)/$(1)/3_place.def \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(or $(FLOW_THREADS),4) FLOW_DEF=$(BUILD)/$(1)/3_place.def FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR_$(1)) \
 	FLOW_IMAGE=$(BUILD)/$(1)/place.png FLOW_RESOLUTION=$(FLOW_RESOLUTION_$(1)) \
 	FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" QT_QPA_PLATFORM=offscreen \
 	$(VIEWER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_place.log 2>&1

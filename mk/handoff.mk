@@ -8,7 +8,7 @@ HANDOFF_CORNERS      := SS TT FF
 HANDOFF_TOLERANCE_PS := 1.0
 HANDOFF_BLOCKS_embedding_cache := codebook_partition
 # Sign-off writes each level's run here, and its report names the files that it judged.
-HANDOFF_SIGNOFF      := $(BUILD)/signoff
+HANDOFF_SIGNOFF      := $(SIGNOFF_OUT)
 
 # SOURCES
 # Each level is handed off from a build folder (6_final.gds, .v, .odb and .def, and views/) and
@@ -18,6 +18,8 @@ HANDOFF_SIGNOFF      := $(BUILD)/signoff
 $(foreach level,$(LEVELS),$(eval HANDOFF_SOURCE_$(level) ?= $(BUILD)/$(level)))
 $(foreach level,$(LEVELS),$(eval HANDOFF_RUN_$(level) ?= $(level)))
 handoff_run = $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))
+# A mode's constraints: the level's flow SDC in func, which the grade names, and the shift SDC.
+handoff_mode_sdc = $(if $(filter func,$(2)),$(FLOW_SDC_$(1)),constraints/$(2)/$(1).sdc)
 handoff_views = $(HANDOFF_SOURCE_$(1))/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE_$(1))/views/$(1)_$(corner).lib)
 
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
@@ -25,8 +27,11 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .spef .lef $(foreac
     $(call handoff_sdc,$(1))
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
-.PHONY: handoff handoff-check
-handoff: $(HANDOFF_DIR)/MANIFEST handoff-check
+.PHONY: handoff handoff-part handoff-check
+handoff-part: $(HANDOFF_DIR)/MANIFEST handoff-check
+
+# Release 1.5 hands off both parts, the grade's under build/g1200/handoff.
+handoff: handoff-part $(if $(filter 1.5,$(RELEASE)),$(if $(GRADE),,handoff-1200))
 
 # SIGN-OFF RUNS
 # A missing report is made by a sign-off run. A report of another layout is not rerun here: the
@@ -49,11 +54,11 @@ endef
 # handoff_constraints LEVEL MODE CORNER
 define handoff_constraints
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SOURCE_$(1))/6_final.odb $(call handoff_run,$(1))/report.json \
-    constraints/$(2)/$(1).sdc constraints/environment.sdc flow/scripts/handoff_sdc.tcl flow/scripts/lib.tcl \
+    $(call handoff_mode_sdc,$(1),$(2)) constraints/environment.sdc flow/scripts/handoff_sdc.tcl flow/scripts/lib.tcl \
     $(FLOW_BLOCK_LEF_$(1)) $(FLOW_BLOCK_LIB_$(1))
 	@mkdir -p $$(@D) $(HANDOFF_SOURCE_$(1))/logs
 	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) FLOW_THREADS=$(or $(FLOW_THREADS),4) \
-	FLOW_SDC=constraints/$(2)/$(1).sdc FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
+	FLOW_SDC=$(call handoff_mode_sdc,$(1),$(2)) FLOW_BLOCK_LEF="$(FLOW_BLOCK_LEF_$(1))" FLOW_BLOCK_LIB="$(FLOW_BLOCK_LIB_$(1))" \
 	HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(call handoff_run,$(1))/parasitics/$(3).spef HANDOFF_OUTPUT=$$@ \
 	HANDOFF_SIGNOFF_SDC=$(call handoff_run,$(1))/timing/$(2)/$(3)/effective.sdc \
 	$(PNR) -threads $(or $(FLOW_THREADS),4) -no_splash -exit flow/scripts/handoff_sdc.tcl \
@@ -101,7 +106,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) flow/handoff_list.py
 	    $(foreach level,$(LEVELS),--report $(call handoff_run,$(level))/report.json \
 	        --signed $(HANDOFF_DIR)/$(level)/$(level).gds=$(call handoff_key,$(level))/6_final.gds \
 	        --signed $(HANDOFF_SOURCE_$(level))/6_final.def=$(call handoff_key,$(level))/6_final.def \
-	        $(foreach mode,$(HANDOFF_MODES),--signed constraints/$(mode)/$(level).sdc)) \
+	        $(foreach mode,$(HANDOFF_MODES),--signed $(call handoff_mode_sdc,$(level),$(mode)))) \
 	    --signed $(HANDOFF_PARTITION).lef=$(HANDOFF_VIEWS).lef \
 	    $(foreach corner,$(HANDOFF_CORNERS),--signed $(HANDOFF_PARTITION)_$(corner).lib=$(HANDOFF_VIEWS)_$(corner).lib) \
 	    --stamp $(HANDOFF_SOURCE_embedding_cache)/6_final.stamp \

@@ -2,17 +2,26 @@
 # Every level from synthesis to GDS, the sign-off command on each, then the project's own checks.
 # Use make -k signoff to see every failure of one pass.
 SIGNOFF_JOBS    ?= 8
-SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_OUT     ?= $(BUILD)/signoff
 FLAT_MODES      := func shift
 FLAT_CORNERS    := SS FF
 
-.PHONY: signoff signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks \
+.PHONY: signoff signoff-part signoff-codebook_partition signoff-embedding_cache flat-timing vt-share own-checks \
     release release-codebook_partition release-embedding_cache release-embedding_cache_eco \
     signoff-embedding_cache_eco signoff-codebook_partition_spare signoff-embedding_cache_spare \
     release-codebook_partition_spare release-embedding_cache_spare drc-sample \
     signoff-embedding_cache_meco release-embedding_cache_meco
 
-signoff: signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) flat-timing own-checks
+# Release 1.5 signs off both parts: release 1.4's (signoff-1100) and the grade's (signoff-1200).
+signoff-part: signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) flat-timing own-checks
+
+ifeq ($(RELEASE)$(GRADE),1.5)
+signoff: signoff-1100 signoff-1200
+release: release-1100 release-1200
+else
+signoff: signoff-part
+release: release-$(PARTITION_CONFIG) release-$(TOP_CONFIG)
+endif
 
 signoff-codebook_partition: gds-codebook_partition views-codebook_partition
 	signoff run signoff/codebook_partition.toml -j $(SIGNOFF_JOBS)
@@ -35,8 +44,6 @@ signoff-embedding_cache_spare: signoff-codebook_partition_spare spares-embedding
 # The release bars on the same layouts, each level in a folder of its own beside the sign-off
 # runs: mutants count by the design's own bench alone, and nothing may stand open.
 RELEASE_OUT := $(BUILD)/release
-
-release: release-$(PARTITION_CONFIG) release-$(TOP_CONFIG)
 
 release-codebook_partition: gds-codebook_partition views-codebook_partition
 	signoff run signoff/codebook_partition.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition
@@ -88,8 +95,8 @@ vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(PARTITION_CONFIG)/layout/final.v
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
-own-checks: vt-share checks $(if $(filter 1.2 1.3 1.4,$(RELEASE)),check-eco-except) $(if $(filter 1.3 1.4,$(RELEASE)),check-spares) \
-    $(if $(filter 1.4,$(RELEASE)),check-meco check-meco-fault)
+own-checks: vt-share checks $(if $(filter 1.2 1.3 1.4,$(PART)),check-eco-except) $(if $(filter 1.3 1.4,$(PART)),check-spares) \
+    $(if $(filter 1.4,$(PART)),check-meco check-meco-fault) $(if $(filter g1200,$(PART)),check-grade-spares)
 
 # README PICTURES
 # A picture of each routed level for the README and the documents, drawn from the final layouts.

@@ -5,7 +5,7 @@
 BENCH_DIR     := $(BUILD)/bench
 BENCH_JSON    := designs/embedding_cache.json
 BENCH_THREADS ?= 2
-BENCH_PERIOD  := +period_ns=0.909
+BENCH_PERIOD  := +period_ns=$(if $(filter g1200,$(PART)),0.833,0.909)
 BENCH_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 BENCH_JSON_GET = python3 -c 'import glob, json, sys; d = json.load(open("$(BENCH_JSON)")); print($(1))'
 

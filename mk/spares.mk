@@ -92,12 +92,12 @@ spares: $(foreach level,$(LEVELS),spares-$(level))
 # Own check on both final layouts: every group whole, by master and region, named spare_*, on
 # tie nets alone, outputs open, on no scan chain.
 # At release 1.4 the top's count is taken on the metal-only ECO, whose used cells must be wired.
-SPARE_COUNT_embedding_cache = $(if $(filter 1.4,$(RELEASE)),$(TOP_LAYOUT),$(SPARE_DIR)/embedding_cache)
+SPARE_COUNT_embedding_cache = $(if $(filter 1.4,$(PART)),$(TOP_LAYOUT),$(SPARE_DIR)/embedding_cache)
 SPARE_COUNT_codebook_partition = $(SPARE_DIR)/codebook_partition
-SPARE_USED_embedding_cache = $(if $(filter 1.4,$(RELEASE)),:eco/rev3/plan.tcl)
+SPARE_USED_embedding_cache = $(if $(filter 1.4,$(PART)),:eco/rev3/plan.tcl)
 
 .PHONY: check-spares
-check-spares: spares $(if $(filter 1.4,$(RELEASE)),meco)
+check-spares: spares $(if $(filter 1.4,$(PART)),meco)
 	python3 flow/scripts/spare_count.py --config $(SPARE_CONFIG) $(addprefix --lef ,$(sort $(SPARE_LEF_codebook_partition) $(SPARE_LEF_embedding_cache))) \
 	  $(foreach level,$(LEVELS),--level $(level):$(SPARE_DIR)/$(level)/plan.tcl:$(SPARE_COUNT_$(level))/6_final.v:$(SPARE_COUNT_$(level))/6_final.def:$(SPARE_COUNT_$(level))/scan_chains.rpt$(SPARE_USED_$(level)))
 

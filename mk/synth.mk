@@ -4,6 +4,13 @@ RTL_codebook_partition = $(sort $(wildcard rtl/partition/*.sv)) rtl/common/sram_
 RTL_embedding_cache = $(sort $(wildcard rtl/top/*.sv)) rtl/common/sram_256x128.sv rtl/common/sync_2ff.sv \
                       rtl/common/reset_sync.sv rtl/common/clock_gate.sv rtl/partition/codebook_partition.sv
 
+# The 1.2 GHz grade reads the same files from its patched copy (mk/grade.mk).
+ifneq ($(GRADE_RTL_DIR),)
+RTL_codebook_partition := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_codebook_partition))
+RTL_embedding_cache := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_embedding_cache))
+$(sort $(RTL_codebook_partition) $(RTL_embedding_cache)): $(GRADE_DIR)/sources.stamp ;
+endif
+
 # NETLISTS
 SYNTH_NETLIST_codebook_partition := $(BUILD)/codebook_partition/synth/codebook_partition.v
 SYNTH_NETLIST_embedding_cache := $(BUILD)/embedding_cache/synth/embedding_cache.v

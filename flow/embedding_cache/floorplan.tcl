@@ -31,6 +31,11 @@ set cell_area [netlist_cell_area]
 set column_width [expr {max(($cell_area + $ram_area) / $target_utilisation / $core_height,
                             2 * $column_strip + 3 * $ram_width + 2 * $ram_channel)}]
 set column_width [snap_up $column_width $site_width]
+# A build whose outline is frozen gives the column's width in sites (frozen_column_sites), so that
+# the die stays as it was whatever its own cell area.
+if {[info exists frozen_column_sites]} {
+    set column_width [expr {$frozen_column_sites * $site_width}]
+}
 set west_x [snap_up $west_strip $site_width]
 set column_x [expr {$west_x + $partition_width}]
 set east_x [expr {$column_x + $column_width}]

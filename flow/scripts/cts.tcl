@@ -5,8 +5,8 @@ open_stage 3_place
 # A level with its own tree structure keeps it in flow/LEVEL/clock.tcl. Otherwise the macros'
 # clock pins stay on the clock net, so the tree builder takes them as sinks of the register tree
 # and balances them with the flops that talk to them.
-if {[file exists $flow_dir/$level/clock.tcl]} {
-  source $flow_dir/$level/clock.tcl
+if {[file exists $level_dir/clock.tcl]} {
+  source $level_dir/clock.tcl
 } else {
   set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
   clock_tree_synthesis -sink_clustering_enable -max_skew $cts_max_skew -apply_ndr root_only

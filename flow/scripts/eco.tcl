@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 set eco_changed 0
 global_route -start_incremental
-if {[file exists $flow_dir/$level/eco.tcl]} {
-    source $flow_dir/$level/eco.tcl
+if {[file exists $level_dir/eco.tcl]} {
+    source $level_dir/eco.tcl
 }
 
 # NOTHING TO REPAIR

@@ -8,7 +8,7 @@ read_constraints
 check_constraints
 
 # DIE, MACROS AND BLOCKAGES
-source $flow_dir/$level/floorplan.tcl
+source $level_dir/floorplan.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # TAPS
@@ -20,10 +20,10 @@ source $flow_dir/scripts/tap_check.tcl
 source $flow_dir/scripts/scan_swap.tcl
 
 # PINS
-source $flow_dir/$level/pins.tcl
+source $level_dir/pins.tcl
 
 # POWER GRID
-source $flow_dir/$level/grid.tcl
+source $level_dir/grid.tcl
 connect_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning

@@ -2,7 +2,11 @@ set level $::env(FLOW_LEVEL)
 set results $::env(FLOW_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-source $flow_dir/$level/settings.tcl
+# A level's own scripts and settings stand in flow/LEVEL/. A build of another grade names its
+# own folder in FLOW_LEVEL_DIR, whose scripts read the level's and change what differs.
+set level_dir [expr {[info exists ::env(FLOW_LEVEL_DIR)] && $::env(FLOW_LEVEL_DIR) ne "" ?
+    [file normalize $::env(FLOW_LEVEL_DIR)] : "$flow_dir/$level"}]
+source $level_dir/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # The tool's hooks (tools/), where the tool's commands differ from OpenROAD's
@@ -78,6 +82,10 @@ proc read_constraints {} {
     # Repairs keep to the cells that synthesis may use. Scan flops come only from the swap and
     # clock gates only from the RTL.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+    # A level's settings may give repair more sizes of the scan flop (repair_flop_masters).
+    if {[info exists ::repair_flop_masters]} {
+        unset_dont_use $::repair_flop_masters
+    }
 }
 
 # Spare flops have their clocks tied low. An idle one, every input on its group's tie nets, may

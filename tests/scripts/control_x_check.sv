@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 module control_x_check #(
-    parameter logic [31:0] ID_VALUE = 32'h454D_4301  // the revision's ID register
+    parameter logic [31:0] ID_VALUE = 32'h454D_4301,  // the revision's ID register
+    parameter real CLK_PERIOD_NS = 0.909              // the part's clk period
 );
 
   // TOP PORTS
@@ -119,7 +120,7 @@ module control_x_check #(
   );
 
   // CLOCKS
-  always #0.4545 clk = ~clk;
+  always #(CLK_PERIOD_NS / 2) clk = ~clk;
 
   initial begin
     #1.3;
@@ -170,10 +171,10 @@ module control_x_check #(
     part_rst_n = 1'b0;
     core_judged_from = clk_edges + 4;
     port_judged_from = cfg_edges + 4;
-    #(4 * 0.909);
+    #(4 * CLK_PERIOD_NS);
     rst_n = 1'b1;
     part_rst_n = 1'b1;
-    #(4 * 5.0 - 4 * 0.909);
+    #(4 * 5.0 - 4 * CLK_PERIOD_NS);
     cfg_rst_n = 1'b1;
 
     @(posedge cfg_clk);

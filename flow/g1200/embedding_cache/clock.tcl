@@ -1,0 +1,17 @@
+# CLOCK TREE OF THE 1.2 GHZ GRADE
+# The top's tree (flow/embedding_cache/clock.tcl) with the grade's procedures, and then:
+source [file join $flow_dir g1200 clock_lib.tcl]
+
+# SPARE GROUPS
+# In ahead of the tree, with their clocks tied (flow/g1200/spares.tcl).
+source [file join $flow_dir g1200 spares.tcl]
+
+source [file join $flow_dir embedding_cache clock.tcl]
+
+# POOLED OUTPUT REGISTER
+# The pooled output's data register sits behind its clock gate, whose branch came 57 ps after
+# the ungated flops in trial g1200-01 (354 against 297 ps at SS), and its outputs run about
+# 190 um to the west pins against a 410 ps budget: pool_data[12] missed by 41 ps there. Its
+# gate hangs one buffer level higher, so that the register launches earlier. The register's own
+# inputs come from the result buffers beside it with most of a cycle to spare.
+raise_clock_gate u_pool_gather.u_data_gate.u_icg 1
