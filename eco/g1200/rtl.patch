@@ -1,7 +1,48 @@
 diff -ru a/rtl/top/pool_gather.sv b/rtl/top/pool_gather.sv
 --- a/rtl/top/pool_gather.sv
 +++ b/rtl/top/pool_gather.sv
-@@ -148,20 +148,37 @@
+@@ -45,6 +45,10 @@
+   logic [1:0]   beat_select;
+   logic [3:0]   release_head;
+   logic         data_clk;
++  (* keep *) logic [3:0] bag_read_if_ready;
++  (* keep *) logic [3:0] bag_read_if_held;
++  (* keep *) logic [3:0] release_if_ready;
++  (* keep *) logic [3:0] release_if_held;
+ 
+   assign result_data[0] = result_data_0;
+   assign result_data[1] = result_data_1;
+@@ -108,7 +112,7 @@
+       bag_popped <= 1'b0;
+     end else begin
+       bag_write_ptr <= bag_write_ptr + 4'(bag_push);
+-      bag_read_ptr <= bag_read_ptr + 4'(start);
++      bag_read_ptr <= pool_ready ? bag_read_if_ready : bag_read_if_held;
+       bag_popped <= start;
+     end
+   end
+@@ -128,10 +132,19 @@
+   assign load = pool_ready ? load_if_ready : start_if_held;
+   assign beat_select = pool_valid ? pool_beat + 2'd1 : 2'd0;
+ 
++  // 1.2 GHz grade: the bag pointer's increment and the head releases are built for either value
++  // of pool_ready from registers alone, and pool_ready picks one (kept nets, which synthesis
++  // would otherwise merge back into one chain behind pool_ready).
++  assign bag_read_if_ready = bag_read_ptr + 4'(start_if_ready);
++  assign bag_read_if_held = bag_read_ptr + 4'(start_if_held);
++
+   for (genvar p = 0; p < 4; p++) begin : g_release
+-    assign release_head[p] = load & (beat_select == 2'(p));
++    assign release_if_ready[p] = load_if_ready & (beat_select == 2'(p));
++    assign release_if_held[p] = start_if_held & (beat_select == 2'(p));
+   end
+ 
++  assign release_head = pool_ready ? release_if_ready : release_if_held;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       pool_valid <= 1'b0;
+@@ -148,20 +161,37 @@
      end
    end
  

@@ -14,6 +14,10 @@ set macro_area [expr {[dict size $banks] * $bank_width * $bank_height}]
 set cell_area [netlist_cell_area]
 set core_width [snap_up [expr {4 * $pair_pitch - $bank_gap + $inner_strip}] $site_width]
 set core_height [snap_up [expr {($cell_area + $macro_area) / $target_utilisation / $core_width}] $row_height]
+# A build whose outline is frozen gives the core's height in rows (frozen_core_rows).
+if {[info exists frozen_core_rows]} {
+    set core_height [expr {$frozen_core_rows * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "level: cells %.0f um2 with scan, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

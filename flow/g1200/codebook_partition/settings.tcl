@@ -2,6 +2,11 @@
 # The partition's own settings (flow/codebook_partition/settings.tcl) hold, with these changes.
 source [file join $flow_dir codebook_partition settings.tcl]
 
+# FLOORPLAN
+# The grade keeps the partition's outline: 369 rows of core (99.63 um, die 170.96 x 101.79 um),
+# as release 1.1's floorplan made it, whatever the grade's cell area.
+set frozen_core_rows 369
+
 # CLOCK TREE
 # Each RAM clock gate gets a feed buffer of its own (flow/g1200/clock_lib.tcl).
 set ram_feed_buffer BUFx4_ASAP7_75t_L
