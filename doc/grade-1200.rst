@@ -64,9 +64,12 @@ T4, RTL (top, ``pool_gather``)
    value of ``pool_ready``, and the register holds its value unless it loads:
    ``pool_data <= pool_ready ? data_if_ready : data_if_held``, each arm a choice between the
    head beat and the register's own value, built from registers alone. ``pool_bag`` takes the
-   same form. The two arms are kept nets, because synthesis otherwise rebuilt the enable with
-   ``pool_ready`` five gates deep (g1200-04: -59.6 ps into ``pool_data``); kept, ``pool_ready``
-   is one multiplexer from each data pin (g1200-05: +3.9 ps after the tree).
+   same form, and so do the bag read pointer's increment and the four head releases (which clear
+   the entry flags, step the read pointers and return the result credits). The arms are kept
+   nets, because synthesis otherwise rebuilt the enable with ``pool_ready`` five gates deep
+   (g1200-04: -59.6 ps into ``pool_data``); kept, ``pool_ready`` is one multiplexer from each
+   data pin (g1200-05: +3.9 ps after the tree). In g1200-06 ``pool_ready`` still reached
+   ``bag_read_ptr`` through the increment's carry chain (-24.2 ps), hence the pointer's arms.
 
 Spare groups
    The grade places the spare plan's groups with the placement, ahead of the clock tree
@@ -83,18 +86,21 @@ start_if_held``, as in revision 3:
 pool_ready    load_if_ready   start_if_held    load (rev. 3)    data gate open       ``pool_data`` next
 ============  ==============  ===============  ===============  ===================  ==================
 1             1               any              1                yes                  head beat
-1             0               1                0                yes                  held
 1             0               0                0                no                   held (no clock)
 0             any             1                1                yes                  head beat
 0             1               0                0                yes                  held
 0             0               0                0                no                   held (no clock)
 ============  ==============  ===============  ===============  ===================  ==================
 
+``start_if_held`` implies ``start_if_ready`` and so ``load_if_ready``, so the row with
+``pool_ready`` high, ``load_if_ready`` low and ``start_if_held`` high cannot occur.
 ``pool_data`` takes the head beat exactly when revision 3's ``load`` is set, and otherwise keeps
 its value, whether or not the gate opens. ``pool_bag`` takes ``bag_entry[bag_read_ptr]`` exactly
-when revision 3's ``start`` is set. ``pool_valid``, ``pool_beat``, the bag pointers, the result
-credits and the entry flags are unchanged. Neither register has a reset, and the scan swap
-treats the rebuilt registers as any other.
+when revision 3's ``start`` is set, ``bag_read_ptr`` steps exactly then, and each head release is
+revision 3's ``load & (beat_select == p)`` for either value of ``pool_ready``. ``pool_valid``,
+``pool_beat``, ``bag_popped`` and the bag write pointer are unchanged. ``pool_data`` and
+``pool_bag`` have no reset, the pointer keeps its reset, and the scan swap treats the rebuilt
+registers as any other.
 
 Checks of the change
 --------------------

@@ -620,6 +620,40 @@ ports                                        direction ``func``    ``shift``
 ``code_credit``, ``status_replays``          output    364 ps      4 ns
 ============================================ ========= =========== ===========
 
+1.2 GHz grade
+-------------
+
+Release 1.5 adds a speed grade of revision 3 with ``clk`` at 0.833 ns (1.2 GHz), built anew from
+RTL as a drop-in for the 1.1 GHz part. Function, registers and ``ID`` (0x454D4303) are revision
+3's, and every port changes in the same cycle as in release 1.4, so the hit latency stays 8 cycles
+and the rate is unchanged in cycles. The top's outline, pins and pin order are release 1.4's, and
+so is the partition's outline. ``cfg_clk``, the shift clock and the corners are unchanged.
+
+The port budgets stay in picoseconds (lookup 365 ps, miss and fill 500 ps, pooled output 410 ps,
+register port 2.5 ns), because the neighbours' and the network's delays do not shrink with this
+block's clock. The partition's ports keep 40% of the period on each side, 333 ps, except the scan
+outputs: they drive the top's ``scan_out`` ports without a top register, and those ports keep 40%
+for the tester, so the partition keeps 40% of the period inside and leaves 60% (500 ps) outside.
+
+The grade changes one unit. In ``pool_gather`` the pooled output's data clock gate opens in every
+cycle in which either value of ``pool_ready`` would load the output register
+(``load_if_ready | start_if_held``), and ``pool_data``, ``pool_bag``, the bag read pointer and the
+head releases are each chosen by ``pool_ready`` between two values built from registers alone.
+The output register still loads exactly when revision 3's ``load`` is set and holds otherwise, so
+``pool_ready`` reaches only data pins, one multiplexer deep, and no longer the gate's enable.
+
+The grade's clock plan differs in three places, each on purpose:
+
+* every SRAM clock gate is fed through a buffer of its own, so that the tree net above it keeps
+  its load and the flops below it are not delayed;
+* the tag RAM's gate hangs one buffer level higher, so the tag RAM is clocked before the flops
+  that its read data reaches through the tag compare in the same cycle;
+* the pooled output register's gate hangs one buffer level higher, so the register launches early
+  enough for the 410 ps output budget over the west channel.
+
+Spare groups follow the spare plan at both levels and are placed with the logic, ahead of the
+clock tree. The grade's figures are in the integration notes (Release 1.5).
+
 Resets
 ------
 

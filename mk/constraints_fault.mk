@@ -11,7 +11,7 @@ UNCLOCKED_SPARE    ?= $(if $(filter 1.4,$(PART)),spare_26_flop1,spare_26_flop0)
 UNCLOCKED_TIE      ?= spare_26_low1
 # D of the register above, which sits 1.35 um from spare_26_flop0 (release 1.4 uses that flop, so the
 # fault takes spare_26_flop1 of the same group)
-UNCLOCKED_DATA     ?= _16933_
+UNCLOCKED_DATA     ?= $(if $(filter g1200,$(PART)),@$(UNCLOCKED_REGISTER)/D,_16933_)
 UNCLOCKED_MODE     := func
 UNCLOCKED_CORNER   := SS
 UNCLOCKED_CASES    := clean register spare spare-clock
@@ -23,8 +23,11 @@ UNCLOCKED_FAIL_register    = not allowed: $(UNCLOCKED_REGISTER)/CLK
 UNCLOCKED_FAIL_spare       = $(UNCLOCKED_SPARE)/CLK is unclocked, and $(UNCLOCKED_SPARE) is in use
 UNCLOCKED_FAIL_spare-clock = $(UNCLOCKED_FAIL_spare)
 
-# The sign-off run of the top, whose folder signoff.mk names later
-UNCLOCKED_RUN      := $(BUILD)/signoff/$(TOP_CONFIG)
+# The sign-off run of the top, and the partition's views that the top was built with
+UNCLOCKED_RUN      := $(SIGNOFF_OUT)/$(TOP_CONFIG)
+UNCLOCKED_BLOCK_LEF = $(if $(filter g1200,$(PART)),$(FLOW_BLOCK_LEF_$(TOP)),$(SPARE_BLOCK_LEF_$(TOP)))
+UNCLOCKED_BLOCK_LIB = $(if $(filter g1200,$(PART)),$(FLOW_BLOCK_LIB_$(TOP)),$(SPARE_BLOCK_LIB_$(TOP)))
+UNCLOCKED_SDC_FILE  = $(if $(filter func,$(UNCLOCKED_MODE)),$(FLOW_SDC_$(TOP)),constraints/$(UNCLOCKED_MODE)/$(TOP).sdc)
 
 .PHONY: check-unclocked-fault check-unclocked-fault-flow check-unclocked-fault-handoff
 check-unclocked-fault: check-unclocked-fault-flow check-unclocked-fault-handoff
@@ -42,8 +45,8 @@ unclocked_verdict = $(if $(filter clean,$(1)),\
 # Each copy is made and checked in one session, which also writes its netlist for the read-back.
 unclocked_flow = rm -f $(UNCLOCKED_DIR)/$(1)/6_final.v $(UNCLOCKED_DIR)/$(1)/flow.log; mkdir -p $(UNCLOCKED_DIR)/$(1); \
     FLOW_LEVEL=$(TOP) FLOW_RESULTS=$(UNCLOCKED_DIR)/$(1) FLOW_THREADS=$(CHECK_THREADS) FLOW_SDC=$(FLOW_SDC_$(TOP)) \
-    SDC_SCAN_EN_FREE=1 FLOW_TOOL_HOOKS="$(PNR_HOOKS)" FLOW_BLOCK_LEF="$(SPARE_BLOCK_LEF_$(TOP))" \
-    FLOW_BLOCK_LIB="$(SPARE_BLOCK_LIB_$(TOP))" FAULT_START=$(TOP_LAYOUT)/6_final.odb FAULT_MOVE='$(UNCLOCKED_MOVE_$(1))' \
+    SDC_SCAN_EN_FREE=1 FLOW_TOOL_HOOKS="$(PNR_HOOKS)" FLOW_BLOCK_LEF="$(UNCLOCKED_BLOCK_LEF)" FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR_$(TOP)) \
+    FLOW_BLOCK_LIB="$(UNCLOCKED_BLOCK_LIB)" FAULT_START=$(TOP_LAYOUT)/6_final.odb FAULT_MOVE='$(UNCLOCKED_MOVE_$(1))' \
     $(PNR) -threads $(CHECK_THREADS) -no_splash -exit flow/scripts/unclocked_fault.tcl > $(UNCLOCKED_DIR)/$(1)/flow.log 2>&1; \
     code=$$?; $(call unclocked_verdict,$(1),$(UNCLOCKED_DIR)/$(1)/flow.log,constraints,$$code);
 
@@ -59,12 +62,12 @@ check-unclocked-fault-flow: $(TOP_LAYOUT)/6_final.odb flow/scripts/unclocked_fau
 UNCLOCKED_SDC := $(UNCLOCKED_DIR)/handoff/$(TOP)_$(UNCLOCKED_MODE)_$(UNCLOCKED_CORNER).sdc
 
 $(UNCLOCKED_SDC): $(TOP_LAYOUT)/6_final.odb $(UNCLOCKED_RUN)/parasitics/$(UNCLOCKED_CORNER).spef \
-    $(UNCLOCKED_RUN)/timing/$(UNCLOCKED_MODE)/$(UNCLOCKED_CORNER)/effective.sdc constraints/$(UNCLOCKED_MODE)/$(TOP).sdc \
+    $(UNCLOCKED_RUN)/timing/$(UNCLOCKED_MODE)/$(UNCLOCKED_CORNER)/effective.sdc $(UNCLOCKED_SDC_FILE) \
     constraints/environment.sdc flow/scripts/handoff_sdc.tcl flow/scripts/lib.tcl
 	@mkdir -p $(@D)
 	@FLOW_LEVEL=$(TOP) FLOW_RESULTS=$(TOP_LAYOUT) FLOW_THREADS=$(CHECK_THREADS) \
-	FLOW_SDC=constraints/$(UNCLOCKED_MODE)/$(TOP).sdc FLOW_BLOCK_LEF="$(SPARE_BLOCK_LEF_$(TOP))" \
-	FLOW_BLOCK_LIB="$(SPARE_BLOCK_LIB_$(TOP))" HANDOFF_CORNER=$(UNCLOCKED_CORNER) \
+	FLOW_SDC=$(UNCLOCKED_SDC_FILE) FLOW_BLOCK_LEF="$(UNCLOCKED_BLOCK_LEF)" FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR_$(TOP)) \
+	FLOW_BLOCK_LIB="$(UNCLOCKED_BLOCK_LIB)" HANDOFF_CORNER=$(UNCLOCKED_CORNER) \
 	HANDOFF_SPEF=$(UNCLOCKED_RUN)/parasitics/$(UNCLOCKED_CORNER).spef HANDOFF_OUTPUT=$@ \
 	HANDOFF_SIGNOFF_SDC=$(UNCLOCKED_RUN)/timing/$(UNCLOCKED_MODE)/$(UNCLOCKED_CORNER)/effective.sdc \
 	$(PNR) -threads $(CHECK_THREADS) -no_splash -exit flow/scripts/handoff_sdc.tcl > $(@D)/sdc.log 2>&1 \
@@ -77,7 +80,7 @@ unclocked_handoff = rm -rf $(call unclocked_set,$(1)); \
     ln -s $(abspath $(UNCLOCKED_DIR)/$(1)/6_final.v) $(call unclocked_set,$(1))/$(TOP)/$(TOP).v; \
     ln -s $(abspath $(UNCLOCKED_RUN)/parasitics/$(UNCLOCKED_CORNER).spef) $(call unclocked_set,$(1))/$(TOP)/$(TOP).spef; \
     ln -s $(abspath $(UNCLOCKED_SDC)) $(call unclocked_set,$(1))/$(TOP)/$(notdir $(UNCLOCKED_SDC)); \
-    ln -s $(abspath $(SPARE_BLOCK_LIB_$(TOP))) $(call unclocked_set,$(1))/$(PARTITION)/$(PARTITION)_$(UNCLOCKED_CORNER).lib; \
+    ln -s $(abspath $(UNCLOCKED_BLOCK_LIB)) $(call unclocked_set,$(1))/$(PARTITION)/$(PARTITION)_$(UNCLOCKED_CORNER).lib; \
     HANDOFF_LEVEL=$(TOP) HANDOFF_MODE=$(UNCLOCKED_MODE) HANDOFF_CORNER=$(UNCLOCKED_CORNER) \
     HANDOFF_DIR=$(call unclocked_set,$(1)) HANDOFF_BLOCKS=$(PARTITION) HANDOFF_REPORT=$(call unclocked_set,$(1))/result \
     $(SIGNOFF_TIMER) -threads $(CHECK_THREADS) -no_splash -exit signoff/scripts/handoff_timing.tcl \

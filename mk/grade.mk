@@ -39,17 +39,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call grade_spares,$(level))))
 
 # SIGN-OFF
+# SIGNOFF_FLAGS=--record renews the configurations' rows of runs/signoff.csv.
 # The top's [frozen] table compares its outline and pins with release 1.4's top, which the main
 # make builds first (build/meco/embedding_cache/6_final.def).
 .PHONY: signoff-codebook_partition_1200 signoff-embedding_cache_1200 release-codebook_partition_1200 \
     release-embedding_cache_1200 check-grade-spares
 
 signoff-codebook_partition_1200: gds-codebook_partition views-codebook_partition $(GRADE_SOURCES)
-	signoff run signoff/codebook_partition_1200.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/codebook_partition_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-embedding_cache_1200: signoff-codebook_partition_1200 gds-embedding_cache views-embedding_cache \
     $(ROOT_BUILD)/meco/embedding_cache/6_final.def
-	signoff run signoff/embedding_cache_1200.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/embedding_cache_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 release-codebook_partition_1200: gds-codebook_partition views-codebook_partition $(GRADE_SOURCES)
 	signoff run signoff/codebook_partition_1200.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition_1200

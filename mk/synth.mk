@@ -8,7 +8,7 @@ RTL_embedding_cache = $(sort $(wildcard rtl/top/*.sv)) rtl/common/sram_256x128.s
 ifneq ($(GRADE_RTL_DIR),)
 RTL_codebook_partition := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_codebook_partition))
 RTL_embedding_cache := $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_embedding_cache))
-$(sort $(RTL_codebook_partition) $(RTL_embedding_cache)): $(GRADE_DIR)/sources.stamp ;
+$(sort $(RTL_codebook_partition) $(RTL_embedding_cache)): | $(GRADE_DIR)/sources.stamp ;
 endif
 
 # NETLISTS

@@ -30,6 +30,7 @@ load_ff = 5.0
 # by 22.5 ps with the partition at 60%).
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["func"]
 output_pct = [0.0, 60.0]
 
 # MACROS

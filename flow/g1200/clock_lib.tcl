@@ -55,7 +55,7 @@ proc hang_ram_gates {gates leaves gate_cell {levels 1}} {
         set name [[$iterm getInst] getName]
         regsub -all {[^A-Za-z0-9_]} $name _ name
         set buffer [odb::dbInst_create $block $buffer_master ram_feed_$name]
-        set net [odb::dbNet_create $block ram_feed_$name]
+        set net [odb::dbNet_create $block ram_feed_${name}_clk]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net

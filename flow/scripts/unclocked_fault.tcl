@@ -16,6 +16,14 @@ if {[llength $move]} {
         error "fault: no instance $inst_name"
     }
     set iterm [$inst findITerm $pin_name]
+    # "@INSTANCE/PIN" names the net on another instance's pin.
+    if {[regexp {^@(.+)/([^/]+)$} $net_name -> other_name other_pin]} {
+        set other [$block findInst $other_name]
+        if {$other eq "NULL" || [$other findITerm $other_pin] eq "NULL"} {
+            error "fault: no pin $other_pin on $other_name"
+        }
+        set net_name [[[$other findITerm $other_pin] getNet] getName]
+    }
     set net [$block findNet $net_name]
     if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "fault: $inst_name has no connected pin $pin_name, or there is no net $net_name"
