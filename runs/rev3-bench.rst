@@ -1,11 +1,13 @@
 rev3-bench: revision 3's bench, mutants and CI steps
 ====================================================
 
-Revision 3 adds ``STATUS.lookup_stall`` (bit 2, RW1C) and raises ID to 0x454D4303. We wrote the
-bench's side of it from the change as the customer's issue gives it and from "Embedding cache
-interface", sections Registers, Register port and Resets, and not from the RTL. The bench is a
-patch on revision 2's, applied by ``make rev3-sources``. Everything here ran on the RTL alone,
-at four threads.
+Revision 3 adds ``STATUS.lookup_stall`` (bit 2, RW1C) and raises ID to 0x454D4303. The bench's
+side of it was written from "Embedding cache specification", sections Lookup stall flag and
+Resets, and from "Embedding cache interface", sections Lookups, Register port, Registers (with
+its subsection Lookup stall) and Resets, and not from the RTL. These sections give the set and
+clear of the flag, the edges at which ``lookup_ready`` is low, the edge at which an access is
+performed and the edges at which the core reset acts. The bench is a patch on revision 2's,
+applied by ``make rev3-sources``. Everything here ran on the RTL alone, at four threads.
 
 Bench
 -----
