@@ -61,9 +61,47 @@ Masks
 top cell, and cell instances with their contents)::
 
    masks: 13 layers differ: M1, M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+   masks: 990 cell instances differ in the top cell
 
-M8, M9, V7 to V9 and every layer below M1 are the same. M1 and V1 change where the new and
-rerouted wires reach the pins.
+M8, M9, V7 to V9 and every layer below M1 are the same. The 990 instances are via cells, 453 in
+release 1.3's top alone and 537 in release 1.4's alone, and no standard cell, macro or partition
+instance differs (490,489 instances in the top cell before, 490,573 after). Besides the vias, only
+wire shapes of M2 to M7 differ, so M1 and V1 change only in the VIA12 cells where the wires reach
+the pins.
+
+================ ============== ================== ==================
+via cell         layers drawn   release 1.3 only   release 1.4 only
+================ ============== ================== ==================
+``VIA_VIA12``    M1, V1, M2     56                 72
+``VIA_VIA23``    M2, V2, M3     168                167
+``VIA_VIA34``    M3, V3, M4     96                 128
+``VIA_VIA45``    M4, V4, M5     65                 86
+``VIA_VIA56``    M5, V5, M6     37                 50
+``VIA_VIA67``    M6, V6, M7     31                 34
+all                             453                537
+================ ============== ================== ==================
+
+They are vias of the 33 routed nets. The DEF's routing has other vias on exactly these nets, and
+each differing instance is one of them at its place. The 13 new nets bring 140 vias, and the 20
+start nets lose 473 and gain 417. The clock leaf only gains the 6 vias of its new branch. Twenty
+of the vias lie at the same place on another net, mostly where a spare's input that was tied low
+now takes another signal, so the two GDS files hold the same via cell there. No other net's vias
+changed. These figures come from meco-01's layout as rebuilt by the clean-checkout run of release
+1.4 at 4401900 (build kept in ``/var/cache/rel14-build``), with::
+
+   $PYTHON_EXE flow/scripts/instance_diff.py --top embedding_cache \
+       --technology $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt \
+       --before-gds build/spare/embedding_cache/6_final.gds --after-gds build/meco/embedding_cache/6_final.gds \
+       --before-def build/spare/embedding_cache/6_final.def --after-def build/meco/embedding_cache/6_final.def
+
+   instances: 453 only before, 537 only after, 990 in all
+   nets: 33 with other routed vias
+   nets: 20 vias stay in place on another net
+   instances: every differing instance is a via that a net's routing removed or added
+
+The script stops with ``INSTANCES FAIL`` when an instance is not matched, as it did on the fault
+layout of ``make check-meco-fault`` with one decap cell moved by a placement site
+(``build/meco/fault/moved.gds`` against the final GDS, 2 instances unmatched).
 
 Sign-off
 --------
