@@ -74,16 +74,16 @@ embedding_cache_meco,timed_endpoints,30792
 embedding_cache_meco,wire_length_um,478925
 embedding_cache_spare,bench_hit_latency_cycles,8
 embedding_cache_spare,bench_rows_per_kcycle,498
-embedding_cache_spare,cell_area_um2,4214.64
+embedding_cache_spare,cell_area_um2,4211.78
 embedding_cache_spare,core_area_um2,94768
 embedding_cache_spare,die_area_um2,96187.5
 embedding_cache_spare,excepted_endpoints,416
 embedding_cache_spare,exceptions,14
-embedding_cache_spare,hold_slack_ns,0.00648
+embedding_cache_spare,hold_slack_ns,0.006472
 embedding_cache_spare,max_delays_ns,10.909
 embedding_cache_spare,period_ns,0.909
 embedding_cache_spare,power_mw,138.481
 embedding_cache_spare,setup_slack_ns,0.020951
 embedding_cache_spare,synth_cells,15590
 embedding_cache_spare,timed_endpoints,30788
-embedding_cache_spare,wire_length_um,478460
+embedding_cache_spare,wire_length_um,478613
