@@ -42,36 +42,33 @@ signoff_step() {
 }
 
 # FUNCTION
-# Benches and their line and branch coverage (90% of each, the sign-off bar), at both levels
-step partition-bench signoff_step partition-bench signoff/codebook_partition.toml -j $THREADS \
-  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_partition
-step top-bench signoff_step top-bench signoff/embedding_cache.toml -j $THREADS \
-  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_top
-
-# Revision 2, whose RTL and bench are patches applied to copies under build/eco/
-step eco-sources make eco-sources
-step eco-bench signoff_step eco-bench signoff/embedding_cache_eco.toml -j $THREADS \
-  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_eco
-
-# Revision 3, patched onto revision 2's sources under build/rev3/, and hand-made mutants of its
-# new logic, which the sign-off draw does not reach
-step rev3-sources make rev3-sources
-step rev3-bench signoff_step rev3-bench signoff/embedding_cache_meco.toml -j $THREADS \
-  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_rev3
-step rev3-mutants make rev3-mutants BENCH_THREADS=$THREADS
+# CI tests the RTL that work changes, the 1.2 GHz grade's: revision 3 with the grade's patch,
+# under build/g1200/. Benches with line and branch coverage (90% of each, the sign-off bar) and
+# the mutant draw at both levels, then hand-made mutants of the grade's changed logic, which the
+# draw does not reach. The released revisions' benches run in make regress.
+step grade-sources make GRADE=1200 grade-sources
+step grade-partition-bench signoff_step grade-partition-bench signoff/codebook_partition_1200.toml -j $THREADS \
+  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_grade_partition
+step grade-top-bench signoff_step grade-top-bench signoff/embedding_cache_1200.toml -j $THREADS \
+  --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_grade_top
+step grade-mutants make GRADE=1200 grade-mutants BENCH_THREADS=$THREADS
+# The grade's pool_gather proved equal to revision 3's at every port and cycle, and both run side
+# by side in the simulator
+step grade-pair make GRADE=1200 check-grade-pair TOOL_THREADS=$THREADS
 
 # PARTITION THROUGH PLACEMENT
-step partition-synthesis make synth-codebook_partition
-step partition-placement make place-codebook_partition
-step partition-equivalence make equiv-codebook_partition
-step partition-floorplan-targets make check-floorplan-codebook_partition
-step partition-early signoff_step partition-early signoff/codebook_partition.toml -j $THREADS \
-  --early build/codebook_partition/3_place.def --out build/ci/early_partition
+step partition-synthesis make GRADE=1200 synth-codebook_partition
+step partition-placement make GRADE=1200 place-codebook_partition
+step partition-equivalence make GRADE=1200 equiv-codebook_partition
+step partition-floorplan-targets make GRADE=1200 check-floorplan-codebook_partition
+step partition-early signoff_step partition-early signoff/codebook_partition_1200.toml -j $THREADS \
+  --early build/g1200/codebook_partition/3_place.def --out build/ci/early_grade_partition
 
 # TOP SYNTHESIS
-step top-synthesis make synth-embedding_cache
-step top-early signoff_step top-early signoff/embedding_cache.toml -j $THREADS \
-  --early build/embedding_cache/synth/embedding_cache.v --out build/ci/early_top
+# The top is synthesized against the partition's timing view, which comes from its layout.
+step top-synthesis make GRADE=1200 synth-embedding_cache
+step top-early signoff_step top-early signoff/embedding_cache_1200.toml -j $THREADS \
+  --early build/g1200/embedding_cache/synth/embedding_cache.v --out build/ci/early_grade_top
 
 # MODELS
 step model-tests make model-test

@@ -404,3 +404,109 @@ R3-9 are the findings.
      - note
      - The model's limits are stated in its revision notes; the bench compares STATUS with its
        own model at every read.
+
+1.2 GHz grade review
+--------------------
+
+The grade (release 1.5) changes ``pool_gather`` and the clock plan ("1.2 GHz grade: plan of
+changes"). The plan and the RTL patch were read by a reviewer with no part in them, against
+revision 3's ``pool_gather``, the specification's and the interface's text on the pooled output,
+the partition links, resets and scan. The reviewer proved the grade's ``pool_gather`` equal to
+revision 3's at every port and cycle with the equivalence checker (both ways from any power-up
+and from one reset cycle, ``scan_en`` held at 0; three mutants found different with witnesses
+of 8 to 14 cycles, and a redundant-term control found equal), ran both modules side by side in
+one four-state simulation over 155,820 cycles (eight seeds, five back-pressure patterns, resets
+mid-bag, free inputs and an unknown ``pool_ready``), and ran the locked bench on the grade's RTL
+(12 of 12 runs). These checks are kept as ``make GRADE=1200 check-grade-pair``, one of the
+grade's own checks. The reviewer read the flow scripts, constraints and sign-off configurations
+without running a flow. G-1 to G-15 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 49
+
+   * - id
+     - finding
+     - severity
+     - covered by
+   * - G-1
+     - No fault found. Every port of the grade's ``pool_gather`` equals revision 3's in every
+       cycle with ``scan_en`` at 0: no beat dropped or repeated under any back-pressure, no bag
+       split, every bag number with its data, the gate open whenever the register must load.
+     - note
+     - ``make GRADE=1200 check-grade-pair``: the proofs and the side-by-side simulation.
+   * - G-2
+     - With ``scan_en`` high both gates are open; revision 3's register then takes the head beat
+       each cycle and the grade's holds. After the scan swap ``scan_en`` selects the scan input,
+       so the layout is not affected.
+     - note
+     - The plan states that its table holds with ``scan_en`` at 0. The proof with ``scan_en`` free
+       finds the difference, as it must.
+   * - G-3
+     - With ``pool_ready`` unknown in four-state simulation, the grade's ``pool_bag`` and
+       ``pool_data`` go X where revision 3's ``if`` keeps a value, and ``pool_bag`` stays X
+       through a reset until the next bag starts, while ``pool_valid`` is 0.
+     - note
+     - No change: both registers are payload, read only with ``pool_valid`` set. The X check of
+       the control outputs passes on the grade's RTL.
+   * - G-4
+     - The plan named ``make grade-mutants``, which did not exist, and no listed check compared
+       the grade with revision 3.
+     - fault
+     - ``check-grade-pair`` (proofs and paired simulation, with their mutants) joined the grade's
+       own checks and CI. ``grade-mutants`` holds hand-made mutants of the change that the
+       bench must kill.
+   * - G-5
+     - The plan's figures cited run records that did not exist yet, and cited one by file name.
+     - fault
+     - Records g1200-01 to g1200-08 are in the run index; the plan cites them by title.
+   * - G-6
+     - Raising the data gate makes ``pool_data`` capture earlier as well, and the RTL change puts
+       ``pool_ready`` on all 271 data and bag inputs, so that path meets the early clock; the
+       grade's clock script still said that the register's inputs had most of a cycle.
+     - risk
+     - The comment is corrected. Sign-off's setup for ``pool_ready`` into ``pool_data`` on the
+       routed top is in g1200-08.
+   * - G-7
+     - Hold at the ``pool_data`` ports is not discussed: an early launch against a minimum
+       output delay of 0 may need hold buffers on those outputs.
+     - risk
+     - Sign-off's hold at FF on the routed top, with the ports' worst, is in g1200-08.
+   * - G-8
+     - The cycle table left out ``scan_en`` and ``pool_bag``, and had an impossible row; the
+       gate's ``start_if_held`` term is redundant.
+     - note
+     - Table and text corrected; the proof's equal control shows the redundancy.
+   * - G-9
+     - ``make GRADE=1200 bench`` compiled revision 1's ``pool_gather`` at the grade's period.
+     - risk
+     - The bench's design file follows the part (``designs/embedding_cache_1200.json``).
+   * - G-10
+     - The data gate now opens in stalled cycles while ``pool_valid`` is set, which the power
+       workload (``pool_ready`` high) does not exercise.
+     - note
+     - Stated in the plan's Costs and in the README's weaknesses; no back-pressured power run.
+   * - G-11
+     - ``pool_gather`` grows by about 1,080 cells and 83 um2 in a stand-alone synthesis for area.
+     - note
+     - Figures in the plan's Costs.
+   * - G-12
+     - Two of the plan's figures did not follow from one another (the tag RAM's clock figures and
+       the raised gate's gain).
+     - note
+     - Each figure now names its run and reference.
+   * - G-13
+     - Revision 3's comment still said that ``start`` and ``load`` keep ``pool_ready`` one gate
+       from the data clock gate.
+     - note
+     - Corrected in the grade's patch.
+   * - G-14
+     - The review read the patch of commit f789497; commit d39bf7a added the bag pointer's and
+       the releases' arms.
+     - note
+     - The proofs and the paired simulation passed on d39bf7a's patch as well, and
+       ``check-grade-pair`` runs on the released patch in ``make signoff``.
+   * - G-15
+     - The interface gave ``clk`` as 0.909 ns only.
+     - note
+     - The port table gives the grade's 0.833 ns beside it.

@@ -11,7 +11,8 @@ Where the time went
 -------------------
 
 We synthesized revision 3 against the grade's constraints and took both levels through the clock
-tree (trial g1200-01, ``runs/g1200-01.rst``). The worst endpoints at SS after the tree's repair:
+tree (run record g1200-01, "revision 3 at 0.833 ns, release 1.4's flow"). The worst endpoints at
+SS after the tree's repair:
 
 =====  ===============================================================  ===========  ===================
 class  path                                                             worst slack  cause
@@ -40,7 +41,9 @@ P1, clock plan (partition)
    since ``total_lead[3]`` drove 20 loads from an ``SDFHx1``.
 
 T1, clock plan (top)
-   The tag RAM was clocked 50 ps after the flops (347 against 297 ps), and its read data runs
+   In g1200-01 the tag RAM's gate hung on a leaf net of 22 loads and took 90 ps, and with its own
+   feed buffer (g1200-02) the RAM was still clocked 50 ps after the capture flops (347 against
+   297 ps at SS, a 33.5 ps miss). Its read data runs
    through the tag compare and the hit select into ``code_index`` in the same cycle, which the
    architecture requires. Its inputs had 175 ps to spare. The tag RAM's gate hangs one level
    higher, behind a ``BUFx12`` feed buffer, so the RAM is clocked before the flops on purpose.
@@ -54,8 +57,11 @@ T2, port budgets (both levels)
 T3, clock plan (top)
    ``pool_data`` sits behind its data clock gate, whose branch came 57 ps after the ungated flops,
    and its wires run about 190 um through the west channel to the pins, which the frozen pins
-   fix. The gate hangs one buffer level higher, so the register launches about 75 ps before the
-   column's mean arrival. In g1200-04 the ``pool_data`` outputs had +32.3 ps.
+   fix. The gate hangs one buffer level higher, which takes one leaf buffer (about 45 ps at SS)
+   and the slower input slew of the gate out of the register's clock: in g1200-04 the register's
+   late arrival was 269 ps against 354 ps in g1200-01, and the outputs went from -41.4 ps to
+   +32.3 ps. The outputs gained less than the clock moved, because g1200-01's worst output had
+   the tree's repair behind it, while the raised gate left their wires unrepaired.
 
 T4, RTL (top, ``pool_gather``)
    ``pool_ready`` enters from the west pin and reached the data gate's enable, whose setup
@@ -78,7 +84,9 @@ Spare groups
 Cycles at the ports
 -------------------
 
-Only ``pool_gather`` changes. Its registers load in exactly the cycles in which they loaded
+The table and the claims below hold with ``scan_en`` at 0. In shift the gate is forced open and
+the register takes its scan input, so the data path's hold choice does not matter there. Only
+``pool_gather`` changes. Its registers load in exactly the cycles in which they loaded
 before, so every port keeps its cycle. With ``load = pool_ready ? load_if_ready :
 start_if_held``, as in revision 3:
 
@@ -93,7 +101,10 @@ pool_ready    load_if_ready   start_if_held    load (rev. 3)    data gate open  
 ============  ==============  ===============  ===============  ===================  ==================
 
 ``start_if_held`` implies ``start_if_ready`` and so ``load_if_ready``, so the row with
-``pool_ready`` high, ``load_if_ready`` low and ``start_if_held`` high cannot occur.
+``pool_ready`` high, ``load_if_ready`` low and ``start_if_held`` high cannot occur, and the gate's
+``start_if_held`` term is redundant (kept for reading). ``pool_bag`` follows the same table with
+``start_if_ready`` in place of ``load_if_ready`` and revision 3's ``start`` in place of ``load``;
+it has no gate.
 ``pool_data`` takes the head beat exactly when revision 3's ``load`` is set, and otherwise keeps
 its value, whether or not the gate opens. ``pool_bag`` takes ``bag_entry[bag_read_ptr]`` exactly
 when revision 3's ``start`` is set, ``bag_read_ptr`` steps exactly then, and each head release is
@@ -105,9 +116,24 @@ registers as any other.
 Checks of the change
 --------------------
 
+- A proof that the grade's ``pool_gather`` equals revision 3's at every port and in every cycle,
+  both ways from any power-up and from a reset, with ``scan_en`` at 0; the same proof tells three
+  mutants apart and finds the expected difference with ``scan_en`` free; and both modules run side
+  by side in one four-state simulation with back-pressure patterns, resets mid-bag and inputs
+  outside the protocol (``make GRADE=1200 check-grade-pair``).
 - The locked bench, with revision 3's bench patch, on the grade's RTL at both levels, with
   coverage and the sign-off mutant draw.
-- Hand-made mutants of the changed logic in ``pool_gather`` that the bench must kill
-  (``make grade-mutants``).
+- Hand-made mutants of the changed logic that the bench must kill (``make GRADE=1200
+  grade-mutants``).
 - Equivalence of each level's netlist with the grade's RTL in sign-off, and the X check, scan
   shift and crossing checks on the grade's layouts.
+
+Costs
+-----
+
+- Area. Synthesized alone for area (RVT at SS, every register kept), ``pool_gather`` grows from
+  4,485 cells and 926.2 um2 to 5,567 cells and 1,009.3 um2 (the kept arms and 256 hold
+  multiplexers). The top's column stays at 1,674 sites.
+- Power. The data gate now opens in stalled cycles while ``pool_valid`` is set, and clocks 256
+  registers that hold. The locked power workload holds ``pool_ready`` high, so sign-off's power
+  figure does not show this; under back-pressure the gate's activity rises.

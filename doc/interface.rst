@@ -13,7 +13,7 @@ The ports of ``embedding_cache``, in the order of the module header:
 =============== ==== ===== ========= ===== ==========================================================
 port            dir  width clock     side  meaning
 =============== ==== ===== ========= ===== ==========================================================
-clk             in   1               south core clock, 0.909 ns
+clk             in   1               south core clock, 0.909 ns (0.833 ns in the 1.2 GHz grade)
 rst_n           in   1     async     south core reset, active low
 cfg_clk         in   1               south register port clock, 5 ns, asynchronous to ``clk``
 cfg_rst_n       in   1     async     south register port reset, active low

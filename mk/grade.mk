@@ -48,9 +48,17 @@ $(foreach level,$(LEVELS),$(eval $(call grade_spares,$(level))))
 signoff-codebook_partition_1200: gds-codebook_partition views-codebook_partition $(GRADE_SOURCES)
 	signoff run signoff/codebook_partition_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-embedding_cache_1200: signoff-codebook_partition_1200 gds-embedding_cache views-embedding_cache \
-    $(ROOT_BUILD)/meco/embedding_cache/6_final.def
+signoff-embedding_cache_1200: signoff-codebook_partition_1200 .WAIT signoff-top-1200
+
+# The top alone, once the partition's run stands beside it.
+signoff-top-1200: gds-embedding_cache views-embedding_cache $(ROOT_BUILD)/meco/embedding_cache/6_final.def
 	signoff run signoff/embedding_cache_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+# The grade's part of make signoff in two steps, so that the partition's run and the top's layout
+# need not wait for release 1.4's top, which the top's [frozen] table reads.
+.PHONY: signoff-1200-first signoff-1200-rest signoff-top-1200
+signoff-1200-first: signoff-codebook_partition_1200 gds-embedding_cache views-embedding_cache
+signoff-1200-rest: signoff-top-1200 .WAIT flat-timing .WAIT own-checks
 
 release-codebook_partition_1200: gds-codebook_partition views-codebook_partition $(GRADE_SOURCES)
 	signoff run signoff/codebook_partition_1200.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/codebook_partition_1200
@@ -58,6 +66,16 @@ release-codebook_partition_1200: gds-codebook_partition views-codebook_partition
 release-embedding_cache_1200: release-codebook_partition_1200 gds-embedding_cache views-embedding_cache \
     $(ROOT_BUILD)/meco/embedding_cache/6_final.def
 	signoff run signoff/embedding_cache_1200.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/embedding_cache_1200
+
+# THE CHANGE AGAINST REVISION 3
+# The grade's pool_gather proved equal to revision 3's at every port and cycle, both ways from any
+# power-up and from a reset, with scan_en held (review/run_proofs.sh); the proof seen to tell apart
+# three mutants and to find scan_en free and the redundant gate term as expected; and both modules
+# in one four-state simulation with back-pressure, resets mid-bag and free inputs
+# (review/review.mk).
+.PHONY: check-grade-pair
+check-grade-pair: $(GRADE_SOURCES)
+	$(MAKE) --no-print-directory -f review/review.mk review-proofs review-sim review-sim-mutants TOOL_THREADS=$(TOOL_THREADS)
 
 # SPARE COUNT AND REACH
 # Every group whole, on tie nets alone, outputs open, on no scan chain, and a spare flop within
@@ -81,8 +99,12 @@ check-release-1.4: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/scan_chains.rpt $(PAR
 
 signoff-1100: signoff-part check-release-1.4
 
-signoff-1200: $(ROOT_BUILD)/meco/embedding_cache/6_final.def
-	$(GRADE_MAKE) signoff-part
+.PHONY: signoff-1200-first
+signoff-1200-first:
+	$(GRADE_MAKE) signoff-1200-first
+
+signoff-1200: signoff-1200-first $(ROOT_BUILD)/meco/embedding_cache/6_final.def
+	$(GRADE_MAKE) signoff-1200-rest
 
 release-1100: release-$(PARTITION_CONFIG) release-$(TOP_CONFIG)
 

@@ -1,7 +1,8 @@
 # 1.2 GHZ GRADE MUTANTS
 # The sign-off draw seldom lands in the few lines that the grade changes in pool_gather, so
 # tests/mutants/g1200_*.patch mutate them by hand: the data gate's enable, the two arms of
-# pool_data and pool_bag, their select and the head beat's index. Each patch is applied to a copy
+# pool_data, pool_bag, the bag read pointer and the head releases, their selects and the head
+# beat's index. Each patch is applied to a copy
 # of the grade's RTL and every run of the grade's top design runs on it. The unchanged RTL must
 # pass every run first. The target passes only if each mutant builds and fails at least one run,
 # and it lists the runs that failed with the line that ended each (without the rows of a bag).

@@ -12,8 +12,10 @@ FLAT_CORNERS    := SS FF
     release-codebook_partition_spare release-embedding_cache_spare drc-sample \
     signoff-embedding_cache_meco release-embedding_cache_meco
 
-# Release 1.5 signs off both parts: release 1.4's (signoff-1100) and the grade's (signoff-1200).
-signoff-part: signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) flat-timing own-checks
+# Release 1.5 signs off both parts: release 1.4's (signoff-1100) and the grade's (signoff-1200),
+# side by side under make -j2.
+# .WAIT keeps the order under make -j: flat timing and the own checks read both runs.
+signoff-part: signoff-$(PARTITION_CONFIG) .WAIT signoff-$(TOP_CONFIG) .WAIT flat-timing .WAIT own-checks
 
 ifeq ($(RELEASE)$(GRADE),1.5)
 signoff: signoff-1100 signoff-1200
@@ -96,7 +98,7 @@ vt-share:
 	python3 signoff/scripts/vt_share.py $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
 
 own-checks: vt-share checks $(if $(filter 1.2 1.3 1.4,$(PART)),check-eco-except) $(if $(filter 1.3 1.4,$(PART)),check-spares) \
-    $(if $(filter 1.4,$(PART)),check-meco check-meco-fault) $(if $(filter g1200,$(PART)),check-grade-spares)
+    $(if $(filter 1.4,$(PART)),check-meco check-meco-fault) $(if $(filter g1200,$(PART)),check-grade-spares check-grade-pair)
 
 # README PICTURES
 # A picture of each routed level for the README and the documents, drawn from the final layouts.

@@ -3,7 +3,7 @@
 # sign-off runs. These runs need a model of the kit cells that the RTL instantiates; it is
 # built from the kit's Liberty into the build folder.
 BENCH_DIR     := $(BUILD)/bench
-BENCH_JSON    := designs/embedding_cache.json
+BENCH_JSON    := $(if $(filter g1200,$(PART)),designs/embedding_cache_1200.json,designs/embedding_cache.json)
 BENCH_THREADS ?= 2
 BENCH_PERIOD  := +period_ns=$(if $(filter g1200,$(PART)),0.833,0.909)
 BENCH_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib

@@ -13,6 +13,20 @@ codebook_partition,setup_slack_ns,0.043858
 codebook_partition,synth_cells,21740
 codebook_partition,timed_endpoints,14714
 codebook_partition,wire_length_um,231414
+codebook_partition_1200,bench_hit_latency_cycles,8
+codebook_partition_1200,bench_rows_per_kcycle,498
+codebook_partition_1200,cell_area_um2,3182.19
+codebook_partition_1200,core_area_um2,16817.9
+codebook_partition_1200,die_area_um2,17402.4
+codebook_partition_1200,excepted_endpoints,0
+codebook_partition_1200,exceptions,2
+codebook_partition_1200,hold_slack_ns,0.005067
+codebook_partition_1200,period_ns,0.833
+codebook_partition_1200,power_mw,30.7718
+codebook_partition_1200,setup_slack_ns,0.037493
+codebook_partition_1200,synth_cells,21370
+codebook_partition_1200,timed_endpoints,14714
+codebook_partition_1200,wire_length_um,222618
 codebook_partition_spare,bench_hit_latency_cycles,8
 codebook_partition_spare,bench_rows_per_kcycle,498
 codebook_partition_spare,cell_area_um2,3255.29
