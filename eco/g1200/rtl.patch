@@ -21,6 +21,17 @@ diff -ru a/rtl/top/pool_gather.sv b/rtl/top/pool_gather.sv
        bag_popped <= start;
      end
    end
+@@ -118,8 +122,8 @@
+   // the next bag once beat 3 is loaded. The beat after 3 is beat 0 of the next
+   // bag, which keeps pool_ready off the data select.
+   // pool_ready comes from the far west edge and is the last input here, so each decision that
+-  // it takes part in is written as its choice between two terms of registers alone: start and
+-  // load keep it one gate from their loads, the data clock gate and the bag pointers.
++  // it takes part in is written as its choice between two terms of registers alone. In the
++  // 1.2 GHz grade the data clock gate no longer sees it, and the registers below choose by it.
+   assign advance = pool_valid & pool_ready;
+   assign start_if_held = ~pool_valid & (&head_valid);
+   assign start_if_ready = (~pool_valid | (pool_beat == 2'd3)) & (&head_valid);
 @@ -128,10 +132,19 @@
    assign load = pool_ready ? load_if_ready : start_if_held;
    assign beat_select = pool_valid ? pool_beat + 2'd1 : 2'd0;

@@ -12,6 +12,7 @@ source [file join $flow_dir embedding_cache clock.tcl]
 # The pooled output's data register sits behind its clock gate, whose branch came 57 ps after
 # the ungated flops in trial g1200-01 (354 against 297 ps at SS), and its outputs run about
 # 190 um to the west pins against a 410 ps budget: pool_data[12] missed by 41 ps there. Its
-# gate hangs one buffer level higher, so that the register launches earlier. The register's own
-# inputs come from the result buffers beside it with most of a cycle to spare.
+# gate hangs one buffer level higher, so that the register launches earlier. It captures earlier
+# too, and pool_ready reaches its inputs through one multiplexer (the grade's RTL patch), which
+# g1200-05 read at +3.9 ps after the tree.
 raise_clock_gate u_pool_gather.u_data_gate.u_icg 1
