@@ -16,3 +16,10 @@ source [file join $flow_dir embedding_cache clock.tcl]
 # too, and pool_ready reaches its inputs through one multiplexer (the grade's RTL patch), which
 # g1200-05 read at +3.9 ps after the tree.
 raise_clock_gate u_pool_gather.u_data_gate.u_icg 1
+
+# Raised alone, the register came 44.5 ps before the mean arrival of the port registers in
+# sign-off (269.2 against 313.7 ps at SS, g1200-09), over the 41.65 ps (5% of the period) within
+# which sign-off keeps port registers, with 50 ps of slack at its outputs and 16 ps at its inputs
+# from pool_ready. A buffer in front of the gate gives back about 20 ps.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins u_pool_gather.u_data_gate.u_icg/CLK] \
+    -buffer_name pool_data_clock_delay -net_name pool_data_clock_delay
