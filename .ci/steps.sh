@@ -26,6 +26,31 @@ step() {
   fi
 }
 
+# Steps side by side: each runs in the background with its output held, and wait_steps counts
+# them in the order they were started.
+background=()
+step_bg() {
+  local name=$1
+  shift
+  local before=$failed
+  ( step "$name" "$@"; [ $failed -eq $before ] ) > "$LOGS/$name.step" 2>&1 &
+  background+=("$!:$name")
+}
+
+wait_steps() {
+  local entry
+  for entry in "${background[@]}"; do
+    if wait "${entry%%:*}"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("${entry#*:}")
+    fi
+    cat "$LOGS/${entry#*:}.step"
+  done
+  background=()
+}
+
 verdict() {
   # signoff's own verdict line decides; a missing line is a failure
   local log=$1
@@ -46,15 +71,19 @@ signoff_step() {
 # under build/g1200/. Benches with line and branch coverage (90% of each, the sign-off bar) and
 # the mutant draw at both levels, then hand-made mutants of the grade's changed logic, which the
 # draw does not reach. The released revisions' benches run in make regress.
+# The two benches run side by side, each on half the threads, and so do the mutants and the proof.
+HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 step grade-sources make GRADE=1200 grade-sources
-step grade-partition-bench signoff_step grade-partition-bench signoff/codebook_partition_1200.toml -j $THREADS \
+step_bg grade-partition-bench signoff_step grade-partition-bench signoff/codebook_partition_1200.toml -j $HALF \
   --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_grade_partition
-step grade-top-bench signoff_step grade-top-bench signoff/embedding_cache_1200.toml -j $THREADS \
+step_bg grade-top-bench signoff_step grade-top-bench signoff/embedding_cache_1200.toml -j $HALF \
   --only lock,design,bench,coverage${CI_MUTANTS:+,mutants} --out build/ci/signoff_grade_top
-step grade-mutants make GRADE=1200 grade-mutants BENCH_THREADS=$THREADS
+wait_steps
+step_bg grade-mutants make GRADE=1200 grade-mutants BENCH_THREADS=$HALF
 # The grade's pool_gather proved equal to revision 3's at every port and cycle, and both run side
 # by side in the simulator
-step grade-pair make GRADE=1200 check-grade-pair TOOL_THREADS=$THREADS
+step_bg grade-pair make GRADE=1200 check-grade-pair TOOL_THREADS=$HALF
+wait_steps
 
 # PARTITION THROUGH PLACEMENT
 step partition-synthesis make GRADE=1200 synth-codebook_partition
