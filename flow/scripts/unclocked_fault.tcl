@@ -29,6 +29,10 @@ if {[llength $move]} {
         error "fault: $inst_name has no connected pin $pin_name, or there is no net $net_name"
     }
     set from [[$iterm getNet] getName]
+    # The grade keeps its spares and their tie nets from repair (dont_touch), which also bars this edit.
+    foreach object [list $inst $net [$iterm getNet]] {
+        $object setDoNotTouch 0
+    }
     $iterm disconnect
     $iterm connect $net
     puts "fault: $inst_name/$pin_name moved from $from to $net_name"
