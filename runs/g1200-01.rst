@@ -16,16 +16,15 @@ The partition after the tree: bank clock gates (magenta), ``stage_sum`` (yellow)
 
 Worst endpoints at SS after the tree's repair, by class:
 
-=========================================================  ========  ============  ===========
-class                                                      level     endpoints     worst
-=========================================================  ========  ============  ===========
-adder stage 1 and 2 (``total_lead``, ``head_data`` to      partition 31            -54.6 ps
-``stage_sum``, ``stage_sum`` to ``total_lead``)
-pooled output register to the ``pool_data`` ports          top       63            -41.4 ps
-tag RAM read data to ``code_dispatch.code_index``          top       3             -56.1 ps
-partition ``scan_out`` to the top's ``scan_out`` ports     top       2             -55.9 ps
-``pool_ready`` to the data clock gate's enable             top       1             -20.9 ps
-=========================================================  ========  ============  ===========
+=========================================================  =========  =========  ========
+class                                                      level      endpoints  worst
+=========================================================  =========  =========  ========
+adders, ``total_lead`` and ``head_data`` to ``stage_sum``  partition  31         -54.6 ps
+pooled output register to the ``pool_data`` ports          top        63         -41.4 ps
+tag RAM read data to ``code_dispatch.code_index``          top        3          -56.1 ps
+partition ``scan_out`` to the top's ``scan_out`` ports     top        2          -55.9 ps
+``pool_ready`` to the data clock gate's enable             top        1          -20.9 ps
+=========================================================  =========  =========  ========
 
 No miss-merge, replay-arbiter, lookup-queue or register-port path failed. Partition TNS
 -334.7 ps, top TNS -696.6 ps.

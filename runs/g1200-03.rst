@@ -1,5 +1,5 @@
 g1200-03: pool_ready off the data gate, tag RAM clocked earlier
-==============================================================
+===============================================================
 
 g1200-02 with a first RTL patch on revision 3 and one more clock change:
 

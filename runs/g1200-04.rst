@@ -1,5 +1,5 @@
 g1200-04: pool_ready as the last select
-======================================
+=======================================
 
 g1200-03 with the pooled output written as a choice by ``pool_ready`` between two values built
 from registers alone, ``pool_data <= pool_ready ? data_if_ready : data_if_held`` (each arm the

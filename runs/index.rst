@@ -478,6 +478,106 @@ rows use ideal clocks. Area is standard-cell area without fill.
      - no layout
      - no layout
      - no layout
+   * - g1200-01
+     - both
+     - 1.2 GHz grade trial: revision 3 at 0.833 ns with release 1.4's flow, through the tree
+     - -54.6 partition, -56.1 top (flow)
+     - -334.7, -696.6
+     - not read
+     - not judged
+     - not routed
+     - 3,163 and 4,216 (flow)
+     - 53.5%, 57.6% column (flow)
+   * - g1200-02
+     - both
+     - trial: the grade's clock plan (feed buffers, raised data gate, flop sizes), through the tree
+     - +26.2 partition, -45.0 top (flow)
+     - 0, -219.5
+     - not read
+     - not judged
+     - not routed
+     - not recorded
+     - not recorded
+   * - g1200-03
+     - both
+     - trial: pool_ready off the data gate, tag RAM one level higher; partition to final; did not converge
+     - -62.8 top (flow)
+     - -9,991
+     - not read
+     - not judged
+     - partition 0
+     - not recorded
+     - not recorded
+   * - g1200-04
+     - top
+     - trial: pool_ready as the last select, BUFx12 feed; did not converge (synthesis re-formed the enable)
+     - -63.2 (flow)
+     - -10,864
+     - not read
+     - not judged
+     - not routed
+     - not recorded
+     - not recorded
+   * - g1200-05
+     - top
+     - trial: kept arms; through the tree
+     - -21.6 (flow, scan outputs)
+     - -44.9
+     - not read
+     - not judged
+     - not routed
+     - not recorded
+     - not recorded
+   * - g1200-06
+     - both
+     - first make GRADE=1200 build to GDS with spares; did not converge (outline moved)
+     - not recorded
+     - not recorded
+     - not read
+     - not judged
+     - 0 router
+     - not recorded
+     - not recorded
+   * - g1200-07
+     - both
+     - frozen outlines, last select everywhere; partition sign-off stopped on a name clash
+     - +30.8 partition, +17.6 top (flow final)
+     - 0
+     - +6.0, +8.0 (flow)
+     - no overflow
+     - 0 router
+     - not recorded
+     - not recorded
+   * - g1200-08
+     - both
+     - partition SIGNOFF PASS; top failed frozen (pins moved)
+     - +37.5 partition (sign-off SS)
+     - 0
+     - +5.1 (sign-off FF)
+     - no overflow
+     - 0 router, 0 judged deck markers
+     - 3,182.2
+     - not recorded
+   * - g1200-09
+     - top
+     - release 1.4's pins; sign-off failed clocks (port skew 44.5 ps) and levels
+     - +18.6 (sign-off SS)
+     - 0
+     - +6.5 (sign-off FF)
+     - no overflow
+     - 0 router, 0 judged deck markers
+     - 4,313.3
+     - 85.5% core (flow)
+   * - g1200-10
+     - top
+     - the grade's sign-off layout: every check but levels passed (partition run beside it unfinished)
+     - +19.1 (sign-off SS)
+     - 0
+     - +6.3 (sign-off FF)
+     - no overflow
+     - 0 router, 0 judged deck markers
+     - 4,300.2
+     - 85.6% core
 
 Records of the runs that decided something are in the files ``cp-NN.rst`` and ``ec-NN.rst``.
 Release 1.1's trials (cp-05 to cp-11, ec-13 to ec-28) give the flow's own figures where no
@@ -487,7 +587,7 @@ ec-23 to ec-27 ran sign-off's slack check alone (``--only slack``) into folders 
 extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
 
-``eco-NN.rst`` record the functional ECOs on a routed release, ``spares-cp-NN.rst`` and
+``g1200-NN.rst`` record the trials and sign-off runs of the 1.2 GHz grade. ``eco-NN.rst`` record the functional ECOs on a routed release, ``spares-cp-NN.rst`` and
 ``spares-ec-NN.rst`` the spare insertions of release 1.3, and ``meco-NN.rst`` the metal-only
 ECOs on those spares. ``extraction-1.2.rst`` finds why
 the flow's and sign-off's extraction read the west channel's clock nets apart, and
