@@ -13,6 +13,63 @@ of both levels together on the sign-off outputs of cp-11 and eco-01. Where a fig
 timing session of ours on the same outputs, the text says so. Figures that are still those of an
 earlier release name its runs.
 
+Release 1.5: the 1.2 GHz grade
+------------------------------
+
+Release 1.5 ships two parts of revision 3. The 1.1 GHz part is release 1.4 unchanged. The 1.2 GHz
+grade is built anew from revision 3's RTL with ``clk`` at 0.833 ns ("Embedding cache
+specification", 1.2 GHz grade) and drops into the same place:
+
+* Function, registers, ``ID`` (0x454D4303) and the cycle at which every port changes are release
+  1.4's, so the rate (0.498 rows a cycle) and the hit latency (8 cycles) are unchanged in cycles.
+  ``cfg_clk`` stays at 5 ns and shift at 100 MHz.
+* The top's outline (441.45 x 217.89 um), its 596 signal pins and their order are release 1.4's,
+  judged by the grade's ``[frozen]`` table against release 1.4's top DEF. The partition keeps its
+  outline (170.96 x 101.79 um); its abstract's pins are placed by the same rules.
+* The port budgets are unchanged in picoseconds (section Timing budgets). Inside the block the
+  partition's ports keep 40% of 0.833 ns (333 ps) a side, and its scan outputs 40% inside and 60%
+  outside, because they reach the top's ``scan_out`` ports with no register between.
+* The chip's tree balances to the grade's insertion. Flat timing of g1200-10's layouts (sign-off's
+  timer, every flop and macro clock pin of both levels):
+
+  ======= =============================== =============================== ==========
+  corner  1.1 GHz part (release 1.4)      1.2 GHz grade (g1200-10)        grade skew
+  ======= =============================== =============================== ==========
+  SS      319.4 to 380.9 ps (skew 61.5)   288.0 to 379.3 ps               91.3 ps
+  FF      194.5 to 231.0 ps (skew 36.4)   171.9 to 229.6 ps               57.8 ps
+  ======= =============================== =============================== ==========
+
+  The grade's earliest sink is the tag RAM's clock pin, which the grade clocks before the flops
+  on purpose, and its latest a partition bank. Its mean clock arrival at the top's port registers
+  is 313.7 ps at SS (g1200-10).
+* Power at TT on the locked workload: partition 30.77 mW (goal 32.5), block against the goal of
+  158 mW in the release run of release 1.5. Under back-pressure the grade's pooled output gate
+  opens in stalled cycles, which that workload does not show.
+* Scan: the chains keep their ports and clocks. Their lengths differ from release 1.4's, since
+  the grade's layout stitches its own placement; test patterns are generated for each part.
+
+  ===== ======= ========= =============== ======
+  chain clock   top flops partition flops total
+  ===== ======= ========= =============== ======
+  0     clk     858       1,471           2,329
+  1     clk     858       1,472           2,330
+  2     clk     857       1,471           2,328
+  3     clk     858       1,472           2,330
+  4     clk     857       1,471           2,328
+  5     clk     858       1,472           2,330
+  6     clk     858       1,471           2,329
+  7     clk     858       1,472           2,330
+  8     cfg_clk 60        (none)          60
+  ===== ======= ========= =============== ======
+
+* Hand-off: ``make handoff`` collects each part's set. The grade's lies under
+  ``build/g1200/handoff/``: GDS, netlist, SPEF, LEF, one Liberty view a corner (SS, TT, FF) and
+  one SDC a mode and corner for each level, with the grade's constraints in func, timed back
+  against sign-off within 1 ps at every endpoint. The views of the two parts are not
+  interchangeable: a chip takes the set of the part that it is built with.
+* Spares: 23 groups (529 cells) in the partition and 31 (713 cells) in the top, placed with the
+  logic, all unused.
+
 Release 1.4: revision 3 by metal-only ECO
 -----------------------------------------
 
