@@ -56,6 +56,21 @@ embedding_cache,setup_slack_ns,0.019424
 embedding_cache,synth_cells,15565
 embedding_cache,timed_endpoints,30728
 embedding_cache,wire_length_um,473424
+embedding_cache_1200,bench_hit_latency_cycles,8
+embedding_cache_1200,bench_rows_per_kcycle,498
+embedding_cache_1200,cell_area_um2,4300.24
+embedding_cache_1200,core_area_um2,94768
+embedding_cache_1200,die_area_um2,96187.5
+embedding_cache_1200,excepted_endpoints,420
+embedding_cache_1200,exceptions,14
+embedding_cache_1200,hold_slack_ns,0.006261
+embedding_cache_1200,max_delays_ns,10.833
+embedding_cache_1200,period_ns,0.833
+embedding_cache_1200,power_mw,150.715
+embedding_cache_1200,setup_slack_ns,0.01908
+embedding_cache_1200,synth_cells,16587
+embedding_cache_1200,timed_endpoints,30792
+embedding_cache_1200,wire_length_um,450788
 embedding_cache_eco,bench_hit_latency_cycles,8
 embedding_cache_eco,bench_rows_per_kcycle,498
 embedding_cache_eco,cell_area_um2,4134.63
