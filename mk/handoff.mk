@@ -98,7 +98,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 # A level's files are named from its folder below the build folder, since an ECO's report also
 # names the start's files, which share their last folders (eco/embedding_cache against
 # embedding_cache).
-handoff_key = $(patsubst $(BUILD)/%,%,$(HANDOFF_SOURCE_$(1)))
+# The key keeps the grade's folder (g1200/...), since the grade's top report also records release
+# 1.4's top DEF, which its [frozen] table reads.
+handoff_key = $(patsubst $(ROOT_BUILD)/%,%,$(HANDOFF_SOURCE_$(1)))
 HANDOFF_PARTITION := $(HANDOFF_DIR)/codebook_partition/codebook_partition
 HANDOFF_VIEWS     := $(notdir $(HANDOFF_SOURCE_codebook_partition))/views/codebook_partition
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) flow/handoff_list.py
