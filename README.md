@@ -19,7 +19,8 @@ of cells in global placement.
 
 ## Targets and results
 
-Release 1.5 ships two parts of revision 3 (`STATUS.lookup_stall`, `ID` 0x454D4303): the 1.1 GHz
+The current release is 1.5 (7de9626). It ships two parts of revision 3 (`STATUS.lookup_stall`,
+`ID` 0x454D4303): the 1.1 GHz
 part, which is release 1.4 as released (4401900, revision 3 made in metal alone on release 1.3's
 spare cells), and a 1.2 GHz grade built anew from RTL as its drop-in, with the same function,
 cycles at every port, outline, pins, port budgets and corners
@@ -56,7 +57,8 @@ Closed in release 1.5:
 - its changes, each with the report line behind it: the SRAM clock gates' own feed buffers (the partition's adders had launched 60 to 90 ps late), the tag RAM and the pooled output register clocked early on purpose, `pool_ready` taken off the pooled output's clock gate and made the last select of every register it reaches, the partition's scan outputs re-budgeted ([doc/grade-1200.rst](doc/grade-1200.rst); trials g1200-01 to g1200-09)
 - a proof that the grade's `pool_gather` equals revision 3's at every port and cycle, a paired simulation, 17 hand-made mutants that the bench kills, and an independent review (G rows in [doc/design_review.rst](doc/design_review.rst))
 - release 1.4's part signed off again beside it, its layouts compared with meco-01's checksums (`make signoff-1100`)
-- CI on the grade's RTL; the released revisions' benches moved to `make regress`, which the release ran
+- CI on the grade's RTL; the released revisions' benches moved to `make regress`, which the release ran (5 of 5)
+- the release run at 7de9626: `make -j2 signoff` (3,665 s) and `make -j2 release` (3,270 s) SIGNOFF PASS on all four configurations, `make regress` 5 of 5 (1,722 s); `make -j2 handoff` stopped on the grade's file list and passed at 638870d in the same clone, 24 of 24 sets within 1 ps (the fix changes a make-file key, no layout or sign-off input)
 
 Open:
 
