@@ -78,15 +78,18 @@ drc-sample: $(DRC_LAYOUT)/6_final.gds
 # FLAT TIMING
 # The top with each partition copy from the partition's own sign-off netlist and parasitics: slack,
 # and insertion (600 ps) and skew (100 ps) of clk over every flop and macro clock pin of both levels.
+# Each mode is timed with the top's constraints of the part: in func those that its layout was
+# built with (FLOW_SDC_embedding_cache, 0.833 ns in the grade).
 flat-timing:
 	@mkdir -p $(BUILD)/flat
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(SIGNOFF_OUT)/$(TOP_CONFIG) \
+	  case $$mode in func) sdc=$(FLOW_SDC_embedding_cache);; *) sdc=constraints/$$mode/embedding_cache.sdc;; esac; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$$sdc FLAT_TOP=$(SIGNOFF_OUT)/$(TOP_CONFIG) \
 	  FLAT_PARTITION=$(SIGNOFF_OUT)/$(PARTITION_CONFIG) FLAT_REPORT=$(BUILD)/flat/$$mode.$$corner \
 	  $(SIGNOFF_TIMER) -threads $(or $(FLOW_THREADS),4) -no_splash -exit signoff/scripts/flat_timing.tcl \
 	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -h '^flat \|Error\|error' $(BUILD)/flat/$$mode.$$corner.log | head -3; \
+	  grep -h '^flat \|Error\|error' $(BUILD)/flat/$$mode.$$corner.log | head -4; \
 	done; done; \
 	exit $$status
 

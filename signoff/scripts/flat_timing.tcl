@@ -1,14 +1,16 @@
 # Flat timing of the top with every partition copy read from its own signed-off netlist and parasitics.
 # Inputs come from the environment: FLAT_TOP and FLAT_PARTITION (sign-off output folders),
-# FLAT_MODE (func or shift), FLAT_CORNER (SS or FF) and FLAT_REPORT.
+# FLAT_MODE (func or shift), FLAT_CORNER (SS or FF), FLAT_SDC (the top's constraints for the mode
+# and part) and FLAT_REPORT.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_dir $::env(FLAT_TOP)
 set partition_dir $::env(FLAT_PARTITION)
 set report $::env(FLAT_REPORT)
+set sdc $::env(FLAT_SDC)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-foreach path [list $top_dir/layout/final.v $partition_dir/layout/final.v \
+foreach path [list $sdc $top_dir/layout/final.v $partition_dir/layout/final.v \
                   $top_dir/parasitics/$corner.spef $partition_dir/parasitics/$corner.spef] {
   if {![file exists $path]} {
     error "flat timing cannot run: $path is missing"
@@ -37,7 +39,13 @@ foreach instance [get_cells u_partition_*] {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/$mode/embedding_cache.sdc
+read_sdc $sdc
+set clk_period [get_property [get_clocks clk] period]
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+  error "flat timing: no period for clk in $sdc"
+}
+set period_line [format "flat %s %s clk period_ps %.1f from %s" $mode $corner $clk_period $sdc]
+puts $period_line
 # In shift mode the SDC holds scan_en at 1, and OpenSTA then passes no rising edge through an
 # integrated clock gate whose SE pin is held at 1: 10,588 of the 18,687 clk registers had no clock
 # arrival in ec-28, and none of their paths was timed. Here scan_en is held at 1 on the scan
@@ -117,6 +125,7 @@ set clock_line [format "flat %s %s clk sinks %d insertion_ps %.1f to %.1f skew_p
 puts $clock_line
 
 set summary [open $report.summary w]
+puts $summary $period_line
 puts $summary $clock_line
 puts $summary [format "flat %s %s setup_ps %.1f hold_ps %.1f" $mode $corner [expr {$setup * 1.0}] [expr {$hold * 1.0}]]
 close $summary
