@@ -83,8 +83,11 @@ SRAM Liberty is typical only.
      - Invalidate-all with misses outstanding. A fill requested before the invalidate is cached
        after it and served to later lookups.
      - medium
-     - Invalidate-all marks live entries stale, and an entry taken at the same edge. Their fills
-       serve only the lookups already waiting, are not cached, and take no new miss.
+     - Invalidate-all, performed at edge I, marks live entries stale, and an entry taken at the
+       same edge. Their fills serve the lookups already waiting, are not cached, and take no new
+       miss. Lookups accepted up to edge I+1 may still join such an entry: one whose compare at or
+       before I matches it, and one that follows a lookup of its row, accepted one edge earlier,
+       into that lookup's entry. They are served by its fill.
      - ``+test=review_cache`` (invalidate-all with 16 misses outstanding, then the rows change),
        ``+test=random``, message model
    * - R9

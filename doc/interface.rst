@@ -85,8 +85,9 @@ lookup is used.
   sweep ends (the sweep may first wait for the fill writer)
 * for the transfers at F+2 and F+3 after every row fill that claims a miss request, where F is
   the fill's transfer (stale fills included, stray fills excluded)
-* when 16 queue slots, 16 merge entries or 16 open bags would not cover one more lookup beyond
-  those in flight, counted one cycle late
+* when 16 queue slots, 16 merge entries or 16 bags, each counted from the transfer of its last
+  lookup until its beat 0 is presented, would not cover one more lookup beyond those in flight,
+  counted one cycle late
 * when dispatch is short of code credits for the rows accepted and not yet dispatched, unless a
   miss is waiting in the lookup queue
 
@@ -112,10 +113,10 @@ next three edges.
 Miss and fill link
 ------------------
 
-Each miss that joins no live, non-stale entry sends one miss request (``miss_table``,
-``miss_row``), which is the missing lookup's table and row. ``miss_valid`` is low for at least
-one cycle after each transfer, so at most one request leaves every two cycles. Fills carry rows or
-codebook writes.
+Each miss that joins no live entry sends one miss request (``miss_table``, ``miss_row``), which
+is the missing lookup's table and row. ``miss_valid`` is low for at least
+one cycle after each transfer, so at most one request leaves every two cycles. Requests leave in
+the order in which their misses take entries. Fills carry rows or codebook writes.
 
 ======================= =========================================================================
 ``fill_data`` bits      row fill (``fill_codebook`` = 0)
@@ -146,9 +147,11 @@ A row fill is matched with the oldest miss request that has been transferred and
 A row fill with no such request is a stray. It is accepted, dropped and sets
 ``STATUS.stray_fill``.
 
-``fill_ready`` is low while ``rst_n`` is asserted, during every tag sweep, and for the transfers at
-F+1 to F+4 after a row fill transferred at F that claims a request. After a stray it is low for
-the transfer at F+1 only. Codebook writes leave it high, so they can be taken one a cycle.
+``fill_ready`` is low while ``rst_n`` is asserted, during every tag sweep and, after an
+invalidate-all performed at edge I, for every transfer from I+2 until its sweep ends (the wait for
+the fill writer included), and for the transfers at F+1 to F+4 after a row fill transferred at F
+that claims a request. After a stray it is low for the transfer at F+1 only. Codebook writes leave
+it high, so they can be taken one a cycle.
 
 Register port
 -------------
@@ -168,7 +171,7 @@ input must settle within 2.5 ns of the ``cfg_clk`` edge it is launched from. ``c
 the access uses the registered address and data. A write takes effect at the ``clk`` edge of the
 access, before ``cfg_ack`` rises. A read takes every bit of the register at that one edge. Outside
 reset, ``cfg_ack`` rises within 8 ``cfg_clk`` cycles of the edge that first samples ``cfg_req``
-high.
+high, and falls within 8 ``cfg_clk`` cycles of the edge that first samples ``cfg_req`` low.
 
 Registers
 ---------
@@ -341,7 +344,8 @@ ready lags.
   pulses at the next edge.
 * Both ends are reset by ``rst_n``. The partition's reset starts and ends two cycles after the
   top's, and the top dispatches nothing during the tag sweep that follows, so the later release
-  does no harm.
+  does no harm. The partition takes ``code_valid``, ``write_valid`` and ``result_credit`` from the
+  second rising edge at which it samples ``rst_n`` high.
 
 Resets
 ------
@@ -422,14 +426,18 @@ Requests that meet
      - Every lookup merged into an entry receives that entry's one fill, in its own place in
        request order. Only the first sends a miss request.
    * - invalidate-all with misses outstanding
-     - The outstanding entries become stale. Their fills serve the lookups already waiting on
-       them and are not cached, and no new miss joins them. A lookup accepted after
+     - The outstanding entries become stale at edge I, where the write is performed. Their fills
+       serve the lookups already waiting on them and are not cached, and no new miss joins them.
+       Lookups accepted up to edge I+1 may still join such an entry: one whose compare at or
+       before I matches it, and one that follows a lookup of its row, accepted one edge earlier,
+       into that lookup's entry. They are served by its fill. A lookup accepted after
        ``CONTROL[0]`` reads 0 again never receives a row whose miss request was transferred
        before ``cfg_req`` rose for the invalidate write. A lookup accepted at the edge after the
        write is performed may still hit an old row. An entry taken at the edge of the write is
        stale. Fills wait while the sweep runs.
    * - invalidate-all written during a sweep
-     - Live entries are marked stale again, and the running sweep continues to its end.
+     - Live entries are marked stale again, and the running sweep continues to its end. A write
+       performed at the edge at which the sweep ends starts a new sweep.
    * - lookup to a non-resident table
      - Accepted, reads no memory, sends no miss request and adds nothing. It keeps its place in
        request order, closes its bag if it is the last, and is counted in ``NONRESIDENT_COUNT``.
@@ -440,11 +448,12 @@ Requests that meet
    * - both slots set to the same table
      - Slot 0 is used and slot 1 is ignored for that table.
    * - slot register changed while lookups are in flight
-     - A lookup's residency and slot are decided once, from the slot registers as they stand after
-       its acceptance edge. A lookup accepted before ``cfg_req`` rises uses the old value, one
-       accepted after ``cfg_ack`` rises uses the new value, and one in between uses either (order
-       free). Lookups already decided keep their slot. The cache is not affected, because its tags
-       hold the table number.
+     - A lookup's residency and slot are decided once, from the slot registers as they stand
+       before its acceptance edge, so a write performed at that edge applies from the next lookup.
+       A lookup accepted before ``cfg_req`` rises uses the old value, one accepted after
+       ``cfg_ack`` rises uses the new value, and one in between uses either (order free). Lookups
+       already decided keep their slot. The cache is not affected, because its tags hold the table
+       number.
    * - register read of a counter while traffic runs
      - The value is the counter at the ``clk`` edge of the access, at least the value before
        ``cfg_req`` rose and at most the value after ``cfg_ack`` rose. All 32 bits come from that

@@ -90,15 +90,16 @@ Code ``c`` of local subvector ``v`` in slot ``t`` is stored in bank ``c[3:0]`` a
   slots and the codebook writes of one table over every bank.
 
 Each cycle ``bank_arbiter`` takes the head code of every lane that has room in its lane buffer and
-grants each bank to one lane. Priority rotates. Lane 0 is first after reset, and the first lane
-advances by one every cycle whether or not there was a conflict. The losers stay at their heads
-for the next cycle. A codebook write takes its bank ahead of any lane.
+grants each bank to one lane. Priority rotates. Lane 0 is first after reset, and the other lanes
+follow in increasing order, wrapping from 3 to 0. The first lane advances by one every cycle
+whether or not there was a conflict. The losers stay at their heads for the next cycle. A codebook write takes its bank ahead of any lane.
 
 ``status_replays`` is registered and counts the lanes that requested a bank in that cycle and lost
 it to another lane, 0 to 3. A lane refused because a codebook write holds the bank is not counted,
 and neither is a lane without room in its lane buffer. A row entry of ``code_queue`` is freed once
 all four lane heads have taken it (skipped rows included), and ``code_credit`` pulses at the next
-edge.
+edge. A lane takes a skipped row at its head in any cycle in which its lane buffer has room,
+without a bank.
 
 Misses and fills
 ----------------
@@ -114,8 +115,8 @@ bag is summed in request order, and a row evicted after its lookup hit is still 
 live entry that is not stale joins it. Any other miss takes a free entry and sends a miss request.
 The lookup one stage ahead may take an entry at the same edge as the compare, so the compare-stage
 key is also compared with the enqueue-stage key, and two back-to-back misses on one row share an
-entry. The miss request register reloads only while ``miss_valid`` is low, which keeps
-``miss_ready`` off the key select. ``miss_valid`` is therefore low for at least one cycle after
+entry, stale or not. The miss request register reloads only while ``miss_valid`` is low, which
+keeps ``miss_ready`` off the key select. ``miss_valid`` is therefore low for at least one cycle after
 each transfer, and at most one request leaves every two cycles, still faster than the fill writer
 takes row fills.
 
@@ -172,8 +173,9 @@ would put the row into the set twice. The schedule closes it as follows.
   priority. This is safe because the gap also leaves the enqueue stage empty at F+5.
 
 ``lookup_ready`` is a register. Besides the fill gaps and the tag sweeps, it falls when 16 queue
-slots, 16 merge entries or 16 open bags would not cover one more lookup beyond those in flight,
-and when dispatch is short of code credits while no miss waits. Every lookup in flight counts
+slots, 16 merge entries or 16 bags, each counted from the transfer of its last lookup until its
+beat 0 is presented, would not cover one more lookup beyond those in flight, and when dispatch is
+short of code credits while no miss waits. Every lookup in flight counts
 against the merge entries, even one that will hit, because its tag compare is not known when it
 is accepted. The counters see an acceptance one cycle late, so ``lookup_ready`` is conservative by
 one cycle. Entries and slots are freed by fills, which always return, and by departures, which
@@ -190,11 +192,13 @@ F+3 and write at F+4. Those offered at F+2 and F+3 are transferred at F+4.
 Invalidate-all
 --------------
 
-Writing 1 to ``CONTROL[0]`` marks every live merge entry stale at the ``clk`` edge at which the
+Writing 1 to ``CONTROL[0]`` marks every live merge entry stale at the ``clk`` edge I at which the
 write is performed, together with an entry taken at that edge. It then sweeps the tag RAM to
 invalid in 256 cycles, as after ``rst_n``, with ``lookup_ready`` and ``fill_ready`` low. A stale
 entry's fill serves the lookups already waiting on it, is not written into the cache, and no new
-miss joins it.
+miss joins it. Lookups accepted up to edge I+1 may still join such an entry: one whose compare at
+or before I matches it, and one that follows a lookup of its row, accepted one edge earlier, into
+that lookup's entry. They are served by its fill.
 
 * The sweep waits until no claimed fill still needs the tag RAM. A fill claimed before the
   invalidate latched its stale bit at F+1, so it may still write its row at F+4. The sweep's
