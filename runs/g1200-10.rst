@@ -41,8 +41,9 @@ router violations, judged markers   0                   0 and 0
 
 Flat timing of both levels (``make GRADE=1200 flat-timing``): at SS every one of the 18,703
 flop and macro clock pins is reached in 288.0 to 379.3 ps, skew 91.3 ps, the earliest the tag
-RAM (early on purpose) and the latest a partition bank; setup +96.1 ps and hold +14.0 ps at SS,
-hold +5.1 ps at FF; shift mode setup +5.3 ns, hold as in func.
+RAM (early on purpose) and the latest a partition bank; hold +14.0 ps at SS and +5.1 ps at FF;
+shift mode setup +5.3 ns, hold as in func. The setup figure that this run gave in func mode came
+from the 1.1 GHz part's constraints (0.909 ns); at 0.833 ns it is in flat-1200.
 
 The own checks on this layout and g1200-09's: scan shift (SCAN PASS at both levels), the X check
 with ``ID`` 0x454D4303 (XCHECK PASS), the crossing glitch check (GLITCH PASS at both levels), the

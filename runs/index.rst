@@ -587,7 +587,8 @@ ec-23 to ec-27 ran sign-off's slack check alone (``--only slack``) into folders 
 extracted wires behind the margins. The
 rule-deck samples of the final layouts are in ``drc-samples.rst``.
 
-``g1200-NN.rst`` record the trials and sign-off runs of the 1.2 GHz grade. ``eco-NN.rst`` record the functional ECOs on a routed release, ``spares-cp-NN.rst`` and
+``g1200-NN.rst`` record the trials and sign-off runs of the 1.2 GHz grade, and ``flat-1200.rst``
+its flat timing at 0.833 ns. ``eco-NN.rst`` record the functional ECOs on a routed release, ``spares-cp-NN.rst`` and
 ``spares-ec-NN.rst`` the spare insertions of release 1.3, and ``meco-NN.rst`` the metal-only
 ECOs on those spares. ``extraction-1.2.rst`` finds why
 the flow's and sign-off's extraction read the west channel's clock nets apart, and

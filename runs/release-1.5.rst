@@ -43,8 +43,9 @@ grade's own checks. The grade's final DEFs equal g1200-10's byte for byte. From 
    spare_count: every group whole, idle spares tied and open and on no chain, used spares fully connected
    seed 1 to 4: PAIR PASS; gate_held_only, held_loads_mid_bag, bag_ready_arm_held killed; gate_ready_only passes
 
-Release 1.4's part gave its release-1.4 figures again (flat +15.6 ps setup and +5.3 ps hold, skew
-61.5 ps). The grade's top was judged with ``[frozen]`` keeping ports, pins, pin order and outline
+The grade's ``flat func`` lines above were timed with the 1.1 GHz part's constraints (0.909 ns),
+which the flat timing script read by a fixed name; flat-1200 gives them at 0.833 ns. Release 1.4's
+part gave its release-1.4 figures again (flat +15.6 ps setup and +5.3 ps hold, skew 61.5 ps). The grade's top was judged with ``[frozen]`` keeping ports, pins, pin order and outline
 against release 1.4's top DEF, and passed.
 
 ``make release``::

@@ -61,17 +61,19 @@ timing is both levels timed together.
      - 7de9626
      - clean checkout at 7de9626: ``make -j2 signoff`` SIGNOFF PASS on all four configurations
        (release 1.4's part, its layouts equal to meco-01's, and the 1.2 GHz grade at 0.833 ns),
-       ``--release`` SIGNOFF PASS on all four, ``make handoff`` read back 24 of 24 sets within 1 ps (rerun at 638870d after a file-list key fix), ``make regress`` 5 of 5
+       ``--release`` SIGNOFF PASS on all four, ``make handoff`` read back 24 of 24 sets within 1 ps (rerun at 638870d after a file-list key fix), ``make regress`` 5 of 5;
+       ``make -j2 signoff`` again at 41ecbe1, with flat timing at the grade's own clock (flat-1200)
      - 1.1 GHz: as release 1.3 (spares-cp-01); 1.2 GHz grade: setup +37.5 ps, hold +5.1 ps,
        30.8 mW, 3,182.2 um2 (g1200-08)
      - 1.1 GHz: as release 1.4 (meco-01); grade: setup +19.1 ps, hold +6.3 ps, 150.7 mW,
        4,300.2 um2 (g1200-10, release run)
-     - 1.1 GHz: as release 1.4; grade: setup +96.1 ps, hold +5.1 ps, skew 91.3 ps (sign-off's
-       timer)
+     - 1.1 GHz: as release 1.4; grade: setup +20.1 ps (flat-1200), hold +5.1 ps, skew 91.3 ps
+       (sign-off's timer)
 
 The records are `release 1.0 <release-1.0.rst>`__, `release 1.1 <release-1.1.rst>`__,
-`release 1.2 <release-1.2.rst>`__, `release 1.3 <release-1.3.rst>`__ and
-`release 1.4 <release-1.4.rst>`__ and `release 1.5 <release-1.5.rst>`__.
+`release 1.2 <release-1.2.rst>`__, `release 1.3 <release-1.3.rst>`__,
+`release 1.4 <release-1.4.rst>`__ and `release 1.5 <release-1.5.rst>`__, whose flat timing at
+the grade's clock is in `flat-1200 <flat-1200.rst>`__.
 `signoff.csv <signoff.csv>`__ holds the figures of every configuration.
 
 Release 1.5: the 1.2 GHz grade
@@ -87,8 +89,8 @@ Closed:
 - SIGNOFF PASS at 0.833 ns on both of the grade's configurations, under ``make signoff`` and with
   the release bars, from a clean checkout; release 1.4's part in the same run, its layouts equal
   to meco-01's checksums.
-- Flat setup +96.1 ps and hold +5.1 ps at 1.2 GHz; insertion 288.0 to 379.3 ps and skew 91.3 ps
-  at SS; SLVT 13.0% and 11.3%; rate 0.498 rows a cycle and hit latency 8 cycles.
+- Flat setup and hold met at 1.2 GHz, timed with the grade's constraints (flat-1200); insertion
+  288.0 to 379.3 ps and skew 91.3 ps at SS; SLVT 13.0% and 11.3%; rate 0.498 rows a cycle and hit latency 8 cycles.
 - The grade's changes, each with its report line: SRAM gate feed buffers (partition adders), the
   tag RAM and the pooled output register clocked early on purpose, ``pool_ready`` as the last
   kept select in ``pool_gather``, the partition's scan outputs re-budgeted, spares placed with the
@@ -107,7 +109,7 @@ Release 1.4: revision 3 in metal
 Release 1.4 is release 1.3 with revision 3 (``STATUS.lookup_stall``, ``ID`` 0x454D4303) wired from
 13 spare cells of the top in new metal: 0 cells added, removed, moved or resized, ``[frozen]``
 with ``base_layers`` judged, and M1 to M7 and V1 to V6 changed (meco-01). The partition is
-release 1.3's. Its record is `release 1.4 <release-1.4.rst>`__ and `release 1.5 <release-1.5.rst>`__.
+release 1.3's. Its record is `release 1.4 <release-1.4.rst>`__.
 
 Closed in release 1.4:
 

@@ -26,9 +26,10 @@ spare cells), and a 1.2 GHz grade built anew from RTL as its drop-in, with the s
 cycles at every port, outline, pins, port budgets and corners
 ([doc/grade-1200.rst](doc/grade-1200.rst)). Each figure names its run: meco-01 and spares-cp-01
 for the 1.1 GHz part, g1200-08 and g1200-10 ([runs/g1200-10.rst](runs/g1200-10.rst)) for the
-grade's partition and top, and "release run" for the clean-checkout run that
+grade's partition and top, "release run" for the clean-checkout run that
 [runs/release-1.5.rst](runs/release-1.5.rst) describes, which rebuilt g1200-10's layouts bit for
-bit and signed them off. Earlier releases
+bit and signed them off, and flat-1200 ([runs/flat-1200.rst](runs/flat-1200.rst)) for the grade's
+flat setup at 0.833 ns. Earlier releases
 are in [runs/releases.rst](runs/releases.rst).
 
 | target | specification or goal | 1.1 GHz part (release 1.4) | 1.2 GHz grade | run |
@@ -36,7 +37,7 @@ are in [runs/releases.rst](runs/releases.rst).
 | clock | 0.909 ns; grade 0.833 ns | 0.909 ns | 0.833 ns | |
 | power at TT on the locked workload | partition 32 and 32.5 mW, block 160 and 158 mW (release goals) | 28.3 and 138.5 mW | 30.8 and 150.7 mW | spares-cp-01, meco-01; release run |
 | cell area | 1.1 GHz: partition 3,260, top 4,212 um2 (release goals, with spares); grade: no goal | 3,255.3 and 4,211.8 um2 | 3,182.2 and 4,300.2 um2 | spares-cp-01, meco-01; g1200-10 |
-| setup at SS | >= 0; 1.1 GHz: +41.9 and +19.0 ps; grade: +5 ps at each level (release goals) | partition +43.5 ps, top +19.2 ps, flat +15.6 ps | partition +37.5 ps, top +19.1 ps, flat +96.1 ps | as above, flat: release run |
+| setup at SS | >= 0; 1.1 GHz: +41.9 and +19.0 ps; grade: +5 ps at each level (release goals) | partition +43.5 ps, top +19.2 ps, flat +15.6 ps | partition +37.5 ps, top +19.1 ps, flat +20.1 ps | as above; flat: release run, the grade's flat-1200 |
 | hold at FF | >= 0, +5 ps at each level (release goals) | partition +5.3 ps, top +6.3 ps, flat +5.3 ps | partition +5.1 ps, top +6.3 ps, flat +5.1 ps | as above, flat: release run |
 | pins and outline against release 1.4 | the grade frozen to them | (release 1.4) | outline, ports, 596 pins and their order equal (`[frozen]`) | g1200-10 |
 | sustained rate, random codes, all hits | >= 0.45 rows a cycle | 0.498 | 0.498 | meco-01, g1200-10 |
@@ -58,6 +59,7 @@ Closed in release 1.5:
 - a proof that the grade's `pool_gather` equals revision 3's at every port and cycle, a paired simulation, 17 hand-made mutants that the bench kills, and an independent review (G rows in [doc/design_review.rst](doc/design_review.rst))
 - release 1.4's part signed off again beside it, its layouts compared with meco-01's checksums (`make signoff-1100`)
 - CI on the grade's RTL; the released revisions' benches moved to `make regress`, which the release ran (5 of 5)
+- the grade's flat timing at its own clock: `make -j2 -k signoff` at 41ecbe1 from a clean clone (3,236 s, exit 0, SIGNOFF PASS on all four configurations, every own check), with flat timing reading each part's constraints (flat-1200); the release run's flat timing had read the 1.1 GHz part's SDC
 - the release run at 7de9626: `make -j2 signoff` (3,665 s) and `make -j2 release` (3,270 s) SIGNOFF PASS on all four configurations, `make regress` 5 of 5 (1,722 s); `make -j2 handoff` stopped on the grade's file list and passed at 638870d in the same clone, 24 of 24 sets within 1 ps (the fix changes a make-file key, no layout or sign-off input)
 
 Open:
