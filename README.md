@@ -85,7 +85,7 @@ Weaknesses:
 - The top's IR figure depends on the bump array's position.
 - Mutant survivors 12, 96, 99 and 106 are proved equivalent from zero registers with `scan_en` at 0 (`make mutant-proofs`), and the sign-off command still lists them.
 - The read-back pairs an endpoint's paths of several path groups by slack order.
-- CI took 1,097 s at eight threads alone on the machine at 638870d (13 of 13 steps), within the 20 minutes; its package step took 4 s there, with the packages already installed, so a fresh machine takes longer.
+- CI took 1,565 s at eight threads alone on this session's machine at 09deb91 (13 of 13 steps; the grade's top bench with its mutants 1,109 s of it), over the 20 minutes it aims at; at 638870d, on the machine before, it took 1,097 s. Its package step took 9 s with the packages already installed, so a fresh machine takes longer.
 - The bench's R9 check is bounded to one-row resident lookups.
 - A register request in the two or three edges after `rst_n` falls can still be performed.
 - `runs/signoff.csv`'s rows for release 1.3's top (`embedding_cache_spare`) hold its released layout's figures (4,211.8 um2, hold +6.5 ps, 478,613 um of wire), recorded by a whole sign-off run on the clean-checkout build of release 1.4 at 4401900; that run passed every check but `lock`, which asked for the grade's locked limits that the recording branch did not yet hold.
